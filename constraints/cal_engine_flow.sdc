@@ -14,9 +14,10 @@ unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 
 # With test_mode free, core_clk would also reach the register bus flops through
-# the mux's A1 input and time them at 12 ns. It is stopped at the mux output,
-# where axil_clk takes over; shift timing through A1 is the shift SDC's.
-set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] [get_pins u_clock_div.u_mux.u_cell/X]
+# the mux's A1 input and time them at 12 ns. It is stopped at that input, so
+# that axil_clk keeps its source latency through the divider and A0. Shift
+# timing through A1 is the shift SDC's.
+set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] [get_pins u_clock_div.u_mux.u_cell/A1]
 
 set mode_pins [get_ports {test_mode scan_en}]
 

@@ -648,12 +648,11 @@ which gives 2.780 mm2 for A = 385,208 um2. The L is 0.8 of its bounding box,
 so the box is W x H = 2,125.2 x 1,634.7 um with W = 1.3 H, and the notch
 corner lies at (1,285.2, 829.6). The die adds a 10 um margin on every side.
 
-The memories fill 61% of that core, and no arrangement of them routes there
-(runs G01 and A02 of the runs table). The implementation outline is
-therefore drawn with 34% in place of 45% in the same formula, which gives a
-box of 2,259.5 x 1,738.1 um with the notch corner at (1,366.2, 881.3). There
-the placed cells take 463,934 um2, 32.4% of the L less its macros, before
-the trees and hold repair. The 45% outline stays the target.
+The memories fill 61% of that core. Routing there needs the soft blockages
+of section 8.3 and every memory top edge at most 0.4 um above a boundary of
+the global router's 6.9 um tiles (run A03 of the runs table). At 1.0 um the
+tiles above a top face lose their vertical capacity, which is what kept
+the earlier arrangements from routing at 45%.
 
 8.3 Macro arrangement
 ---------------------
@@ -670,7 +669,9 @@ bus, while the table writer drives one write bus to all four, so read faces
 are R0, the lower row MX, and the two west-leg rows share one channel of
 write faces. Data faces get channels of 50 um or more, side faces 30 um, and
 no face lies on the core edge. Soft placement blockages cover the narrow
-channels.
+channels, the west leg's two memory rows with their channels up to the north
+edge, and the south edge channel under xfer0 and xfer1, so that global
+placement keeps the band's logic out of them.
 
 8.4 Clock trunks and gates
 --------------------------

@@ -66,11 +66,7 @@ export POST_SYNTH_TCL      = $(FLOW_SCRIPTS)/synth_report.tcl
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The specification's 45% outline does not route: the memories fill 61% of
-# its core and the nets across the west leg's rows overflow the corridors
-# (runs G01 and A02). The implementation outline is drawn at 34% until the
-# outline is settled; the floorplan check lists the difference as open.
-export CAL_UTILIZATION     = 34
+export CAL_UTILIZATION     = 45
 export CAL_ASPECT          = 1.3
 export CAL_NOTCH_WIDTH     = 0.4
 export CAL_NOTCH_HEIGHT    = 0.5
@@ -113,9 +109,9 @@ export CAL_SCAN_CHAINS     = core_clk 4 ddc_clk 3 axil_clk 1
 
 # Routability mode inflates cells and raises the target density step by step,
 # which packs the lanes band and the Gram area past 0.8. The target stays
-# fixed instead, just above the 52% that the cells take of the area left
+# fixed instead, just above the share that the cells take of the area left
 # outside the soft blockages.
-export PLACE_DENSITY       = 0.55
+export PLACE_DENSITY       = 0.60
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
@@ -128,20 +124,15 @@ export TNS_END_PERCENT     = 100
 # ------------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
-export CAL_GRT_ADJUST_MET1 = 0.15
-export CAL_GRT_ADJUST_MET2 = 0.15
+export CAL_GRT_ADJUST_MET1 = 0.25
+export CAL_GRT_ADJUST_MET2 = 0.20
 export CAL_GRT_ADJUST_MET3 = 0.00
 export CAL_GRT_ADJUST_MET4 = 0.00
-# The last overflowing edges lie where the router reaches the pins on the
-# memories' top faces, and are left to the detailed router in place of
-# stopping the flow. They stay at about 56 from the tenth iteration on.
-export GLOBAL_ROUTE_ARGS   = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The incremental route after repair at global route stops on any overflow
-# that is left (GRT-0232), so repair waits for the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
-# Antenna repair at global route reroutes the same way and stops too, so
-# antennas are repaired after detailed routing only.
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
+# The placed fourth arrangement needs about 21 iterations to clear its last
+# overflow. Any overflow that is left goes on to the detailed router.
+export GLOBAL_ROUTE_ARGS   = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 0
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Repair works at both corners and leaves this much hold slack.

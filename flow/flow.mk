@@ -36,7 +36,7 @@ endef
 # Yosys's abc hangs where TMPDIR is long.
 export TMPDIR = /tmp
 
-.PHONY: views synth floorplan place cts grt route finish trial floorplan-check-fails
+.PHONY: views synth floorplan place cts grt route eco finish trial floorplan-check-fails
 
 # ------------------------------------------------------------------------------
 # Views
@@ -83,7 +83,16 @@ grt: cts
 route: grt
 	$(FLOW_ORFS) route
 
-finish: route
+# Timing repair on the routed database writes the final stage's input in
+# place of the density fill, which only copies the database with fill off.
+eco: route
+	@if [ ! -f $(FLOW_RESULTS)/6_1_fill.odb ] || [ $(FLOW_RESULTS)/5_route.odb -nt $(FLOW_RESULTS)/6_1_fill.odb ]; then \
+	    $(FLOW_ORFS) run RUN_SCRIPT=flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco; \
+	else \
+	    echo "eco: 6_1_fill.odb is newer than 5_route.odb"; \
+	fi
+
+finish: eco
 	$(FLOW_ORFS) finish
 	$(call flow_check_stage,final,$(FLOW_RESULTS)/6_final.odb)
 

@@ -44,4 +44,8 @@ A02    global route of three more memory      none routes at 45%; the fourth com
 C01    planned trees on the F01 placement     core_clk 3.65 to 4.85 ns, skew 0.78;    C01_planned_trees.rst
                                               ddc_clk 3.21 to 3.81 ns; gates up to
                                               63 ps outside their window
+A03    memory top edges against the global    with every top edge 0.4 um above a      A03_macro_top_edges.rst
+       router's 6.9 um tiles                  tile boundary the fourth arrangement
+                                              routes at 45% with no overflow (151
+                                              before)
 =====  =====================================  ======================================  ==========================

@@ -62,13 +62,16 @@ set side_channel $::env(CAL_SIDE_CHANNEL)
 set edge_data    $::env(CAL_EDGE_DATA)
 set edge_side    $::env(CAL_EDGE_SIDE)
 
-# SRAM columns route best with each top edge 0.8 um above a multiple of 6.9 um.
+# A memory's top edge must lie at most 0.4 um above a boundary of the
+# global router's 6.9 um tiles. At 1.0 um the row of tiles above the edge
+# loses its vertical capacity and overflows along the whole face.
+set ::macro_top_offset 0.4
 proc macro_y {lowest height} {
-    set top [expr {ceil(($lowest + $height - 0.8) / 6.9 - 1e-9) * 6.9 + 0.8}]
+    set top [expr {ceil(($lowest + $height - $::macro_top_offset) / 6.9 - 1e-9) * 6.9 + $::macro_top_offset}]
     return [expr {round(($top - $height) * 200) / 200.0}]
 }
 proc macro_y_below {highest height} {
-    set top [expr {floor(($highest - 0.8) / 6.9 + 1e-9) * 6.9 + 0.8}]
+    set top [expr {floor(($highest - $::macro_top_offset) / 6.9 + 1e-9) * 6.9 + $::macro_top_offset}]
     return [expr {round(($top - $height) * 200) / 200.0}]
 }
 proc site_x {x} { return [expr {ceil($x / 0.46 - 1e-9) * 0.46}] }

@@ -1,5 +1,5 @@
 # ==============================================================================
-# channels.tcl    soft blockages over narrow macro channels
+# channels.tcl    soft blockages over macro channels and rows
 # ==============================================================================
 
 # Global placement would fill the side channels between memories with logic,
@@ -45,3 +45,20 @@ foreach box $boxes {
     }
 }
 puts "channels: $count soft blockages"
+
+# West leg rows and south edge channel
+
+# At the 45% outline global placement filled the channels and corridors of
+# the west leg's two memory rows with band logic, and the nets among those
+# cells crossed the rows. The rows and their channels up to the north edge
+# get one soft blockage, and so does the south edge channel under the two
+# transfer tables of the south row, whose logic otherwise reaches the band
+# through the street.
+set west_rows [odb::dbBlockage_create $fp_block [expr {round($core_x0 * $fp_dbu)}] [expr {round($band_y1 * $fp_dbu)}] \
+    [expr {round($core_nx * $fp_dbu)}] [expr {round($core_y1 * $fp_dbu)}]]
+$west_rows setSoft
+set south_channel [odb::dbBlockage_create $fp_block [expr {round($core_x0 * $fp_dbu)}] [expr {round($core_y0 * $fp_dbu)}] \
+    [expr {round($street_x0 * $fp_dbu)}] [expr {round($band_y0 * $fp_dbu)}]]
+$south_channel setSoft
+puts "channels: soft blockages over the west leg rows above $band_y1 um and the south edge channel west of $street_x0 um"
+

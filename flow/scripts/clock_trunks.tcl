@@ -18,7 +18,6 @@ namespace eval clock_trunks {
     # Trunk segments of each tree: {x0 y0 x1 y1 driving-net}
     variable segments [dict create]
     variable taps {}
-    variable mux {}
     variable serial 0
     variable built 0
 }
@@ -411,7 +410,11 @@ proc clock_trunks::set_pads {tap count} {
         odb::dbNet_destroy $output
         $pin connect $input
         set pads [lrange $pads 0 end-1]
+        set removed 1
     }
+    # Pads removed through the database leave their nets' parasitics invalid,
+    # and the next insert_buffer then stops (EST-0104) until they are estimated.
+    if {$built && [info exists removed]} { estimate_parasitics -placement }
     while {[llength $pads] < $count} {
         set name clock_[dict get $tap name]_pad_[incr serial]
         set x [expr {[dict get $tap x] + 2.0 * ([llength $pads] + 1)}]
@@ -430,16 +433,14 @@ proc clock_trunks::set_pads {tap count} {
     return $tap
 }
 
-# The time of a tap: the latest arrival at its pins, or their mean, plus
-# the source latency of axil_clk for the register bus leaves
-proc clock_trunks::latest {tap offset} {
+# The time of a tap: the latest arrival at its pins, or their mean
+proc clock_trunks::latest {tap} {
     set times [lmap pin [dict get $tap measure] {arrival $pin}]
     if {[dict exists $tap reduce] && [dict get $tap reduce] eq "mean"} {
         set time [expr {[tcl::mathfunc::sum {*}$times 0.0] / [llength $times]}]
     } else {
         set time [tcl::mathfunc::max {*}$times]
     }
-    if {[dict exists $tap axil] && [dict get $tap axil]} { set time [expr {$time + $offset}] }
     return $time
 }
 
@@ -447,25 +448,6 @@ proc tcl::mathfunc::sum {args} {
     set total 0.0
     foreach value $args { set total [expr {$total + $value}] }
     return $total
-}
-
-# The flow SDC stops core_clk at the test clock mux, so axil_clk gets no
-# source latency there. It is added by hand: the divided clock's arrival at
-# the mux input and the mux's own rising delay.
-proc clock_trunks::axil_offset {mux} {
-    set input [sta::find_pin [$mux getName]/A0]
-    set delay 0.0
-    set edges [[lindex [$input vertices] 0] out_edge_iterator]
-    while {[$edges has_next]} {
-        set edge [$edges next]
-        foreach arc [$edge timing_arcs] {
-            if {[$arc from_edge_name] eq "rise" && [$arc to_edge_name] eq "rise"} {
-                set delay [expr {max($delay, [tcl::mathfunc::max {*}[$edge arc_delays $arc]] * 1e9)}]
-            }
-        }
-    }
-    $edges finish
-    return [expr {[arrival [$mux getName]/A0] + $delay}]
 }
 
 # The pad count tried whose time lies nearest the target, preferring one
@@ -491,7 +473,7 @@ proc clock_trunks::best_count {tap} {
 # scales its count by the delay it has seen, and it settles on the best
 # count once it would go back to one already tried. Returns the taps after
 # at most eight passes.
-proc clock_trunks::pad_taps {taps mux {each 0}} {
+proc clock_trunks::pad_taps {taps {each 0}} {
     set pad_delay 0.20
     for {set pass 0} {$pass < 8} {incr pass} {
         estimate_parasitics -placement
@@ -499,8 +481,7 @@ proc clock_trunks::pad_taps {taps mux {each 0}} {
         # pass times the whole design again before the pads are changed.
         sta::delays_invalid
         sta::arrivals_invalid
-        set offset [axil_offset $mux]
-        set lates [lmap tap $taps {latest $tap $offset}]
+        set lates [lmap tap $taps {latest $tap}]
         set changed 0
         set padded {}
         foreach tap $taps late $lates {
@@ -576,13 +557,11 @@ proc clock_trunks::sinks_below {net} {
 # post_cts.tcl.
 proc clock_trunks::balance {} {
     variable taps
-    variable mux
     variable built 1
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     sta::delays_invalid
     sta::arrivals_invalid
-    set offset [axil_offset $mux]
     set leaves {}
     set others {}
     set latest [dict create]
@@ -591,10 +570,10 @@ proc clock_trunks::balance {} {
             lappend others $tap
             continue
         }
-        set input [latest $tap $offset]
+        set input [latest $tap]
         set sinks [dict create measure [sinks_below [[[[iterm_of [dict get $tap pin]] getInst] findITerm X] getNet]] \
-            reduce mean axil [dict get $tap axil]]
-        set time [latest $sinks $offset]
+            reduce mean]
+        set time [latest $sinks]
         dict set tap below [expr {$time - $input}]
         dict set tap tried {}
         lappend leaves $tap
@@ -604,7 +583,7 @@ proc clock_trunks::balance {} {
     set leaves [lmap tap $leaves {
         dict set tap target [expr {[dict get $latest [dict get $tap tree]] - [dict get $tap below]}]
     }]
-    set taps [concat $others [pad_taps $leaves $mux 1]]
+    set taps [concat $others [pad_taps $leaves 1]]
     dict for {tree time} $latest { puts [format "clock_trunks: %s leaves balanced to %.3f ns" $tree $time] }
 }
 
@@ -812,8 +791,8 @@ set axil_leaves [clock_trunks::levels clock_axil $axil_net [clock_trunks::sinks_
 # Every leaf is padded to its tree's time, an SRAM clock pin by the tree
 # builder's leaf stage less.
 set count 0
-foreach leaf [concat [lmap leaf $leaves {list {*}$leaf 0}] [lmap leaf $axil_leaves {list core_clk {*}$leaf 1}]] {
-    lassign $leaf port pin net macro axil
+foreach leaf [concat $leaves [lmap leaf $axil_leaves {list core_clk {*}$leaf}]] {
+    lassign $leaf port pin net macro
     set box [[$pin getInst] getBBox]
     set target [dict get $::env(CAL_LEAF_ARRIVAL) $port]
     if {$macro} {
@@ -823,7 +802,7 @@ foreach leaf [concat [lmap leaf $leaves {list {*}$leaf 0}] [lmap leaf $axil_leav
     }
     lappend taps [dict create name leaf_[incr count] tree $port x [expr {[$box xMin] / double($dbu)}] \
         y [expr {[$box yMin] / double($dbu)}] pin [clock_trunks::pin_name $pin] pads {} \
-        measure [list [clock_trunks::pin_name $pin]] target $target axil $axil]
+        measure [list [clock_trunks::pin_name $pin]] target $target]
 }
 
 # ------------------------------------------------------------------------------
@@ -833,8 +812,7 @@ foreach leaf [concat [lmap leaf $leaves {list {*}$leaf 0}] [lmap leaf $axil_leav
 # Each tap is padded until its measured pin reaches the tap's target, with
 # the trunk and routes placed but not yet legal.
 set_propagated_clock [all_clocks]
-set clock_trunks::mux $mux
-set clock_trunks::taps [clock_trunks::pad_taps $taps $mux]
+set clock_trunks::taps [clock_trunks::pad_taps $taps]
 
 # ------------------------------------------------------------------------------
 # Legalization and report
@@ -862,11 +840,10 @@ foreach tree {core_clk ddc_clk} {
 }
 puts $report "Taps, slow corner, before the trees below them"
 puts $report [format "  %-12s %-8s %8s %8s %5s %8s %8s  %s" tap tree x_um y_um pads target_ns late_ns pin]
-set offset [clock_trunks::axil_offset $mux]
 foreach tap $clock_trunks::taps {
     puts $report [format "  %-12s %-8s %8.1f %8.1f %5d %8.3f %8.3f  %s" [dict get $tap name] [dict get $tap tree] \
         [dict get $tap x] [dict get $tap y] [llength [dict get $tap pads]] [dict get $tap target] \
-        [clock_trunks::latest $tap $offset] [lindex [dict get $tap measure] 0]]
+        [clock_trunks::latest $tap] [lindex [dict get $tap measure] 0]]
 }
 puts $report "Gate copies, levels and ungated taps"
 foreach line $report_lines { puts $report "  $line" }

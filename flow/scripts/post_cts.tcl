@@ -21,3 +21,6 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Pads, leaf drivers and repair buffers join the supply nets.
+global_connect

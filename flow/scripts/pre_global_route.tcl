@@ -1,5 +1,5 @@
 # ==============================================================================
-# pre_global_route.tcl    layer adjustments and cell padding for routing
+# pre_global_route.tcl    layer adjustments, rules and padding for routing
 # ==============================================================================
 
 # Vertical capacity between the memories is what limits the route, so met3
@@ -8,6 +8,13 @@ set_global_routing_layer_adjustment met1 $::env(CAL_GRT_ADJUST_MET1)
 set_global_routing_layer_adjustment met2 $::env(CAL_GRT_ADJUST_MET2)
 set_global_routing_layer_adjustment met3 $::env(CAL_GRT_ADJUST_MET3)
 set_global_routing_layer_adjustment met4 $::env(CAL_GRT_ADJUST_MET4)
+
+# With the tree builder's non-default rules on the clock nets, global route
+# drops the rule of one net after every 30 iterations that leave overflow
+# (GRT-0273) and starts again. Clock nets are routed at the default rule.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
 
 # conb_1 abutting some cells breaks npc.2.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -1,0 +1,147 @@
+# ==============================================================================
+# eco_timing.tcl    timing repair on the routed database
+# ==============================================================================
+
+# This stage stands in the place of the flow's density fill, which only
+# copies the routed database when fill is off. It writes 6_1_fill.odb, which
+# the final report stage reads.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set report [open $::env(REPORTS_DIR)/eco_timing.txt w]
+
+proc eco_note {text} {
+    global report
+    puts $text
+    puts $report $text
+    flush $report
+}
+
+# Extracted parasitics, one SPEF for both corners
+proc eco_extract {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/$name.spef
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc eco_slack {label} {
+    foreach corner $::env(CORNERS) {
+        eco_note [format "%-7s %-5s setup %8.3f ns  hold %8.3f ns" $label $corner \
+            [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+    }
+    eco_note [format "%-7s tns %10.3f ns, slew misses %d, capacitance misses %d" $label \
+        [sta::total_negative_slack -max] [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count]]
+}
+
+define_process_corner -ext_model_index 0 X
+eco_extract 6_0_eco_before
+eco_slack before
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Each instance's master and each net's pins before repair, so that only
+# the new and changed parts are placed and routed again
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+proc eco_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+set net_pins [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set net_pins [$net getName] [eco_pins $net]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Unchanged cells are locked while the new and resized ones are legalized.
+set locked {}
+set changed_insts {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed_insts $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# Wires of nets whose pins changed, or which reach a changed cell, are
+# removed and routed again.
+set changed_names [dict create]
+foreach inst $changed_insts { dict set changed_names [$inst getName] 1 }
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set dirty [expr {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [eco_pins $net]}]
+    if {!$dirty} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_names [[$iterm getInst] getName]]} {
+                set dirty 1
+                break
+            }
+        }
+    }
+    if {$dirty} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr rerouted
+    }
+}
+eco_note "repair: [llength $changed_insts] new or resized cells, $rerouted nets routed again"
+
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ------------------------------------------------------------------------------
+# Routing, antennas and fill
+# ------------------------------------------------------------------------------
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+if {$rerouted} {
+    detailed_route {*}$route_args
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+eco_extract 6_0_eco_after
+eco_slack after
+close $report
+
+if {![design_is_routed]} { error "eco_timing: the design has unrouted nets" }
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
