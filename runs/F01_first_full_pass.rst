@@ -181,3 +181,14 @@ die box of 2,160.7 x 1,666.7 um, 3.601 mm2.
 
 The hand-off views were not written from this layout. Hold repair at the routed stage and the ECO stage do not exist
 yet.
+
+7. Flow constraints
+===================
+
+The flow's stage SDC files of this run had lost the pins of the crossing
+exceptions when scan_replace.tcl created the scan flops anew (record F02).
+From the floorplan on, placement, the trees and their repair ran with every
+path from core_clk and ddc_clk bounded to 12 ns without clock latency and
+with no hold check on those paths, so the flow's hold repair never saw the
+misses on the scan hops that sign-off reports above. The sign-off figures
+themselves come from the mode SDCs and are not affected.

@@ -51,6 +51,15 @@ foreach inst [$block getInsts] {
     incr replaced
 }
 
+# Exceptions that name flop pins lost those pins with the plain flops, and
+# OpenSTA keeps them with no -to at all: every path from core_clk or ddc_clk
+# would be bounded to 12 ns and left without a hold check. They are removed
+# and the flow SDC is read again against the scan flops.
+foreach clock {core_clk ddc_clk} {
+    unset_path_exceptions -setup -hold -from [get_clocks $clock]
+}
+read_sdc $::env(CAL_FLOW_SDC)
+
 set report [open $::env(REPORTS_DIR)/scan_replace.txt w]
 puts $report "replaced $replaced"
 puts $report "kept plain [llength $kept]: $kept"
