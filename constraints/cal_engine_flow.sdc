@@ -25,3 +25,8 @@ set_input_delay {*}$core_io -max 3.600 $mode_pins
 set_input_delay {*}$core_io -min 0.000 $mode_pins
 set_input_delay {*}$ddc_io  -max 4.883 -add_delay $mode_pins
 set_input_delay {*}$ddc_io  -min 0.000 -add_delay $mode_pins
+
+# Each clock's arrival at a mode pin times that clock's registers only, since
+# core_clk and ddc_clk are asynchronous and the pins are static in each mode.
+set_false_path -from [get_clocks ddc_clk] -through $mode_pins -to [get_clocks {core_clk axil_clk}]
+set_false_path -from [get_clocks core_clk] -through $mode_pins -to [get_clocks ddc_clk]
