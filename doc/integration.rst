@@ -12,6 +12,9 @@ Calibration Engine Integration Notes
 The block is an L-shaped hard macro. The beamformer's equalizer bank sits in
 the notch at the north-east corner, and the tap link pins lie on the notch's
 two inner edges so that the equalizer bank can take them with short wires.
+The handshake and tap_addr start at the notch corner on its west inner edge,
+and tap_data[0] to tap_data[63] start at the corner on its south inner edge,
+4 um apart.
 The sample stream enters on the west edge, the tone link leaves on the north
 edge of the west leg toward the front-end controller, and the register bus,
 both clock pins, the resets and the test pins are on the south edge.

@@ -70,11 +70,13 @@ place_row $stream west [expr {$band_y0 + 10}] [expr {$band_y1 - 10}]
 set tone [port_list {tone_valid tone_ready tone_data[*]}]
 place_row $tone north [expr {$core_nx - 40}] [expr {$core_nx - 40 - 4 * [llength $tone]}]
 
-# Tap link, both inner edges of the notch, from its corner outward
-set tap [port_list {tap_valid tap_ready tap_addr[*] tap_data[*]}]
-set half [expr {[llength $tap] / 2}]
-place_row [lrange $tap 0 [expr {$half - 1}]] notch_west [expr {$die_ny + 10}] [expr {$die_ny + 10 + 4 * $half}]
-place_row [lrange $tap $half end] notch_south [expr {$die_nx + 10}] [expr {$die_nx + 10 + 4 * ([llength $tap] - $half)}]
+# Tap link, both inner edges of the notch, from its corner outward. The west
+# inner edge faces only the channel beside the coefficient store, so it takes
+# the handshake and the address; the data faces the band from the south one.
+set tap_control [port_list {tap_valid tap_ready tap_addr[*]}]
+set tap_data [port_list {tap_data[*]}]
+place_row $tap_control notch_west [expr {$die_ny + 10}] [expr {$die_ny + 10 + 4 * [llength $tap_control]}]
+place_row $tap_data notch_south [expr {$die_nx + 10}] [expr {$die_nx + 10 + 4 * [llength $tap_data]}]
 
 # South edge, street: core_clk first, under the notch side of the street
 set street [port_list {core_clk core_rst_n axil_rst_n test_mode scan_en
