@@ -8,6 +8,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+
+# Port budgets follow the built trees, as in post_cts.tcl.
+set ::clock_tree_built 1
+read_sdc $::env(CAL_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
