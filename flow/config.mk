@@ -132,7 +132,11 @@ export CAL_GRT_ADJUST_MET4 = 0.00
 # overflow. Any overflow that is left goes on to the detailed router.
 export GLOBAL_ROUTE_ARGS   = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 0
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# After antenna repair at global route (181 diodes in run F02, with 98
+# overflowing edges left) the stage stopped at its parasitics estimate,
+# which found no global route (EST-0005). Antennas are repaired after
+# detailed routing.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Repair works at both corners and leaves this much hold slack.
