@@ -160,13 +160,14 @@ export POST_CTS_TCL        = $(FLOW_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CAL_FLOW_SDC        = $(SDC_FILE)
 
-# Trunk buffers stand at most this far apart (um), and no sink lies farther
-# than the reach from its gate copy. A gate is split into copies of at most
+# Trunk buffers stand at most this far apart (um). A gate copy stands at its
+# sinks' centroid, moved toward their middle until no sink lies farther than
+# the reach where that is possible. A gate is split into copies of at most
 # the copy count. Below each copy and each ungated tap, planned levels cut
 # the sinks down to leaves of at most the leaf count and extent (half
 # perimeter, um); a buffer drives the first level for a copy whose first
 # groups lie farther than the gate load (um, summed).
-export CAL_TRUNK_SPACING   = 1100
+export CAL_TRUNK_SPACING   = 600
 export CAL_GATE_REACH      = 1200
 export CAL_GATE_COPY_FLOPS = 800
 export CAL_LEAF_SINKS      = 60
