@@ -32,7 +32,7 @@ Engine Verification document describes each bench run named here.
      - At 45% utilization the west leg leaves too little room between macro columns, so the lanes would sit at about 70% local density.
      - serious
      - Outline computed from the first synthesis at 45%. The macro arrangement is the main floorplan task, with the lanes region at 65% or less.
-     - Runs P01 to P03 and A02: four arrangements at the 45% outline, none of which routes (151 overflowing edges at best), so the shortfall is recorded and the first full pass F01 runs at an outline drawn for 34% (open).
+     - Runs P01 to P03, A02 and A03: the fourth arrangement routes at the 45% outline once every memory top edge lies within 0.4 um above a global-route tile boundary, and run F02 leaves 98 overflowing edges after the trees. The lanes region still has 44 of 114 bins above 65% in F02's placement, maximum 77% (open).
    * - R3
      - A core reset alone stops axil_clk in mid-transfer and restarts it at an arbitrary phase.
      - serious
@@ -57,7 +57,7 @@ Engine Verification document describes each bench run named here.
      - Gates on a trunk confined to the east side give far sinks 3.3 to 3.9 ns of insertion.
      - serious
      - West branch of the core trunk. Each gate near the centroid of its sinks.
-     - Run F01 (first trunk script, west branch built): core_clk insertion up to 5.82 ns, and the Gram gate's sinks reach 2,042 um from its centroid (open).
+     - Run F01 (first trunk script, west branch built): core_clk insertion up to 5.82 ns. Run C02 (planned trees, split gates, trunk buffers 600 um apart, on the F02 placement): core_clk 3.67 to 4.53 ns, and the SRAM clock pins at the far ends of the L set the latest leaf (open).
    * - R8
      - A decoded lanes enable glitches into its synchronizer.
      - moderate
@@ -82,7 +82,7 @@ Engine Verification document describes each bench run named here.
      - One lanes gate cannot reach 2,000 or more flops in time.
      - serious
      - Gates take their clock at 1.2 to 1.3 ns, planned subtrees, split gates if needed.
-     - Run F01: the lanes gate is split into three copies at taps of 1.22 to 1.52 ns, and ddc_clk reaches its sinks at 2.37 to 3.79 ns with 1.42 ns of skew (open).
+     - Run C02: the lanes gate's three copies take their clock at 1.28 to 1.48 ns, and ddc_clk reaches its sinks at 3.01 to 3.57 ns with 0.233 ns of skew, against 3.0 ns (open).
 
 2. Second review
 ================

@@ -21,16 +21,25 @@ leg, and the detailed router's remaining violations as white marks.
 
 The design is not signed off. The RTL, the bench with coverage, the
 constraints and the flow through placement run in CI from a clean checkout
-(about 30 minutes). The flow continues through the planned clock trees,
-global and detailed routing to GDS, and `make signoff` runs every stage,
-the sign-off command, the own checks and the hand-off views. No memory
-arrangement routes at the specification's 45% outline (records G01 and
-A02), so the first full pass, F01, runs at an outline drawn for 34%. Its
-detailed route was cut off after four iterations so that the final stage
-and the sign-off run fit in one session, and it was built with the first
-trunk script, which record C01 has since improved on. The next work is the
-full detailed route with antenna repair, the routed timing repair, the
-trees of C01 on the layout, and a fifth arrangement at 45%.
+(about 25 minutes). The flow continues through the planned clock trees,
+global and detailed routing, a routed timing ECO stage and the final stage
+to GDS, and `make signoff` runs every stage, the sign-off command, the own
+checks and the hand-off views.
+
+The specification's 45% outline now routes at global route. Every memory
+top edge must lie within 0.4 um above a tile boundary of the global router
+(record A03); with that, the fourth memory arrangement has no overflow when
+placed, and 98 overflowing edges are left after the clock trees in run F02.
+Run F02 also found that the flow's stage SDCs had lost the crossing
+exceptions' pins at scan replacement, so that runs up to F01 placed and
+repaired without hold checks on core_clk and ddc_clk. F02 reached global
+route with setup at -0.086 ns, and its detailed route had not ended when it
+was stopped, so the last sign-off figures are still those of run F01 at the
+34% outline. With the trunk buffers 600 um apart (record C02) every gate
+copy meets its window, while insertion is still about 1 ns over. The next
+work is the full detailed route with the ECO stage and the whole sign-off
+run, a faster trunk for the insertion delay, and the lanes region's
+density.
 
 The table gives every target against the latest measured figure, with the
 run it comes from.
@@ -44,17 +53,17 @@ run it comes from.
 | Gram and solve per channel (fit_cycles) | 4,400 cycles | 3,075 | bench workload run |
 | Size | about 36,000 cells | 57,111 synthesized at LANES = 2 | signoff size, open |
 | Equivalence, RTL match, structure, crossings | pass | pass | signoff, F01 |
-| Utilization of the L | 45% | 34.9% routed at the 34% outline; no arrangement routes at 45% | F01 and A02, open |
-| Global route | no overflow | 77 edges left to the detailed router | F01, open |
-| Detailed route | no violation | 7,715 after four iterations | signoff routing, F01, open |
+| Utilization of the L | 45% | 43.3% placed at the 45% outline | floorplan check, F02 |
+| Global route | no overflow | 98 edges after the trees, 13 tiles | F02, open |
+| Detailed route | no violation | 7,715 after four iterations (F01); F02 not ended | signoff routing, F01, open |
 | Antennas | none | 487 nets, repair left out | signoff antenna, F01, open |
-| Setup, all modes and corners | 0 or better | -2.099 ns at ss in func | signoff slack, F01, open |
+| Setup, all modes and corners | 0 or better | -2.099 ns at ss in func (F01); -0.086 ns at global route (F02, flow SDC) | signoff slack, F01, open |
 | Hold, all modes and corners | 0 or better | -1.236 ns at ss, -0.451 ns at ff | signoff slack, F01, open |
 | Slew and capacitance | Liberty and SDC | 231 slew and 66 capacitance misses | signoff electrical, F01, open |
-| Insertion delay and skew, core_clk | 3.5 and 0.6 ns | 3.65 to 4.85 ns, 0.78 ns (C01); 5.82 ns, 2.98 ns (F01) | clock report, open |
-| Insertion delay and skew, ddc_clk | 3.0 and 0.5 ns | 3.21 to 3.81 ns, 0.25 ns (C01) | clock report, open |
-| Gate clock arrival | 1.2 to 1.6 ns | every gate up to 63 ps outside (C01) | clock report, open |
-| Clock slew | 1.0 ns | 0.571 ns (C01); 1.652 ns (F01) | clock report, open |
+| Insertion delay and skew, core_clk | 3.5 and 0.6 ns | 3.67 to 4.53 ns, 0.447 ns | clock report, C02, open |
+| Insertion delay and skew, ddc_clk | 3.0 and 0.5 ns | 3.01 to 3.57 ns, 0.233 ns | clock report, C02, open |
+| Gate clock arrival | 1.2 to 1.6 ns | 1.21 to 1.58 ns, every copy early and late | clock report, C02 |
+| Clock slew | 1.0 ns | 0.466 ns (C02); 1.652 ns on the F01 layout | clock report, open |
 | Gated flops | 85% or more | 90.6% (6,050 of 6,679) | gated-flops check, F01 |
 | Scan chains | 8, none across a domain | 8 chains shift their patterns, functional inputs toggling | scan-shift check, F01 |
 | Control outputs after reset, four-state | none unknown | none unknown, RTL and final netlist | reset simulation, F01 |
@@ -62,13 +71,17 @@ run it comes from.
 | Static IR drop per rail | 2% | 0.038% | signoff ir, F01 |
 | LVS | clean | 462 shorts, from the routing violations | signoff lvs, F01, open |
 | DRC | clean | 12 of 15 rules broken (m1.2 spacing 1,848 markers) | signoff drc, F01, open |
-| Lanes region local density | 65% or less | not measured on F01 | open |
+| Lanes region local density | 65% or less | 44 of 114 bins over, maximum 77% | placement of F02, open |
 
 The F01 figures come from commit 51cb3ef with the command-line settings
-that record F01 names, and its final stage from d95fe19; C01 comes from
-commit 767f097 on the F01 placement. Timing figures rest on the SRAMs'
-typical-only Liberty and are estimates, as are power and IR drop, which use
-the specification's 5 mW per SRAM. The open items stand in signoff/pending.
+that record F01 names, and its final stage from d95fe19. F02 comes from
+commit d3d30b0 through the clock trees and from 7047558 at global route
+(record F02). C02 is the tree stage of commit d3d30b0 run again on the F02
+placement with 600 um between trunk buffers, which the flow now takes. The
+clock figures of F02 and C02 use placement parasitics. Timing
+figures rest on the SRAMs' typical-only Liberty and are estimates, as are
+power and IR drop, which use the specification's 5 mW per SRAM. The open
+items stand in signoff/pending.
 
 ## Layout of the repository
 
