@@ -75,6 +75,10 @@ clock trees and their repair, ended with 56 overflowing edges after 30
 iterations, which the detailed router is left to clear. The utilization target stays in the floorplan targets and
 the miss stands in signoff/pending.
 
+Record A03 later traced the remaining overflow to the memories' top edges,
+which stood 1.0 to 1.3 um above the global router's tile boundaries. With
+the edges moved, the fourth arrangement routes at 45% with no overflow.
+
 3. Not checked
 ==============
 

@@ -26,10 +26,10 @@ global and detailed routing, a routed timing ECO stage and the final stage
 to GDS, and `make signoff` runs every stage, the sign-off command, the own
 checks and the hand-off views.
 
-The specification's 45% outline now routes at global route. Every memory
-top edge must lie within 0.4 um above a tile boundary of the global router
-(record A03); with that, the fourth memory arrangement has no overflow when
-placed, and 98 overflowing edges are left after the clock trees in run F02.
+At the specification's 45% outline the fourth memory arrangement now has
+no global-route overflow when placed, once every memory top edge lies
+within 0.4 um above a tile boundary of the global router (record A03), and
+98 overflowing edges are left after the clock trees in run F02.
 Run F02 also found that the flow's stage SDCs had lost the crossing
 exceptions' pins at scan replacement, so that runs up to F01 placed and
 repaired without hold checks on core_clk and ddc_clk. F02 reached global
