@@ -118,7 +118,8 @@ checks on the placed netlist, every own check on its bad input, and
 `signoff run --early` on the placed database. Other targets: `make unit`
 (unit benches), `make lanes` (LANES = 2, 3 and 4 builds against the model),
 `make place`, `make trial` (placed figures and pictures), `make finish`
-(every stage to GDS), `make handoff` (GDS, LEF, netlist, SPEF, SDC and a
-Liberty view per mode and corner from the final database) and
+(every stage to GDS, with the timing ECO on the routed database),
+`make handoff` (GDS, LEF, netlist, SPEF, SDC and a Liberty view per mode
+and corner from the final database) and
 `make signoff` (every stage from a clean checkout, the sign-off command, the
 own checks on the final layout and the hand-off views).
