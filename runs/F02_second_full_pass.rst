@@ -139,11 +139,12 @@ Iteration   F02 violations (45%)    Minutes     F01 violations (34%)
 ==========  ======================  ==========  ======================
 0           66,222                  23.6        49,955
 1           47,971                  26.1        35,371
+2           45,147                  25.9        32,479
 ==========  ======================  ==========  ======================
 
 At iteration 0, 34,063 of the violations are met1 shorts and 8,482 met1
 spacing, as in F01, where 87% of the violations left after four
-iterations were on met1. The run was stopped in its third iteration, so no
+iterations were on met1. The run was stopped in its fourth iteration, so no
 routed database of F02 exists. At this pace the full route needs about
 three hours on 8 threads.
 

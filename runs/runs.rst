@@ -29,7 +29,7 @@ P02    detailed placement          -3.680       -92.73      +0.373      stopped 
 P03    detailed placement          -0.211       -0.30       +0.423      43,867    --          72777  468,462      P03_timing_fixes.rst
 P04    detailed placement          -0.072       -0.07       +0.475      not run   --          72510  466,670      P04_committed_rtl.rst
 F01    final, detailed route cut  -2.099       -154.4      -1.236      77        7,715       59388  499,423      F01_first_full_pass.rst
-F02    route stopped, 45% outline -0.086       -0.1        -0.414      98        47,971 (1)  61055  512,620      F02_second_full_pass.rst
+F02    route stopped, 45% outline -0.086       -0.1        -0.414      98        45,147 (2)  61055  512,620      F02_second_full_pass.rst
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 
 The function runs and the studies are recorded beside them.
