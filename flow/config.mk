@@ -4,7 +4,7 @@
 
 export DESIGN_NAME         = cal_engine
 export PLATFORM            = sky130hd
-export NUM_CORES           = 8
+export NUM_CORES           = 12
 
 FLOW_SCRIPTS               = flow/scripts
 export CAL_FLOW_SCRIPTS    = $(FLOW_SCRIPTS)
@@ -135,9 +135,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # After antenna repair at global route (181 diodes in run F02, with 98
 # overflowing edges left) the stage stopped at its parasitics estimate,
 # which found no global route (EST-0005). Antennas are repaired after
-# detailed routing.
+# detailed routing, twice in the route stage and up to three more times in
+# the ECO stage, each round with another detailed route.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # Repair works at both corners and leaves this much hold slack.
 export HOLD_SLACK_MARGIN   = 0.10
