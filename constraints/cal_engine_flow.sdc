@@ -35,3 +35,17 @@ set_false_path -from [get_clocks core_clk] -through $mode_pins -to [get_clocks d
 # hold never binds. Without this, each of the 64 hold misses after the trees
 # of run F02 is scan_en at an SCE pin (-0.77 ns at worst).
 set_false_path -hold -from $mode_pins
+
+# ------------------------------------------------------------------------------
+# Register bus crossings, hold
+# ------------------------------------------------------------------------------
+
+# With both corners loaded, OpenSTA takes axil_clk's source latency through
+# the divider early from the fast corner and late from the slow one, at each
+# corner. Hold between core_clk and axil_clk then reads about 1.1 ns
+# pessimistic in both directions, and the flow's repair filled those paths
+# with delay cells that broke setup (run F03). The flow leaves these holds to
+# sign-off, which times one corner at a time. Without any hold buffer they
+# met hold by 0.08 ns at ff and 0.69 ns at ss after the trees of run F03.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axil_clk]
+set_false_path -hold -from [get_clocks axil_clk] -to [get_clocks core_clk]
