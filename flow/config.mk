@@ -135,8 +135,8 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # After antenna repair at global route (181 diodes in run F02, with 98
 # overflowing edges left) the stage stopped at its parasitics estimate,
 # which found no global route (EST-0005). Antennas are repaired after
-# detailed routing, twice in the route stage and up to three more times in
-# the ECO stage, each round with another detailed route.
+# detailed routing, twice in the route stage and once more in the ECO
+# stage, each round with another detailed route.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 

@@ -144,7 +144,7 @@ global_route -end_incremental -allow_congestion \
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 if {$rerouted} {
     detailed_route {*}$route_args
-    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    if {[check_antennas]} {
         repair_antennas
         detailed_route {*}$route_args
     }
