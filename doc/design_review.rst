@@ -32,12 +32,12 @@ Engine Verification document describes each bench run named here.
      - At 45% utilization the west leg leaves too little room between macro columns, so the lanes would sit at about 70% local density.
      - serious
      - Outline computed from the first synthesis at 45%. The macro arrangement is the main floorplan task, with the lanes region at 65% or less.
-     - Runs P01 to P03, A02 and A03: the fourth arrangement routes at the 45% outline once every memory top edge lies within 0.4 um above a global-route tile boundary, and run F02 leaves 98 overflowing edges after the trees. The lanes region still has 44 of 114 bins above 65% in F02's placement, maximum 77% (open).
+     - Runs P01 to P03, A02 and A03: the fourth arrangement routes at the 45% outline once every memory top edge lies within 0.4 um above a global-route tile boundary, and run F03 leaves 76 overflowing edges after the trees. The lanes region still has 44 of 114 bins above 65% in the placement of F02 and F03, maximum 77%, and the detailed router's worst boxes of F03 lie there (open).
    * - R3
      - A core reset alone stops axil_clk in mid-transfer and restarts it at an arbitrary phase.
      - serious
      - The divider is cleared only while both core_rst_n and axil_rst_n are asserted. The first axil_clk edge after a power-on release is fixed in the specification.
-     - Bench run bus (core reset in each cycle of a read and of a write), passing. Sign-off timing of s_axil_* at ss and ff is not run yet.
+     - Bench run bus (core reset in each cycle of a read and of a write), passing. Sign-off timing ran at ss and ff on the routed layout of run F03, which misses setup on 47 endpoints at ss (open).
    * - R4
      - Different resets on the two sides of the result FIFO replay stale words or write garbage.
      - serious
@@ -57,12 +57,12 @@ Engine Verification document describes each bench run named here.
      - Gates on a trunk confined to the east side give far sinks 3.3 to 3.9 ns of insertion.
      - serious
      - West branch of the core trunk. Each gate near the centroid of its sinks.
-     - Run F01 (first trunk script, west branch built): core_clk insertion up to 5.82 ns. Run C02 (planned trees, split gates, trunk buffers 600 um apart, on the F02 placement): core_clk 3.67 to 4.53 ns, and the SRAM clock pins at the far ends of the L set the latest leaf (open).
+     - Run F01 (first trunk script, west branch built): core_clk insertion up to 5.82 ns. Run C02 (planned trees, split gates, trunk buffers 600 um apart, on the F02 placement): core_clk 3.67 to 4.53 ns, and the SRAM clock pins at the far ends of the L set the latest leaf. Run F03 routed: core_clk 4.02 to 7.38 ns, with the root buffer's net routed through the street mouth (open).
    * - R8
      - A decoded lanes enable glitches into its synchronizer.
      - moderate
      - The lanes enable is one flop of the sequencer.
-     - Sign-off crossings check (not run yet).
+     - Sign-off crossings check on run F03, passing (9 of 9 items).
    * - R9
      - axil_rst_n alone moves register outputs that core logic samples.
      - moderate
@@ -72,7 +72,7 @@ Engine Verification document describes each bench run named here.
      - The tone word and group select cross as plain buses.
      - moderate
      - Both travel as held data of the dwell request.
-     - Sign-off crossings check (not run yet). Bench run delay (zero and random settle, back-to-back tones), passing.
+     - Sign-off crossings check on run F03, passing. Bench run delay (zero and random settle, back-to-back tones), passing.
    * - R11
      - A 32-word FIFO costs far more than planned.
      - moderate
@@ -82,7 +82,7 @@ Engine Verification document describes each bench run named here.
      - One lanes gate cannot reach 2,000 or more flops in time.
      - serious
      - Gates take their clock at 1.2 to 1.3 ns, planned subtrees, split gates if needed.
-     - Run C02: the lanes gate's three copies take their clock at 1.28 to 1.48 ns, and ddc_clk reaches its sinks at 3.01 to 3.57 ns with 0.233 ns of skew, against 3.0 ns (open).
+     - Run C02: the lanes gate's three copies take their clock at 1.28 to 1.48 ns, and ddc_clk reaches its sinks at 3.01 to 3.57 ns with 0.233 ns of skew, against 3.0 ns. Run F03 routed: lanes gates 1.30 to 1.46 ns, ddc_clk 2.95 to 3.92 ns with 0.626 ns of skew (open).
 
 2. Second review
 ================

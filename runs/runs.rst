@@ -11,14 +11,16 @@ Calibration Runs
 
 The table lists every run that decided something, in order. Timing is at
 ss_100C_1v60 with 5% OCV, the locked uncertainty and the 10% SRAM derate,
-with ideal clocks and placement parasitics, except for F01, whose figures
-are sign-off's on the routed layout with extracted parasitics and the built
-trees, and F02, whose figures are the flow's own after repair at global
+with ideal clocks and placement parasitics, except for F01 and F03, whose
+figures are sign-off's on the routed layout with extracted parasitics and
+the built trees, and F02, whose figures are the flow's own after repair at global
 route with the flow SDC (its hold figure is scan_en at SCE pins, which the
 timed modes hold by case analysis). Every timing figure rests on the SRAMs' typical-only Liberty and is
 an estimate. Area is the standard-cell area with taps. A dash means that the run did not reach that figure.
 A DRC count with an iteration in parentheses is the detailed router's own
-count after that iteration of a route that was stopped.
+count after that iteration of a route that was stopped. F03's hold figure
+is the output hold of scan_out in shift at ss; hold between registers is
+met at ss and ff and misses by 0.066 ns at tt on one endpoint.
 
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 Run    Stage reached               WNS ns       TNS ns      Hold ns     Overflow  DRC count   Cells  Area um2     Record
@@ -30,6 +32,7 @@ P03    detailed placement          -0.211       -0.30       +0.423      43,867  
 P04    detailed placement          -0.072       -0.07       +0.475      not run   --          72510  466,670      P04_committed_rtl.rst
 F01    final, detailed route cut  -2.099       -154.4      -1.236      77        7,715       59388  499,423      F01_first_full_pass.rst
 F02    route stopped, 45% outline -0.086       -0.1        -0.414      98        45,147 (2)  61055  512,620      F02_second_full_pass.rst
+F03    final, detailed route cut  -2.240       -27.07      -0.681      76        15,914      61044  512,492      F03_third_full_pass.rst
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 
 The function runs and the studies are recorded beside them.
@@ -55,4 +58,6 @@ A03    memory top edges against the global    with every top edge 0.4 um above a
                                               before)
 C02    trunk buffer spacing on the F02        at 600 um every gate copy lies in 1.2   C02_trunk_spacing.rst
        placement                              to 1.6 ns; insertion 3.67 to 4.53 ns
+P05    one site of cell padding in global     the lanes region denser: 51 of 111      F03_third_full_pass.rst
+       and detailed placement                 bins over 65%, maximum 81.8%
 =====  =====================================  ======================================  ==========================

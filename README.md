@@ -11,11 +11,11 @@ SRAMs, two timed modes (func and shift) and five regional clock gates.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed first full pass (run F01 of the runs table),
-as the flow's final report draws it, reduced with ImageMagick: the south row
-of two transfer tables and the solver store, the two memory rows at the
-north end of the west leg, the logic band between them and into the east
-leg, and the detailed router's remaining violations as white marks.
+The picture shows the routed layout of run F03 at the specification's 45%
+outline, as the flow's final report draws it, reduced with ImageMagick: the
+two memory rows of the west leg, the south row of two transfer tables and
+the solver store, the logic band between them and into the east leg, and
+the detailed router's remaining violations as white marks.
 
 ## Status
 
@@ -26,62 +26,68 @@ global and detailed routing, a routed timing ECO stage and the final stage
 to GDS, and `make signoff` runs every stage, the sign-off command, the own
 checks and the hand-off views.
 
-At the specification's 45% outline the fourth memory arrangement now has
-no global-route overflow when placed, once every memory top edge lies
-within 0.4 um above a tile boundary of the global router (record A03), and
-98 overflowing edges are left after the clock trees in run F02.
-Run F02 also found that the flow's stage SDCs had lost the crossing
-exceptions' pins at scan replacement, so that runs up to F01 placed and
-repaired without hold checks on core_clk and ddc_clk. F02 reached global
-route with setup at -0.086 ns, and its detailed route had not ended when it
-was stopped, so the last sign-off figures are still those of run F01 at the
-34% outline. With the trunk buffers 600 um apart (record C02) every gate
-copy meets its window, while insertion is still about 1 ns over. The next
-work is the full detailed route with the ECO stage and the whole sign-off
-run, a faster trunk for the insertion delay, and the lanes region's
-density.
+Run F03 took the flow from a clean build folder to GDS at the 45% outline,
+and the sign-off command ran once on the whole layout with `--record`
+(record F03). The verdict was SIGNOFF FAIL, and its one failed check was
+the record check, which asked to remove the pending row that waited for
+the first recorded run; every other miss is on the pending list. Its
+detailed route was cut off after four iterations with
+20,833 violations, because the stock route still left 5,448 after seven
+iterations and two hours. They gather where placement packs the lanes
+region and the notch corner to about 70% and in the street mouth, so the
+DRC, LVS and antenna figures below are those of an unfinished route. The
+run also showed that every flow stage repaired hold with a two-corner view
+in which the register bus crossings read about 1.1 ns pessimistic, and
+filled them with 818 delay cells that cost setup. The flow SDC and the ECO
+stage now correct this, after the run. On the routed layout the core_clk
+trunk is slow (insertion up to 7.4 ns), because the root buffer's net runs
+500 to 600 um on the default rule through the street mouth.
+
+The next work is a lower local density in the lanes region and the notch
+corner, a trunk that is buffered near the root and routed on its own
+layers, a full detailed route with the ECO stage, and then the sign-off run
+again.
 
 The table gives every target against the latest measured figure, with the
 run it comes from.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench runs on RTL | all pass | 11 of 11 | signoff bench |
-| Bench on the synthesized and final netlists | all pass | 22 of 22 items | signoff gatesim, F01 |
-| Coverage of lines and branches | 90% | 99.3% and 98.8% | signoff coverage |
-| Mutants, all modules and control | 85% and 70% | 86.7% and 70.0% | signoff mutants |
-| Gram and solve per channel (fit_cycles) | 4,400 cycles | 3,075 | bench workload run |
-| Size | about 36,000 cells | 57,111 synthesized at LANES = 2 | signoff size, open |
-| Equivalence, RTL match, structure, crossings | pass | pass | signoff, F01 |
-| Utilization of the L | 45% | 43.3% placed at the 45% outline | floorplan check, F02 |
-| Global route | no overflow | 98 edges after the trees, 13 tiles | F02, open |
-| Detailed route | no violation | 7,715 after four iterations (F01); F02 not ended | signoff routing, F01, open |
-| Antennas | none | 487 nets, repair left out | signoff antenna, F01, open |
-| Setup, all modes and corners | 0 or better | -2.099 ns at ss in func (F01); -0.086 ns at global route (F02, flow SDC) | signoff slack, F01, open |
-| Hold, all modes and corners | 0 or better | -1.236 ns at ss, -0.451 ns at ff | signoff slack, F01, open |
-| Slew and capacitance | Liberty and SDC | 231 slew and 66 capacitance misses | signoff electrical, F01, open |
-| Insertion delay and skew, core_clk | 3.5 and 0.6 ns | 3.67 to 4.53 ns, 0.447 ns | clock report, C02, open |
-| Insertion delay and skew, ddc_clk | 3.0 and 0.5 ns | 3.01 to 3.57 ns, 0.233 ns | clock report, C02, open |
-| Gate clock arrival | 1.2 to 1.6 ns | 1.21 to 1.58 ns, every copy early and late | clock report, C02 |
-| Clock slew | 1.0 ns | 0.466 ns (C02); 1.652 ns on the F01 layout | clock report, open |
-| Gated flops | 85% or more | 90.6% (6,050 of 6,679) | gated-flops check, F01 |
-| Scan chains | 8, none across a domain | 8 chains shift their patterns, functional inputs toggling | scan-shift check, F01 |
-| Control outputs after reset, four-state | none unknown | none unknown, RTL and final netlist | reset simulation, F01 |
-| Power at the workload | -- | 75.6 mW, 48.5 mW of it in the SRAMs | signoff power, F01 |
-| Static IR drop per rail | 2% | 0.038% | signoff ir, F01 |
-| LVS | clean | 462 shorts, from the routing violations | signoff lvs, F01, open |
-| DRC | clean | 12 of 15 rules broken (m1.2 spacing 1,848 markers) | signoff drc, F01, open |
-| Lanes region local density | 65% or less | 44 of 114 bins over, maximum 77% | placement of F02, open |
+| Bench runs on RTL | all pass | 15 of 15 items | signoff bench, F03 |
+| Bench on the synthesized and final netlists | all pass | 22 of 22 items | signoff gatesim, F03 |
+| Coverage of lines and branches | 90% | 99.3% and 98.8% | signoff coverage, F03 |
+| Mutants, all modules and control | 85% and 70% | 86.7% and 70.0%, 10 survivors without a test yet | signoff mutants, F03 |
+| Gram and solve per channel (fit_cycles) | 4,400 cycles | 3,075 | bench workload run, F03 |
+| Size | about 36,000 cells | 57,111 synthesized at LANES = 2, 61,044 placed and routed | signoff size, open |
+| Equivalence, RTL match, structure, crossings | pass | pass | signoff, F03 |
+| Utilization of the L | 45% | 47.9% routed, 43.3% placed | floorplan check, F03, open |
+| Global route | no overflow | 76 edges after the trees | F03, open |
+| Detailed route | no violation | 15,914 after four iterations (route cut off) | signoff routing, F03, open |
+| Antennas | none | 585 nets, repair left out | signoff antenna, F03, open |
+| Setup, all modes and corners | 0 or better | -2.240 ns at ss in func, 47 endpoints | signoff slack, F03, open |
+| Hold, all modes and corners | 0 or better | met at ss and ff; -0.066 ns at tt (one endpoint); -0.681 ns output hold in shift at ss | signoff slack, F03, open |
+| Recovery and removal | 0 or better | removal -0.063 ns at ss, -0.162 ns at tt | signoff slack, F03, open |
+| Slew and capacitance | Liberty and SDC | 244 slew and 53 capacitance misses at ss | signoff electrical, F03, open |
+| Port register skew | 0.5 ns | 1.602 ns on core_clk at ss | signoff clocks, F03, open |
+| Insertion delay and skew, core_clk | 3.5 and 0.6 ns | 4.02 to 7.38 ns, 2.792 ns | clock report, F03 routed, open |
+| Insertion delay and skew, ddc_clk | 3.0 and 0.5 ns | 2.95 to 3.92 ns, 0.626 ns | clock report, F03 routed, open |
+| Gate clock arrival | 1.2 to 1.6 ns | core_clk gates 2.44 to 2.96 ns, lanes 1.30 to 1.46 ns | clock report, F03 routed, open |
+| Clock slew | 1.0 ns | 1.762 ns at the trunk behind the root | clock report, F03 routed, open |
+| Gated flops | 85% or more | 90.6% (6,050 of 6,679) | gated-flops check, F03 |
+| Scan chains | 8, none across a domain | 8 chains shift their patterns, functional inputs toggling | scan-shift check, F03 |
+| Control outputs after reset, four-state | none unknown | none unknown, RTL and final netlist | reset simulation, F03 |
+| Power at the workload | -- | 77.3 mW at tt, 48.5 mW of it in the SRAMs | signoff power, F03 |
+| Static IR drop per rail | 2% | 0.040% (0.73 mV) | signoff ir, F03 |
+| 684 shorts, from the routing violations | clean | 684 shorts, from the routing violations | signoff lvs, F03, open |
+| 12 of 15 rules broken, 5,118 markers (m1.2 spacing 4,039) | clean | 12 of 15 rules broken, 5,118 markers (m1.2 spacing 4,039) | signoff drc, F03, open |
+| Lanes region local density | 65% or less | 44 of 114 bins over, maximum 77% | placement of F03, open |
 
-The F01 figures come from commit 51cb3ef with the command-line settings
-that record F01 names, and its final stage from d95fe19. F02 comes from
-commit d3d30b0 through the clock trees and from 7047558 at global route
-(record F02). C02 is the tree stage of commit d3d30b0 run again on the F02
-placement with 600 um between trunk buffers, which the flow now takes. The
-clock figures of F02 and C02 use placement parasitics. Timing
-figures rest on the SRAMs' typical-only Liberty and are estimates, as are
-power and IR drop, which use the specification's 5 mW per SRAM. The open
-items stand in signoff/pending.
+F03 comes from commit ff4148a, with the route's iteration limit and the
+antenna repair set on the command line (record F03). The clock figures
+marked routed use the final stage's SPEF at both corners. Timing figures
+rest on the SRAMs' typical-only Liberty and are estimates, as are power and
+IR drop, which use the specification's 5 mW per SRAM. The open items stand
+in signoff/pending.
 
 ## Layout of the repository
 
