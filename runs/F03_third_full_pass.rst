@@ -275,8 +275,11 @@ Hold between registers is met at ss and ff in both modes, with the 818
 delay cells in place. The worst setup path runs from u_gram.channel[2]
 to u_gram.operand_a_imag[16]. The removal misses are the ddc reset's
 synchronized copy into u_table_write.xw_addr, and the output hold misses
-are scan_out and s_axis_tready in shift. The paths behind the last two
-have not been read yet.
+are scan_out and s_axis_tready in shift. There the port's hold is
+referred to a core_clk register, which the slow trunk reaches at 5.29 ns
+(2.05 ns in clock_core_west alone), while the ddc_clk lane registers that
+launch scan_out[4] take their clock at 3.16 ns. The output hold misses
+come from the same root net as the clock figures of section 7.
 
 The mutant draw of this run left these survivors, which the bench does
 not yet catch. Each needs a better test.

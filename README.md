@@ -30,16 +30,17 @@ Run F03 took the flow from a clean build folder to GDS at the 45% outline,
 and the sign-off command ran once on the whole layout with `--record`
 (record F03). The verdict was SIGNOFF FAIL, and its one failed check was
 the record check, which asked to remove the pending row that waited for
-the first recorded run; every other miss is on the pending list. Its
-detailed route was cut off after four iterations with
-20,833 violations, because the stock route still left 5,448 after seven
-iterations and two hours. They gather where placement packs the lanes
+the first recorded run; every other miss is on the pending list. The
+run's detailed route was cut off after four iterations with 20,833
+violations, because the stock route still left 5,448 after seven
+iterations and two hours, and its ECO stage was left out. They gather where placement packs the lanes
 region and the notch corner to about 70% and in the street mouth, so the
 DRC, LVS and antenna figures below are those of an unfinished route. The
 run also showed that every flow stage repaired hold with a two-corner view
 in which the register bus crossings read about 1.1 ns pessimistic, and
 filled them with 818 delay cells that cost setup. The flow SDC and the ECO
-stage now correct this, after the run. On the routed layout the core_clk
+stage correct this from commit 8f3ebf8 on, which came after the run's
+trees and routes. On the routed layout the core_clk
 trunk is slow (insertion up to 7.4 ns), because the root buffer's net runs
 500 to 600 um on the default rule through the street mouth.
 
