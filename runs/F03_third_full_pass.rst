@@ -273,7 +273,10 @@ drc            open      12 of the 15 checked rules broken, 5,118 markers
 
 Hold between registers is met at ss and ff in both modes, with the 818
 delay cells in place. The worst setup path runs from u_gram.channel[2]
-to u_gram.operand_a_imag[16]. The removal misses are the ddc reset's
+to u_gram.operand_a_imag[16], and its data path is short: the launching
+register takes its clock at 7.52 ns behind the Gram gate's first copy
+(gate clock at 3.65 ns), the capturing one at 5.65 ns behind the third
+copy. The 1.87 ns between them is the routed trunk's skew of section 7. The removal misses are the ddc reset's
 synchronized copy into u_table_write.xw_addr, and the output hold misses
 are scan_out and s_axis_tready in shift. There the port's hold is
 referred to a core_clk register, which the slow trunk reaches at 5.29 ns
