@@ -211,8 +211,10 @@ The worst slews, 1.76 ns, are at the inputs of clock_core_stem_1,
 clock_core_west and clock_gram_2_pad_5, the six sinks of the root buffer's
 net (net_clock_core_root). One clkbuf_16 at the south pin drives that net
 500 to 600 um north into the street, through the street mouth where global
-route left its overflow, on the default rule and on any layer from met1 up,
-since the tree's non-default rules come off before global route. Every
+route left its overflow, on the default rule,
+since the tree's non-default rules come off before global route. Sign-off
+reads 586 fF on that net at ss, against 177 fF in the placement estimate,
+and 2.05 ns through clock_core_west alone. Every
 core_clk gate and leaf lies behind this net. The trunk needs a buffer within
 about 250 um of the root, and its nets need their own layers and width
 before routing, so that the router cannot detour them through the crowded
