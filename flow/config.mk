@@ -71,14 +71,23 @@ export CAL_ASPECT          = 1.3
 export CAL_NOTCH_WIDTH     = 0.4
 export CAL_NOTCH_HEIGHT    = 0.5
 export CAL_CORE_MARGIN     = 10
-# Cell area grows from synthesis to routing by scan, the clock trees and repair.
-# Well taps take their own share of the free area.
-export CAL_AREA_GROWTH     = 1.20
+# Cell area grows from synthesis to routing by scan, the clock trees and repair
+# (1.29 in run F03, which had about 650 needless hold buffers). Well taps take
+# their own share of the free area.
+export CAL_AREA_GROWTH     = 1.28
 export CAL_TAP_SHARE       = 0.016
 export CAL_DATA_CHANNEL    = 50
 export CAL_SIDE_CHANNEL    = 30
 export CAL_EDGE_DATA       = 50
 export CAL_EDGE_SIDE       = 30
+# Share of sites (%) that global placement may use in the west leg's rows,
+# and in the channel mouths and band faces (flow/scripts/channels.tcl), with
+# the mouths' depth and margin and the faces' depth in um
+export CAL_WEST_ROWS_SITES = 0
+export CAL_SPARSE_SITES    = 65
+export CAL_MOUTH_DEPTH     = 60
+export CAL_MOUTH_MARGIN    = 80
+export CAL_FACE_DEPTH      = 0
 
 # Timing repair before placement only sees unbuffered reset and scan enable
 # nets of thousands of sinks; the flow removes synthesis buffers instead.
@@ -132,13 +141,16 @@ export CAL_GRT_ADJUST_MET4 = 0.00
 # overflow. Any overflow that is left goes on to the detailed router.
 export GLOBAL_ROUTE_ARGS   = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 0
-# After antenna repair at global route (181 diodes in run F02, with 98
-# overflowing edges left) the stage stopped at its parasitics estimate,
-# which found no global route (EST-0005). Antennas are repaired after
-# detailed routing, twice in the route stage and once more in the ECO
-# stage, each round with another detailed route.
+# The stock antenna repair at global route (181 diodes in run F02, with 98
+# overflowing edges left) stopped the stage at its parasitics estimate
+# (EST-0005). Diodes go in after that estimate instead, with a ratio margin
+# (flow/scripts/post_global_route.tcl), and what is left is repaired after
+# detailed routing, twice in the route stage and once in the ECO stage.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+export CAL_GRT_ANTENNA_ITERATIONS = 5
+export CAL_GRT_ANTENNA_MARGIN = 30
 
 # Repair works at both corners and leaves this much hold slack.
 export HOLD_SLACK_MARGIN   = 0.10
@@ -167,8 +179,11 @@ export CAL_FLOW_SDC        = $(SDC_FILE)
 # the copy count. Below each copy and each ungated tap, planned levels cut
 # the sinks down to leaves of at most the leaf count and extent (half
 # perimeter, um); a buffer drives the first level for a copy whose first
-# groups lie farther than the gate load (um, summed).
-export CAL_TRUNK_SPACING   = 600
+# groups lie farther than the gate load (um, summed). A trunk stage costs
+# about 0.47 ns at ss whether it drives 600 or 800 um of trunk, so the
+# buffers stand 800 um apart, which keeps the table gate at the end of the
+# west branch inside its window (at 600 um it reached 1.89 ns).
+export CAL_TRUNK_SPACING   = 800
 export CAL_GATE_REACH      = 1200
 export CAL_GATE_COPY_FLOPS = 800
 export CAL_LEAF_SINKS      = 60

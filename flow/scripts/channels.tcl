@@ -57,8 +57,72 @@ puts "channels: $count soft blockages"
 set west_rows [odb::dbBlockage_create $fp_block [expr {round($core_x0 * $fp_dbu)}] [expr {round($band_y1 * $fp_dbu)}] \
     [expr {round($core_nx * $fp_dbu)}] [expr {round($core_y1 * $fp_dbu)}]]
 $west_rows setSoft
+$west_rows setMaxDensity $::env(CAL_WEST_ROWS_SITES)
 set south_channel [odb::dbBlockage_create $fp_block [expr {round($core_x0 * $fp_dbu)}] [expr {round($core_y0 * $fp_dbu)}] \
     [expr {round($street_x0 * $fp_dbu)}] [expr {round($band_y0 * $fp_dbu)}]]
 $south_channel setSoft
 puts "channels: soft blockages over the west leg rows above $band_y1 um and the south edge channel west of $street_x0 um"
 
+# Channel mouths and band faces
+
+# In run F03 the detailed router's violations gathered where channels open
+# into the logic band, at the notch corner and in the south edge channel
+# under the solver store, all placed at 57 to 70% density. Those areas get
+# soft blockages that leave global placement only a share of their sites,
+# which it fills to about that share of its target density. Legalization
+# and repair ignore them. Strips along the memory faces that face the band
+# are optional: with them the middle of the band was placed at up to 79%
+# (study P06).
+set mouth_depth  $::env(CAL_MOUTH_DEPTH)
+set mouth_margin $::env(CAL_MOUTH_MARGIN)
+set face_depth   $::env(CAL_FACE_DEPTH)
+
+proc sparse_box {x0 y0 x1 y1} {
+    if {$::env(CAL_SPARSE_SITES) >= 100} return
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+    $blockage setMaxDensity $::env(CAL_SPARSE_SITES)
+    puts [format "channels: %s%% of sites from %.1f %.1f to %.1f %.1f" $::env(CAL_SPARSE_SITES) $x0 $y0 $x1 $y1]
+}
+
+proc macro_box {name} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set box [[$block findInst $name] getBBox]
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / $dbu}}]
+}
+
+# The south row faces the band with its north faces, the lower west-leg row
+# with its south faces. A row's last gap in the west leg is the channel along
+# the notch's west edge, which opens at the notch corner.
+foreach {row side} {south north lower south} {
+    set names [dict get $row_names $row]
+    for {set i 0} {$i < [llength $names]} {incr i} {
+        lassign [macro_box [lindex $names $i]] x0 y0 x1 y1
+        if {$face_depth > 0 && $side eq "north"} {
+            sparse_box $x0 $y1 $x1 [expr {$y1 + $face_depth}]
+        } elseif {$face_depth > 0} {
+            sparse_box $x0 [expr {$y0 - $face_depth}] $x1 $y0
+        }
+        if {$i + 1 < [llength $names]} {
+            lassign [macro_box [lindex $names $i+1]] next_x0 next_y0 next_x1 next_y1
+            set gap_x1 $next_x0
+            set edge [expr {$side eq "north" ? max($y1, $next_y1) : min($y0, $next_y0)}]
+        } elseif {$side eq "south" && $x1 < $core_nx} {
+            set gap_x1 $core_nx
+            set edge $y0
+        } else {
+            continue
+        }
+        set top [expr {$edge + $mouth_depth}]
+        if {$gap_x1 == $core_nx} { set top $core_ny }
+        sparse_box [expr {$x1 - $mouth_margin}] [expr {$edge - $mouth_depth}] [expr {$gap_x1 + $mouth_margin}] $top
+    }
+}
+
+# The solver store's write face lies on the south edge channel.
+lassign [macro_box [lindex [dict get $row_names south] end]] x0 y0 x1 y1
+sparse_box $x0 $core_y0 $core_x1 $y0

@@ -636,9 +636,11 @@ if {[llength [concat {*}[dict values $gates]]] != 5} { error "clock_trunks: 5 re
 
 # core_clk: north through the street to the notch's south edge, where two
 # buffers start the east branch into the east leg and the north branch round
-# the notch corner and along the notch's west edge. A third buffer on the
-# stem starts the west branch along the middle of the logic band. The root
-# buffer drives the whole stem, so each branch is two stages from the port.
+# the notch corner and along the notch's west edge. The west branch starts
+# at a buffer beside the root, runs up the street beside the stem and west
+# along the middle of the logic band. In run F03 the root's own net reached
+# both branches 500 to 600 um away through the street mouth, and once routed
+# it took 1.76 ns of slew, so now it drives the stem alone.
 set stem_x  [expr {($street_x0 + $street_x1) / 2}]
 set band_y  [expr {($band_y0 + $band_y1) / 2}]
 set notch_x [expr {$core_nx - $edge_side / 2.0}]
@@ -647,6 +649,7 @@ set root_y  [expr {$core_y0 + 5}]
 lassign [dict get $roots core_clk] core_port core_pin_x
 
 set core_root [clock_trunks::buffer $trunk_cell clock_core_root $core_pin_x $root_y $core_port]
+set west_net [clock_trunks::buffer $trunk_cell clock_core_west [expr {$core_pin_x - 10}] $root_y $core_root]
 set notch_net [clock_trunks::lay_line core_clk clock_core_stem \
     [list [list $core_pin_x $root_y] [list $stem_x $root_y] [list $stem_x $notch_y]] $core_root 0]
 set east_net [clock_trunks::buffer $trunk_cell clock_core_east $stem_x $notch_y $notch_net]
@@ -656,9 +659,9 @@ set north_net [clock_trunks::buffer $trunk_cell clock_core_north $stem_x $notch_
 clock_trunks::lay_line core_clk clock_core_north \
     [list [list $stem_x $notch_y] [list $notch_x $notch_y] [list $notch_x [expr {$core_y1 - $edge_data / 2.0}]]] \
     $north_net
-set west_net [clock_trunks::buffer $trunk_cell clock_core_west $stem_x $band_y $core_root]
 clock_trunks::lay_line core_clk clock_core_west \
-    [list [list $stem_x $band_y] [list [expr {$core_x0 + $edge_side / 2.0}] $band_y]] $west_net
+    [list [list $core_pin_x $root_y] [list $stem_x $root_y] [list $stem_x $band_y] \
+          [list [expr {$core_x0 + $edge_side / 2.0}] $band_y]] $west_net
 
 # ddc_clk: up the west edge channel to the middle of the logic band
 lassign [dict get $roots ddc_clk] ddc_port ddc_pin_x

@@ -75,18 +75,6 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# Earlier stages repaired hold with a pessimistic view of the register bus
-# crossings (flow SDC), so every hold buffer comes out and hold is repaired
-# again below. An empty list would make remove_buffers strip every buffer.
-set hold_buffers {}
-foreach inst [$block getInsts] {
-    if {[string match hold* [$inst getName]]} { lappend hold_buffers [$inst getName] }
-}
-if {[llength $hold_buffers]} {
-    remove_buffers {*}$hold_buffers
-}
-eco_note "hold buffers removed: [llength $hold_buffers]"
-
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
