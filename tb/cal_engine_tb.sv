@@ -1334,6 +1334,7 @@ module cal_engine_tb;
     int          period;
     int          sets_before;
     logic [23:0] stale_word;
+    logic [31:0] status;
     program_case(CASE_SHORT);
 
     // Mid-dwell
@@ -1392,6 +1393,31 @@ module cal_engine_tb;
     program_settings(CASE_SHORT, -1);
     sweep_and_check(CASE_SHORT, CASE_SHORT, "sweep after ddc resets");
     check_sets(2, "reset_ddc");
+
+    // Outside a sweep, during a tap set
+    // A one-tone sweep leaves the result FIFO pointers at 16, so this reset
+    // clears a set Gray bit on the table side while the table gate is closed.
+    program_case(CASE_PEAK);
+    tap_ready_percent = 25;
+    issue_command(CONTROL_SWEEP, CASE_PEAK, 1);
+    while (sets_received == 2 && beats_seen < 8) begin
+      core_cycles(1);
+    end
+    reset_pulse(1'b0, 1'b1, 1'b0);
+    read_status(status);
+    if (status[STATUS_BUSY] || !status[STATUS_DONE] || status[STATUS_DDC_ERROR]) begin
+      fail($sformatf("STATUS %02h after a ddc reset outside a sweep, expected DONE and no DDC_ERROR",
+                     status[5:0]));
+    end
+    wait_sets(3, 3000.0);
+    compare_set(2, CASE_PEAK, 64, "set sent across a ddc reset");
+    check_finished("set sent across a ddc reset", 1, 1'b0);
+    tap_ready_percent = 100;
+
+    // The transfer tables keep their contents through the ddc reset
+    fit_and_check(CASE_PEAK, CASE_PEAK, "fit after a ddc reset outside a sweep");
+    sweep_and_check(CASE_PEAK, CASE_PEAK, "sweep after a ddc reset outside a sweep");
+    check_sets(5, "reset_ddc");
   endtask
 
   // ==========================================================================
