@@ -60,4 +60,7 @@ C02    trunk buffer spacing on the F02        at 600 um every gate copy lies in 
        placement                              to 1.6 ns; insertion 3.67 to 4.53 ns
 P05    one site of cell padding in global     the lanes region denser: 51 of 111      F03_third_full_pass.rst
        and detailed placement                 bins over 65%, maximum 81.8%
+P06    outline growth 1.28, channel mouths    growth alone: no global route           P06_channel_mouths.rst
+       and west rows opened, three            overflow, 41 bins over 65%; west rows
+       placements of F03's netlist            opened: 25,019 overflowing edges
 =====  =====================================  ======================================  ==========================

@@ -19,76 +19,78 @@ the detailed router's remaining violations as white marks.
 
 ## Status
 
-The design is not signed off. The RTL, the bench with coverage, the
-constraints and the flow through placement run in CI from a clean checkout
-(about 25 minutes). The flow continues through the planned clock trees,
-global and detailed routing, a routed timing ECO stage and the final stage
-to GDS, and `make signoff` runs every stage, the sign-off command, the own
-checks and the hand-off views.
+The design is not signed off. The RTL, the bench with coverage and
+mutants, the constraints and the flow through placement run in CI from a
+clean checkout (about 30 minutes). The flow continues through the planned
+clock trees, global and detailed routing, a routed timing ECO stage and the
+final stage to GDS, and `make signoff` runs every stage, the sign-off
+command, the own checks and the hand-off views.
 
-Run F03 took the flow from a clean build folder to GDS at the 45% outline,
-and the sign-off command ran once on the whole layout with `--record`
-(record F03). The verdict was SIGNOFF FAIL, and its one failed check was
-the record check, which asked to remove the pending row that waited for
-the first recorded run; every other miss is on the pending list. The
-run's detailed route was cut off after four iterations with 20,833
-violations, because the stock route still left 5,448 after seven
-iterations and two hours, and its ECO stage was left out. They gather where placement packs the lanes
-region and the notch corner to about 70% and in the street mouth, so the
-DRC, LVS and antenna figures below are those of an unfinished route. The
-run also showed that every flow stage repaired hold with a two-corner view
-in which the register bus crossings read about 1.1 ns pessimistic, and
-filled them with 818 delay cells that cost setup. The flow SDC and the ECO
-stage correct this from commit 8f3ebf8 on, which came after the run's
-trees and routes. On the routed layout the core_clk
-trunk is slow (insertion up to 7.4 ns), because the root buffer's net runs
-500 to 600 um on the default rule through the street mouth.
+Run F04 (flow of commit a4dd01e, record F04) is the current pass. Its
+outline is computed for 45% routed utilization, the channel mouths and the
+notch corner are placed at 41 to 50% density instead of up to 70%, the
+root clock buffer drives the stem alone and the trunk buffers stand 800 um
+apart, and the flow SDC no longer asks for hold repair between core_clk
+and axil_clk. Every regional gate then takes its clock inside 1.2 to
+1.6 ns, global route has no overflow (F03: 76 edges), and repair at global
+route ends with no setup miss and 63 hold buffers (F03: -1.351 ns and 818).
+The stock detailed route converged to 371 violations after ten iterations
+(F03: 5,448 after seven, then stopped), and it was still running when these
+figures were taken, with the ECO and final stages and the sign-off run to
+follow. Until that run is recorded, the sign-off figures below are those of
+run F03, whose route was cut off, and its DRC, LVS and antenna figures are
+those of an unfinished route.
 
-The next work is a lower local density in the lanes region and the notch
-corner, a trunk that is buffered near the root and routed on its own
-layers, a full detailed route with the ECO stage, and then the sign-off run
-again.
+Clock insertion misses its limits by about 0.9 ns (core_clk) and 0.6 ns
+(ddc_clk) already with placement parasitics, because below a gate at 1.2 to
+1.6 ns the gate, the planned levels and the builder's tree take 2.3 to
+2.8 ns at ss. The lanes region is as dense as in F03 (73% at most), the cell
+count is 61,000 against the planned 36,000, and ten mutants survive the
+bench, nine of which change no output port under any sequence that the
+specification allows (verification document, section 9).
 
 The table gives every target against the latest measured figure, with the
 run it comes from.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench runs on RTL | all pass | 15 of 15 items | signoff bench, F03 |
+| Bench runs on RTL | all pass | 15 of 15 items | signoff bench, commit 4baf12d |
 | Bench on the synthesized and final netlists | all pass | 22 of 22 items | signoff gatesim, F03 |
-| Coverage of lines and branches | 90% | 99.3% and 98.8% | signoff coverage, F03 |
-| Mutants, all modules and control | 85% and 70% | 86.7% and 70.0%, 10 survivors without a test yet | signoff mutants, F03 |
-| Gram and solve per channel (fit_cycles) | 4,400 cycles | 3,075 | bench workload run, F03 |
-| Size | about 36,000 cells | 57,111 synthesized at LANES = 2, 61,044 placed and routed | signoff size, open |
+| Coverage of lines and branches | 90% | 99.3% and 98.8% | signoff coverage, commit 4baf12d |
+| Mutants, all modules and control | 85% and 70% | 86.7% and 70.0%, 10 survivors | signoff mutants, commit 4baf12d |
+| Gram and solve per channel (fit_cycles) | 4,400 cycles | 3,075 | bench workload run, commit 4baf12d |
+| Size | about 36,000 cells | 57,111 synthesized at LANES = 2, 61,044 placed and routed | signoff size, F03, open |
 | Equivalence, RTL match, structure, crossings | pass | pass | signoff, F03 |
-| Utilization of the L | 45% | 47.9% routed, 43.3% placed | floorplan check, F03, open |
-| Global route | no overflow | 76 edges after the trees | F03, open |
-| Detailed route | no violation | 15,914 after four iterations (route cut off) | signoff routing, F03, open |
-| Antennas | none | 585 nets, repair left out | signoff antenna, F03, open |
-| Setup, all modes and corners | 0 or better | -2.240 ns at ss in func, 47 endpoints | signoff slack, F03, open |
+| Utilization of the L | 45% | 40.9% placed (F04); 47.9% routed (F03) | floorplan check, open until F04 is routed |
+| Global route | no overflow | 0 edges after the trees and repair | F04 |
+| Detailed route | no violation | 371 after ten iterations, route running | F04, open |
+| Antennas | none | 18 nets after repair at global route (F04); 585 nets (F03) | F04 global route, signoff antenna F03, open |
+| Setup, all modes and corners | 0 or better | +0.004 ns at global route (F04); -2.240 ns at ss in func, 47 endpoints (F03 routed) | F04 flow, signoff slack F03, open |
 | Hold, all modes and corners | 0 or better | met at ss and ff; -0.066 ns at tt (one endpoint); -0.681 ns output hold in shift at ss | signoff slack, F03, open |
 | Recovery and removal | 0 or better | removal -0.063 ns at ss, -0.162 ns at tt | signoff slack, F03, open |
 | Slew and capacitance | Liberty and SDC | 244 slew and 53 capacitance misses at ss | signoff electrical, F03, open |
 | Port register skew | 0.5 ns | 1.602 ns on core_clk at ss | signoff clocks, F03, open |
-| Insertion delay and skew, core_clk | 3.5 and 0.6 ns | 4.02 to 7.38 ns, 2.792 ns | clock report, F03 routed, open |
-| Insertion delay and skew, ddc_clk | 3.0 and 0.5 ns | 2.95 to 3.92 ns, 0.626 ns | clock report, F03 routed, open |
-| Gate clock arrival | 1.2 to 1.6 ns | core_clk gates 2.44 to 2.96 ns, lanes 1.30 to 1.46 ns | clock report, F03 routed, open |
-| Clock slew | 1.0 ns | 1.762 ns at the trunk behind the root | clock report, F03 routed, open |
+| Clock-pin slew at tt | 150 ps | 266 ps | signoff clocks, F03, open |
+| Insertion delay and skew, core_clk | 3.5 and 0.6 ns | 3.64 to 4.37 ns, 0.332 ns (F04 placed); 4.02 to 7.38 ns, 2.792 ns (F03 routed) | clock report, open |
+| Insertion delay and skew, ddc_clk | 3.0 and 0.5 ns | 3.06 to 3.64 ns, 0.244 ns (F04 placed); 2.95 to 3.92 ns, 0.626 ns (F03 routed) | clock report, open |
+| Gate clock arrival | 1.2 to 1.6 ns | 1.26 to 1.54 ns (F04 placed); core_clk gates 2.44 to 2.96 ns (F03 routed) | clock report, open |
+| Clock slew | 1.0 ns | 0.528 ns (F04 placed); 1.762 ns (F03 routed) | clock report, open |
 | Gated flops | 85% or more | 90.6% (6,050 of 6,679) | gated-flops check, F03 |
 | Scan chains | 8, none across a domain | 8 chains shift their patterns, functional inputs toggling | scan-shift check, F03 |
 | Control outputs after reset, four-state | none unknown | none unknown, RTL and final netlist | reset simulation, F03 |
 | Power at the workload | -- | 77.3 mW at tt, 48.5 mW of it in the SRAMs | signoff power, F03 |
 | Static IR drop per rail | 2% | 0.040% (0.73 mV) | signoff ir, F03 |
-| 684 shorts, from the routing violations | clean | 684 shorts, from the routing violations | signoff lvs, F03, open |
-| 12 of 15 rules broken, 5,118 markers (m1.2 spacing 4,039) | clean | 12 of 15 rules broken, 5,118 markers (m1.2 spacing 4,039) | signoff drc, F03, open |
-| Lanes region local density | 65% or less | 44 of 114 bins over, maximum 77% | placement of F03, open |
+| LVS | clean | 684 shorts, from the routing violations | signoff lvs, F03, open |
+| DRC | clean | 12 of 15 rules broken, 5,118 markers (m1.2 spacing 4,039) | signoff drc, F03, open |
+| Lanes region local density | 65% or less | 18 of 52 bins over, maximum 73% | placement of F04, open |
 
 F03 comes from commit ff4148a, with the route's iteration limit and the
-antenna repair set on the command line (record F03). The clock figures
-marked routed use the final stage's SPEF at both corners. Timing figures
-rest on the SRAMs' typical-only Liberty and are estimates, as are power and
-IR drop, which use the specification's 5 mW per SRAM. The open items stand
-in signoff/pending.
+antenna repair set on the command line (record F03), and F04 from commit
+a4dd01e. The clock figures marked routed use the final stage's SPEF at both
+corners, those marked placed the trees with placement parasitics. Timing
+figures rest on the SRAMs' typical-only Liberty and are estimates, as are
+power and IR drop, which use the specification's 5 mW per SRAM. The open
+items stand in signoff/pending.
 
 ## Layout of the repository
 
