@@ -75,9 +75,17 @@ Clock slew, ns              0.466             0.528             1.0
 ==========================  ================  ================  ==============
 
 Every gate now lies inside its window. Insertion still misses its limits
-by 0.87 ns (core_clk) and 0.64 ns (ddc_clk), as in F03: below a gate at
-1.2 to 1.6 ns the gate, the planned levels and the builder's tree take
-about 2.3 to 2.8 ns at ss.
+by 0.87 ns (core_clk) and 0.64 ns (ddc_clk), as in F03. After the trees
+every leaf is padded to the latest one of its tree (core_clk 4.202 ns,
+ddc_clk 3.513 ns), so the farthest branch sets every sink's latency. Before
+the trees the latest core_clk leaves are the SRAM clock pins of the table
+gate (xfer0, xfer2 and xfer3 on the west edge, 1,100 to 1,280 um from the
+gate, 3.57 to 3.62 ns against the leaf target of 2.70 ns) and the solver
+gate's far leaves (3.03 to 3.09 ns against 2.40 ns, up to 1,169 um from
+the copy). A gate copy nearer those pins would need a trunk point that
+reaches them by 1.6 ns, and the west end of the trunk takes its clock at
+2.33 ns. The trees need fewer stages between the root and the far corners
+of the L, which is the next work on them.
 
 3. Global route
 ===============
@@ -119,7 +127,15 @@ Iteration   F04           Minutes     F03           Minutes
 8           860           9.7         --            --
 9           784           9.1         --            --
 10          371           9.8         --            --
+11          254           32.6        --            --
+12          190           29.1        --            --
 ==========  ============  ==========  ============  ==========
+
+From iteration 11 on, most of each iteration ran on one thread, in the
+last few routing windows of the band over the solver store and the notch
+corner. At about a quarter fewer violations for each half hour, the route
+would not have ended within the session, so it was stopped in iteration 13
+(153 violations at 70% of it), after 3 hours 20 minutes.
 
 After iteration 10 the violations left are met1 shorts and spacing (314
 of 371) in three places: the logic band over the solver store's read face

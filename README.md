@@ -34,11 +34,14 @@ apart, and the flow SDC no longer asks for hold repair between core_clk
 and axil_clk. Every regional gate then takes its clock inside 1.2 to
 1.6 ns, global route has no overflow (F03: 76 edges), and repair at global
 route ends with no setup miss and 63 hold buffers (F03: -1.351 ns and 818).
-The stock detailed route converged to 371 violations after ten iterations
-(F03: 5,448 after seven, then stopped), and it was still running when these
-figures were taken, with the ECO and final stages and the sign-off run to
-follow. Until that run is recorded, the sign-off figures below are those of
-run F03, whose route was cut off, and its DRC, LVS and antenna figures are
+The stock detailed route came down to 190 violations after twelve
+iterations (F03: 5,448 after seven), but from iteration 11 on each
+iteration took half an hour, mostly on one thread in the band over the
+solver store and at the notch corner, so it was stopped after 3 hours 20
+minutes. A route of the same global route cut off after seven iterations
+goes on to the final stage and the sign-off run. Until that run is
+recorded, the sign-off figures below are those of run F03, whose route was
+cut off after four iterations, and its DRC, LVS and antenna figures are
 those of an unfinished route.
 
 Clock insertion misses its limits by about 0.9 ns (core_clk) and 0.6 ns
@@ -63,7 +66,7 @@ run it comes from.
 | Equivalence, RTL match, structure, crossings | pass | pass | signoff, F03 |
 | Utilization of the L | 45% | 40.9% placed (F04); 47.9% routed (F03) | floorplan check, open until F04 is routed |
 | Global route | no overflow | 0 edges after the trees and repair | F04 |
-| Detailed route | no violation | 371 after ten iterations, route running | F04, open |
+| Detailed route | no violation | 190 after twelve iterations, stock route stopped | F04, open |
 | Antennas | none | 18 nets after repair at global route (F04); 585 nets (F03) | F04 global route, signoff antenna F03, open |
 | Setup, all modes and corners | 0 or better | +0.004 ns at global route (F04); -2.240 ns at ss in func, 47 endpoints (F03 routed) | F04 flow, signoff slack F03, open |
 | Hold, all modes and corners | 0 or better | met at ss and ff; -0.066 ns at tt (one endpoint); -0.681 ns output hold in shift at ss | signoff slack, F03, open |
