@@ -143,3 +143,178 @@ of 371) in three places: the logic band over the solver store's read face
 notch corner box (x = 1,350 to 1,400 um, y = 600 to 700 um, 62), and the
 west mouth of the south row (x = 550 to 650 um, y = 450 to 550 um, 53). The
 first is where P06 placed face strips that F04 left out.
+
+5. Route cut off after seven iterations
+=======================================
+
+So that this pass reaches sign-off within the session, the same global
+route was routed again in a scratch folder on 10 threads with
+DETAILED_ROUTE_END_ITERATION = 7 and without the detailed router's antenna
+rounds, both on the command line only. Its first seven iterations repeated
+the stock route's counts exactly, and it ended after 113 minutes with 1,308
+violations (F03's cut-off route: 20,833) and 121 nets over an antenna
+ratio (F03: 585).
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1308.
+   [INFO ANT-0002] Found 121 net violations.
+
+Of the 1,308 violations, 1,080 are on met1 (808 shorts, 495 spacing in
+all). The 100 um boxes with the most are the band over the solver store's
+read face (x = 1,900 to 2,100 um, y = 400 to 600 um, 658 in all) and the
+south side of the notch corner (x = 1,300 um, y = 600 to 800 um, 266).
+
+6. Final stage
+==============
+
+The ECO stage was not run on this layout, because its detailed route on a
+layout with 1,308 violations would start the router's schedule again. The
+final stage read the routed database through the density fill stage,
+which only copies it, and wrote the DEF, the netlist, the SPEF and the
+merged GDS. The table gives its cells.
+
+=========================  ==========  ============
+Cells                      Count       Area um2
+=========================  ==========  ============
+Sequential                 6,679       180,083
+Combinational, multi-input 41,341      216,757
+Inverters                  6,587       25,368
+Buffers and repair         3,524       28,117
+Hold buffers               255         2,552
+Clock buffers, inverters   1,890       30,613
+Clock gates                11          248
+Antenna diodes             6,171       15,442
+Taps                       14,763      18,471
+=========================  ==========  ============
+
+The standard-cell area with taps is 517,651 um2, 45.6% of the L less its
+macros, inside the floorplan check's band of 38 to 46% (F03: 47.9%).
+Without the antenna diodes it would be 43.6%. The stage checks on the
+final database pass for the flow SDC and both mode SDCs.
+
+The floorplan and scan check on the final DEF fails on one item, which the
+placed database passed: a hold buffer (hold8113, dlygate4sd3_1) stands
+between the two stages of u_sequencer.u_dwell_ack_sync, whose flops hang
+on two different leaves of the core_clk tree. Repair at the fast corner put
+it there to reach the hold margin of 0.10 ns, and it takes about a
+nanosecond of the first stage's resolution time at ss. The two stages of
+each synchronizer need one leaf, and the net between them must be kept
+from repair.
+
+7. Clock trees after routing
+============================
+
+The clock report on the final database with the final stage's SPEF at
+both corners shows the trunk near its placement figures, where F03's
+slowed by up to 3 ns.
+
+==========================  ================  ================  ================  ==============
+Figure, ss_100C_1v60        F04 placement     F04 routed        F03 routed        Limit
+==========================  ================  ================  ================  ==============
+core_clk insertion, ns      3.64 to 4.37      3.60 to 4.58      4.02 to 7.38      3.5
+core_clk skew, ns           0.332             0.573             2.792             0.6
+ddc_clk insertion, ns       3.06 to 3.64      3.08 to 3.73      2.95 to 3.92      3.0
+ddc_clk skew, ns            0.244             0.310             0.626             0.5
+Gate clocks, early to late  1.26 to 1.54      1.24 to 1.62      1.30 to 2.96      1.2 to 1.6
+Clock slew, ns              0.528             0.597             1.762             1.0
+==========================  ================  ================  ================  ==============
+
+Skew and clock slew now meet their limits, and the gates miss their
+window only at the table gate (1.611 ns) and one lanes copy (1.616 ns).
+Insertion still misses by 1.08 ns and 0.73 ns (section 2).
+
+8. Sign-off
+===========
+
+The sign-off command ran once on the final layout with every check and
+--record, on 10 cores (32 minutes), with the own checks and the hand-off
+views beside it. Its verdict was SIGNOFF OPEN: everything that failed is
+on the pending list.
+
+=============  ========  ==================================================
+Check          Verdict   Figure or first miss
+=============  ========  ==================================================
+lock, design   pass
+bench          pass      15 of 15 items, fit_cycles 3,075
+coverage       pass      99.3% of lines, 98.8% of branches
+mutants        pass      86.7% and 70.0%, the same 10 survivors
+gatesim        pass      22 of 22 items
+size           pass      57,111 cells synthesized
+structure      pass      7 of 7 items
+crossings      pass      9 of 9 items
+equiv, rtl     pass      6 of 6 items each
+placement      pass      4 of 4 items
+macros, grid   pass      11 and 7 items
+routing        open      1,224 router violations (615 met1 shorts, 387 met1
+                         spacing), 252 shorts (F03: 15,914)
+antenna        open      121 nets (F03: 585)
+power          pass      76.8 mW at tt, of which 48.5 mW in the SRAMs
+ir             pass      0.041% (0.73 mV), fed over the met5 pins
+corners        pass
+parasitics     pass
+slack          open      setup -0.668 ns at ss in func (57 endpoints, TNS
+                         -7.89 ns, SRAM read data of u_xfer3); hold in
+                         shift -0.018 ns at ss, -0.013 ns at ff on
+                         s_axil_awaddr; func hold, removal and output hold
+                         met (F03: -2.240 ns, removal -0.063 ns, output
+                         hold -0.681 ns)
+clocks         open      clock-pin slew 311 ps at tt against 150 ps on 127
+                         pins; port register skew 0.594 ns passes (F03:
+                         1.602 ns)
+electrical     open      1,200 pins over the slew limit at ss (worst
+                         u_solver_store.u_macro/din0[7] 2.64 ns), 53 over
+                         capacitance
+sdc            pass      23 of 23 items
+constrained    pass      19 of 19 items
+exceptions     pass      3 of 3 items
+goals          pass      fit_cycles 3,075 against 4,400
+record         n/a       14 figures written to runs/signoff.csv
+lvs            open      72 shorts at the router's met1 shorts (F03: 684)
+drc            open      8 of the 11 checked rules broken, 370 markers
+                         (m1.2 spacing 288, m2.2 56) (F03: 5,118)
+=============  ========  ==================================================
+
+The slew misses are long nets into the SRAMs' data inputs and the 6,171
+antenna diodes on them. The ECO stage's repair_design would have taken
+them, and its timing repair the setup misses, which are the half-cycle
+SRAM reads of the transfer tables at ss.
+
+9. Own checks
+=============
+
+The project's checks ran on the final netlist and layout.
+
+==================================  ========  ===================================
+Check                               Verdict   Figure
+==================================  ========  ===================================
+Gated flops                         pass      6,050 of 6,679 flops, 90.6%
+Four-state reset simulation         pass      RTL and final netlist
+Scan shift through all 8 chains     pass      1,053, 1,053, 1,053, 1,053, 767,
+                                              767, 765 and 167 flops
+Floorplan and scan check            fail      utilization 45.6% passes; a hold
+                                              buffer between the stages of
+                                              u_dwell_ack_sync (section 6)
+Clock report, both modes, ss and    fail      section 7
+ff, final SPEF
+Each check on its bad input         fails     as expected
+==================================  ========  ===================================
+
+The hand-off views were written from this layout: GDS, LEF, netlist, both
+mode SDCs and a Liberty view for each mode at ss, ff and tt, each view in an
+OpenROAD session of its own (37 to 46 s each).
+
+10. Outline
+===========
+
+The routed standard-cell area is 517,651 um2 with taps and diodes, 45.6%
+of the L less its macros, on an L core of 2,844,748 um2 (core box 2,150.0
+x 1,653.8 um) and a die box of 2,170.3 x 1,675.5 um, 3.636 mm2. This is the
+outline that 45% gives for the routed area, and its die area is the
+figure for the die_area goal at RTL freeze.
+
+11. Not run
+===========
+
+The ECO stage, the detailed router's antenna rounds and the rest of the
+stock detailed route did not run on this layout (sections 4 to 6).

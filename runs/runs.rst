@@ -11,7 +11,7 @@ Calibration Runs
 
 The table lists every run that decided something, in order. Timing is at
 ss_100C_1v60 with 5% OCV, the locked uncertainty and the 10% SRAM derate,
-with ideal clocks and placement parasitics, except for F01 and F03, whose
+with ideal clocks and placement parasitics, except for F01, F03 and F04, whose
 figures are sign-off's on the routed layout with extracted parasitics and
 the built trees, and F02, whose figures are the flow's own after repair at global
 route with the flow SDC (its hold figure is scan_en at SCE pins, which the
@@ -20,7 +20,10 @@ an estimate. Area is the standard-cell area with taps. A dash means that the run
 A DRC count with an iteration in parentheses is the detailed router's own
 count after that iteration of a route that was stopped. F03's hold figure
 is the output hold of scan_out in shift at ss; hold between registers is
-met at ss and ff and misses by 0.066 ns at tt on one endpoint.
+met at ss and ff and misses by 0.066 ns at tt on one endpoint. F04's figures are
+sign-off's on its routed layout, its hold figure is s_axil_awaddr into the
+register file in shift at ss, and its cell count leaves out 6,171 antenna
+diodes, whose area is in the area column.
 
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 Run    Stage reached               WNS ns       TNS ns      Hold ns     Overflow  DRC count   Cells  Area um2     Record
@@ -33,6 +36,7 @@ P04    detailed placement          -0.072       -0.07       +0.475      not run 
 F01    final, detailed route cut  -2.099       -154.4      -1.236      77        7,715       59388  499,423      F01_first_full_pass.rst
 F02    route stopped, 45% outline -0.086       -0.1        -0.414      98        45,147 (2)  61055  512,620      F02_second_full_pass.rst
 F03    final, detailed route cut  -2.240       -27.07      -0.681      76        15,914      61044  512,492      F03_third_full_pass.rst
+F04    final, detailed route cut  -0.668       -7.89       -0.018      0         1,224       60287  517,651      F04_fourth_full_pass.rst
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 
 The function runs and the studies are recorded beside them.

@@ -11,11 +11,12 @@ SRAMs, two timed modes (func and shift) and five regional clock gates.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed layout of run F03 at the specification's 45%
-outline, as the flow's final report draws it, reduced with ImageMagick: the
-two memory rows of the west leg, the south row of two transfer tables and
-the solver store, the logic band between them and into the east leg, and
-the detailed router's remaining violations as white marks.
+The picture shows the routed layout of run F04 at the outline computed for
+45% utilization, as the flow's final report draws it, reduced with
+ImageMagick: the two memory rows of the west leg, the south row of two
+transfer tables and the solver store, the logic band between them and into
+the east leg, and the detailed router's remaining violations as white
+marks, over the solver store and at the notch corner.
 
 ## Status
 
@@ -26,31 +27,43 @@ clock trees, global and detailed routing, a routed timing ECO stage and the
 final stage to GDS, and `make signoff` runs every stage, the sign-off
 command, the own checks and the hand-off views.
 
-Run F04 (flow of commit a4dd01e, record F04) is the current pass. Its
-outline is computed for 45% routed utilization, the channel mouths and the
-notch corner are placed at 41 to 50% density instead of up to 70%, the
-root clock buffer drives the stem alone and the trunk buffers stand 800 um
-apart, and the flow SDC no longer asks for hold repair between core_clk
-and axil_clk. Every regional gate then takes its clock inside 1.2 to
-1.6 ns, global route has no overflow (F03: 76 edges), and repair at global
-route ends with no setup miss and 63 hold buffers (F03: -1.351 ns and 818).
+Run F04 (flow of commit a4dd01e, record F04) took the flow from a clean
+build folder to GDS, and the sign-off command ran once on the whole layout
+with `--record`. The verdict was SIGNOFF OPEN: 22 checks pass, and every
+check that fails (routing, antenna, DRC, LVS, slack, clocks, electrical) is
+on the pending list. Its outline is computed for 45% routed utilization
+(45.6% measured), the channel mouths and the notch corner are placed at 41
+to 50% density instead of up to 70%, the root clock buffer drives the stem
+alone and the trunk buffers stand 800 um apart, and the flow SDC no longer
+asks for hold repair between core_clk and axil_clk. Global route has no
+overflow (F03: 76 edges), and on the routed layout core_clk skew is
+0.573 ns and clock slew 0.597 ns (F03: 2.79 ns and 1.76 ns), the port
+register skew passes, and setup misses by 0.668 ns at ss on the SRAM read
+paths of one transfer table (F03: 2.240 ns).
+
 The stock detailed route came down to 190 violations after twelve
 iterations (F03: 5,448 after seven), but from iteration 11 on each
 iteration took half an hour, mostly on one thread in the band over the
-solver store and at the notch corner, so it was stopped after 3 hours 20
-minutes. A route of the same global route cut off after seven iterations
-goes on to the final stage and the sign-off run. Until that run is
-recorded, the sign-off figures below are those of run F03, whose route was
-cut off after four iterations, and its DRC, LVS and antenna figures are
-those of an unfinished route.
+solver store's read face and at the notch corner, so it was stopped. The
+layout comes from a route of the same global route cut off after seven
+iterations, with 1,224 router violations, 370 DRC markers, 72 LVS shorts
+and 121 antenna nets (F03: 15,914, 5,118, 684 and 585), and without the ECO
+stage, whose repair_design would take most of the 1,200 slew misses. A
+hold buffer that repair put between the two stages of one synchronizer
+fails the own floorplan and scan check on the final layout.
 
-Clock insertion misses its limits by about 0.9 ns (core_clk) and 0.6 ns
-(ddc_clk) already with placement parasitics, because below a gate at 1.2 to
-1.6 ns the gate, the planned levels and the builder's tree take 2.3 to
-2.8 ns at ss. The lanes region is as dense as in F03 (73% at most), the cell
-count is 61,000 against the planned 36,000, and ten mutants survive the
-bench, nine of which change no output port under any sequence that the
-specification allows (verification document, section 9).
+Clock insertion misses its limits by about 1.1 ns (core_clk) and 0.7 ns
+(ddc_clk), already with placement parasitics, because every leaf is padded
+to the latest one and the table gate's SRAM pins on the west edge lie 1.1
+to 1.3 mm from the gate. The lanes region is as dense as in F03 (73% at
+most), the cell count is 60,000 against the planned 36,000, and ten mutants
+survive the bench, nine of which change no output port under any sequence
+that the specification allows (verification document, section 9).
+
+The next work is the face of the solver store and the notch corner for the
+detailed router, the two stages of each synchronizer on one leaf, a full
+detailed route with the ECO stage, fewer clock stages to the far corners of
+the L, and the clock-pin slew at tt.
 
 The table gives every target against the latest measured figure, with the
 run it comes from.
@@ -58,42 +71,41 @@ run it comes from.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Bench runs on RTL | all pass | 15 of 15 items | signoff bench, commit 4baf12d |
-| Bench on the synthesized and final netlists | all pass | 22 of 22 items | signoff gatesim, F03 |
+| Bench on the synthesized and final netlists | all pass | 22 of 22 items | signoff gatesim, F04 |
 | Coverage of lines and branches | 90% | 99.3% and 98.8% | signoff coverage, commit 4baf12d |
 | Mutants, all modules and control | 85% and 70% | 86.7% and 70.0%, 10 survivors | signoff mutants, commit 4baf12d |
 | Gram and solve per channel (fit_cycles) | 4,400 cycles | 3,075 | bench workload run, commit 4baf12d |
-| Size | about 36,000 cells | 57,111 synthesized at LANES = 2, 61,044 placed and routed | signoff size, F03, open |
-| Equivalence, RTL match, structure, crossings | pass | pass | signoff, F03 |
-| Utilization of the L | 45% | 40.9% placed (F04); 47.9% routed (F03) | floorplan check, open until F04 is routed |
+| Size | about 36,000 cells | 57,111 synthesized at LANES = 2, 60,287 placed and routed (diodes apart) | signoff size, F04, open |
+| Equivalence, RTL match, structure, crossings | pass | pass | signoff, F04 |
+| Utilization of the L | 45% | 45.6% routed, with 15,442 um2 of antenna diodes | floorplan check, F04 |
 | Global route | no overflow | 0 edges after the trees and repair | F04 |
-| Detailed route | no violation | 190 after twelve iterations, stock route stopped | F04, open |
-| Antennas | none | 18 nets after repair at global route (F04); 585 nets (F03) | F04 global route, signoff antenna F03, open |
-| Setup, all modes and corners | 0 or better | +0.004 ns at global route (F04); -2.240 ns at ss in func, 47 endpoints (F03 routed) | F04 flow, signoff slack F03, open |
-| Hold, all modes and corners | 0 or better | met at ss and ff; -0.066 ns at tt (one endpoint); -0.681 ns output hold in shift at ss | signoff slack, F03, open |
-| Recovery and removal | 0 or better | removal -0.063 ns at ss, -0.162 ns at tt | signoff slack, F03, open |
-| Slew and capacitance | Liberty and SDC | 244 slew and 53 capacitance misses at ss | signoff electrical, F03, open |
-| Port register skew | 0.5 ns | 1.602 ns on core_clk at ss | signoff clocks, F03, open |
-| Clock-pin slew at tt | 150 ps | 266 ps | signoff clocks, F03, open |
-| Insertion delay and skew, core_clk | 3.5 and 0.6 ns | 3.64 to 4.37 ns, 0.332 ns (F04 placed); 4.02 to 7.38 ns, 2.792 ns (F03 routed) | clock report, open |
-| Insertion delay and skew, ddc_clk | 3.0 and 0.5 ns | 3.06 to 3.64 ns, 0.244 ns (F04 placed); 2.95 to 3.92 ns, 0.626 ns (F03 routed) | clock report, open |
-| Gate clock arrival | 1.2 to 1.6 ns | 1.26 to 1.54 ns (F04 placed); core_clk gates 2.44 to 2.96 ns (F03 routed) | clock report, open |
-| Clock slew | 1.0 ns | 0.528 ns (F04 placed); 1.762 ns (F03 routed) | clock report, open |
-| Gated flops | 85% or more | 90.6% (6,050 of 6,679) | gated-flops check, F03 |
-| Scan chains | 8, none across a domain | 8 chains shift their patterns, functional inputs toggling | scan-shift check, F03 |
-| Control outputs after reset, four-state | none unknown | none unknown, RTL and final netlist | reset simulation, F03 |
-| Power at the workload | -- | 77.3 mW at tt, 48.5 mW of it in the SRAMs | signoff power, F03 |
-| Static IR drop per rail | 2% | 0.040% (0.73 mV) | signoff ir, F03 |
-| LVS | clean | 684 shorts, from the routing violations | signoff lvs, F03, open |
-| DRC | clean | 12 of 15 rules broken, 5,118 markers (m1.2 spacing 4,039) | signoff drc, F03, open |
+| Detailed route | no violation | 1,224 after seven iterations (route cut off); the stock route was stopped at 190 after twelve | signoff routing, F04, open |
+| Antennas | none | 121 nets | signoff antenna, F04, open |
+| Setup, all modes and corners | 0 or better | -0.668 ns at ss in func, 57 endpoints | signoff slack, F04, open |
+| Hold, all modes and corners | 0 or better | met in func at ss, tt and ff; -0.018 ns (ss) and -0.013 ns (ff) on s_axil_awaddr in shift | signoff slack, F04, open |
+| Recovery and removal | 0 or better | met | signoff slack, F04 |
+| Slew and capacitance | Liberty and SDC | 1,200 slew and 53 capacitance misses at ss, ECO stage not run | signoff electrical, F04, open |
+| Port register skew | within 300 ps or 2% of the period of the mean (500 ps or 3% with macros) | 0.594 ns, passes | signoff clocks, F04 |
+| Clock-pin slew at tt | 150 ps | 311 ps on 127 of 6,679 pins | signoff clocks, F04, open |
+| Insertion delay and skew, core_clk | 3.5 and 0.6 ns | 3.60 to 4.58 ns, 0.573 ns | clock report, F04 routed, open |
+| Insertion delay and skew, ddc_clk | 3.0 and 0.5 ns | 3.08 to 3.73 ns, 0.310 ns | clock report, F04 routed, open |
+| Gate clock arrival | 1.2 to 1.6 ns | 1.24 to 1.62 ns (table gate 1.611, one lanes copy 1.616) | clock report, F04 routed, open |
+| Clock slew | 1.0 ns | 0.597 ns | clock report, F04 routed |
+| Gated flops | 85% or more | 90.6% (6,050 of 6,679) | gated-flops check, F04 |
+| Scan chains | 8, none across a domain, no synchronizer split | 8 chains shift their patterns; a hold buffer between the stages of one synchronizer | scan-shift and floorplan checks, F04, open |
+| Control outputs after reset, four-state | none unknown | none unknown, RTL and final netlist | reset simulation, F04 |
+| Power at the workload | -- | 76.8 mW at tt, 48.5 mW of it in the SRAMs | signoff power, F04 |
+| Static IR drop per rail | 2% | 0.041% (0.73 mV) | signoff ir, F04 |
+| LVS | clean | 72 shorts, from the routing violations | signoff lvs, F04, open |
+| DRC | clean | 8 of 11 rules broken, 370 markers (m1.2 spacing 288) | signoff drc, F04, open |
 | Lanes region local density | 65% or less | 18 of 52 bins over, maximum 73% | placement of F04, open |
 
-F03 comes from commit ff4148a, with the route's iteration limit and the
-antenna repair set on the command line (record F03), and F04 from commit
-a4dd01e. The clock figures marked routed use the final stage's SPEF at both
-corners, those marked placed the trees with placement parasitics. Timing
-figures rest on the SRAMs' typical-only Liberty and are estimates, as are
-power and IR drop, which use the specification's 5 mW per SRAM. The open
-items stand in signoff/pending.
+F04 comes from commit a4dd01e, with the detailed route's iteration limit
+and its antenna rounds set on the command line and the tree stage run in a
+scratch folder on 4 threads (record F04). The clock figures use the final
+stage's SPEF at both corners. Timing figures rest on the SRAMs' typical-only
+Liberty and are estimates, as are power and IR drop, which use the
+specification's 5 mW per SRAM. The open items stand in signoff/pending.
 
 ## Layout of the repository
 
