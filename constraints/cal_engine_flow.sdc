@@ -49,3 +49,15 @@ set_false_path -hold -from $mode_pins
 # met hold by 0.08 ns at ff and 0.69 ns at ss after the trees of run F03.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks axil_clk]
 set_false_path -hold -from [get_clocks axil_clk] -to [get_clocks core_clk]
+
+# ------------------------------------------------------------------------------
+# Register bus inputs, hold in shift mode
+# ------------------------------------------------------------------------------
+
+# In shift mode the functional inputs count from scan_clk's mean arrival,
+# which lies earlier than axil_clk's (3.89 against 4.28 ns at ss after
+# routing in run F04), so the register bus inputs' hold binds there and not
+# in func: s_axil_awaddr to u_regs missed it by 0.018 ns at ss and 0.013 ns
+# at ff in run F04's sign-off. The flow times those inputs' hold 0.40 ns
+# earlier, so that repair covers both modes. The sign-off SDCs keep 0.
+set_input_delay {*}$axil_io -min -0.400 $axil_in

@@ -88,6 +88,17 @@ export CAL_SPARSE_SITES    = 65
 export CAL_MOUTH_DEPTH     = 60
 export CAL_MOUTH_MARGIN    = 80
 export CAL_FACE_DEPTH      = 0
+# Router hot spots (flow/scripts/channels.tcl): share of sites (%) over the
+# east part of each south-row memory's read face, to a depth in um (0: no
+# strips), and round the notch corner (south and east reach from the
+# corner, um). With strips of 70 um and the notch box reaching 200 and
+# 120 um, both at 50%, the placer's target rose from 0.709 to 0.751, the
+# band was placed at up to 77% and global route overflowed 2,053 edges
+# (record F05, section 1), so the notch box keeps F04's mouth box and the
+# strips are off.
+export CAL_HOT_SITES       = 65
+export CAL_READ_FACE_DEPTH = 0
+export CAL_NOTCH_BOX       = 60 80
 
 # Timing repair before placement only sees unbuffered reset and scan enable
 # nets of thousands of sinks; the flow removes synthesis buffers instead.
@@ -133,8 +144,14 @@ export TNS_END_PERCENT     = 100
 # ------------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
-export CAL_GRT_ADJUST_MET1 = 0.25
-export CAL_GRT_ADJUST_MET2 = 0.20
+# In run F04 the detailed router's last violations were met1 shorts and
+# spacing among small cells, where global route had put 45% of met1's
+# capacity to use. Global routes alone on F04's tree database (study G05):
+# met1 and met2 at 0.55 and 0.25 leave no overflow and cut met1's demand by
+# 30% for 2.3% more wire; 0.65 and 0.30 overflowed 200 edges on met3 and
+# met4, and any derating of met3 or met4 overflowed between the memories.
+export CAL_GRT_ADJUST_MET1 = 0.55
+export CAL_GRT_ADJUST_MET2 = 0.25
 export CAL_GRT_ADJUST_MET3 = 0.00
 export CAL_GRT_ADJUST_MET4 = 0.00
 # The placed fourth arrangement needs about 21 iterations to clear its last
@@ -188,6 +205,11 @@ export CAL_GATE_REACH      = 1200
 export CAL_GATE_COPY_FLOPS = 800
 export CAL_LEAF_SINKS      = 60
 export CAL_LEAF_EXTENT     = 800
+# Below a gate copy or tap, leaf groups are halved until none spans more
+# than this (half perimeter, um; 0: no limit). At 400 um the middle buffers
+# drove up to 11 leaves, and on F05's first placement insertion rose by
+# 0.23 ns and slew at the leaf inputs to 0.765 ns (record F05, section 1).
+export CAL_LEAF_SPAN       = 0
 export CAL_GATE_LOAD       = 500
 export CAL_LEVEL_FANOUT    = 6
 # Ungated sinks within the link distance (um) share a tap, up to the count.

@@ -77,15 +77,16 @@ set mouth_depth  $::env(CAL_MOUTH_DEPTH)
 set mouth_margin $::env(CAL_MOUTH_MARGIN)
 set face_depth   $::env(CAL_FACE_DEPTH)
 
-proc sparse_box {x0 y0 x1 y1} {
-    if {$::env(CAL_SPARSE_SITES) >= 100} return
+proc sparse_box {x0 y0 x1 y1 {sites ""}} {
+    if {$sites eq ""} { set sites $::env(CAL_SPARSE_SITES) }
+    if {$sites >= 100} return
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
     $blockage setSoft
-    $blockage setMaxDensity $::env(CAL_SPARSE_SITES)
-    puts [format "channels: %s%% of sites from %.1f %.1f to %.1f %.1f" $::env(CAL_SPARSE_SITES) $x0 $y0 $x1 $y1]
+    $blockage setMaxDensity $sites
+    puts [format "channels: %s%% of sites from %.1f %.1f to %.1f %.1f" $sites $x0 $y0 $x1 $y1]
 }
 
 proc macro_box {name} {
@@ -117,12 +118,42 @@ foreach {row side} {south north lower south} {
         } else {
             continue
         }
-        set top [expr {$edge + $mouth_depth}]
-        if {$gap_x1 == $core_nx} { set top $core_ny }
-        sparse_box [expr {$x1 - $mouth_margin}] [expr {$edge - $mouth_depth}] [expr {$gap_x1 + $mouth_margin}] $top
+        if {$gap_x1 == $core_nx} {
+            # The notch corner: a hot spot, see below
+            lassign $::env(CAL_NOTCH_BOX) south east
+            sparse_box [expr {$x1 - $mouth_margin}] [expr {min($edge - $mouth_depth, $core_ny - $south)}] \
+                [expr {$core_nx + max($mouth_margin, $east)}] $core_ny $::env(CAL_HOT_SITES)
+            continue
+        }
+        sparse_box [expr {$x1 - $mouth_margin}] [expr {$edge - $mouth_depth}] [expr {$gap_x1 + $mouth_margin}] [expr {$edge + $mouth_depth}]
     }
 }
 
 # The solver store's write face lies on the south edge channel.
 lassign [macro_box [lindex [dict get $row_names south] end]] x0 y0 x1 y1
 sparse_box $x0 $core_y0 $core_x1 $y0
+
+# Router hot spots
+
+# In run F04 the detailed router's last violations, mostly met1 shorts and
+# spacing among small logic cells placed at 55 to 65%, gathered in two kinds
+# of place. One is the band over the east part of a south-row memory's read
+# face, between the upper half of its dout1 pins and its addr1 pins, all on
+# met4: about 400 of 1,308 violations after seven iterations lay in one
+# 50 um square there over the solver store, and 100 over the first transfer
+# table. The other is the band at the notch corner, where the channel along
+# the notch's west edge and the core_clk trunk round the corner meet the
+# band. The notch corner's mouth box above reaches further south and east,
+# and each read face gets a strip from its dout1[16] pin east to the next
+# mouth box or the macro's end, to the read face depth; both keep a lower
+# share of sites.
+set names [dict get $row_names south]
+for {set i 0} {$i < [llength $names] && $::env(CAL_READ_FACE_DEPTH) > 0} {incr i} {
+    set name [lindex $names $i]
+    lassign [macro_box $name] x0 y0 x1 y1
+    set pin [[[ord::get_db_block] findInst $name] findITerm "dout1\[16\]"]
+    if {$pin eq "NULL"} { error "channels: $name has no dout1\[16\]" }
+    set start [expr {[[$pin getBBox] xMin] / double($fp_dbu)}]
+    set end [expr {$i + 1 < [llength $names] ? $x1 - $mouth_margin : $x1}]
+    sparse_box $start $y1 $end [expr {$y1 + $::env(CAL_READ_FACE_DEPTH)}] $::env(CAL_HOT_SITES)
+}

@@ -289,6 +289,22 @@ proc clock_trunks::extent {sinks} {
                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
+# Groups halved until none spans more than the leaf span (half perimeter,
+# um), so that outlying sinks get a leaf of their own. In run F04 a leaf of
+# the solver gate spread over 578 by 680 um, and the tree builder's buffer
+# below it drove 14 far flops with up to 311 ps of slew at tt.
+proc clock_trunks::spread {groups} {
+    set result {}
+    foreach group $groups {
+        if {[llength $group] < 2 || $::env(CAL_LEAF_SPAN) <= 0 || [extent $group] <= $::env(CAL_LEAF_SPAN)} {
+            lappend result $group
+        } else {
+            lappend result {*}[spread [bisect $group 2]]
+        }
+    }
+    return $result
+}
+
 proc clock_trunks::compact {sinks} {
     return [expr {[llength $sinks] <= $::env(CAL_LEAF_SINKS) && [extent $sinks] <= $::env(CAL_LEAF_EXTENT)}]
 }
@@ -349,7 +365,7 @@ proc clock_trunks::levels {name net sinks x y} {
         set feed $net
         if {$middles > 1} { set feed [buffer $trunk_master ${name}_[incr index] {*}[centroid $middle] $net] }
         set part 0
-        foreach group [bisect $middle [expr {int(ceil([llength $middle] / double($::env(CAL_LEAF_SINKS))))}]] {
+        foreach group [spread [bisect $middle [expr {int(ceil([llength $middle] / double($::env(CAL_LEAF_SINKS))))}]]] {
             lappend leaves {*}[leaf ${name}_${index}_[incr part]_leaf $feed $group]
         }
     }
@@ -790,6 +806,42 @@ foreach pin [list [$divider findITerm CLK] [$mux findITerm A1]] {
 lappend taps [dict create name axil_mux tree core_clk x $dx y $dy pin [$mux getName]/A1 \
     pads {} measure [list [$mux getName]/A1] target 0 follow [$mux getName]/A0]
 set axil_leaves [clock_trunks::levels clock_axil $axil_net [clock_trunks::sinks_of $axil_net] $dx $dy]
+
+# Synchronizers: both stages hang on the first stage's leaf, so that the
+# tree builder's part below one leaf is all the skew between them, and the
+# net from the first stage's Q to the second stage stays kept from repair
+# (flow/scripts/sync_nets.tcl, marked after placement), so that no hold
+# buffer goes between the stages and the first stage keeps its whole period
+# to resolve. In run F04 hold repair put a delay cell between
+# the stages of a synchronizer whose flops sat on two leaves.
+set leaf_nets [concat [lmap leaf $leaves {lindex $leaf 2}] [lmap leaf $axil_leaves {lindex $leaf 1}]]
+set paired 0
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match *sync_stage1* [$inst getName]]} continue
+    if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
+    set q_net [[$inst findITerm Q] getNet]
+    set seconds {}
+    foreach iterm [$q_net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D"} { lappend seconds [$iterm getInst] }
+    }
+    if {[llength $seconds] != 1} { error "clock_trunks: [$inst getName] drives [llength $seconds] D pins, one expected" }
+    set second [lindex $seconds 0]
+    set first_clock [[$inst findITerm CLK] getNet]
+    set second_pin [$second findITerm CLK]
+    if {[$second_pin getNet] ne $first_clock} {
+        if {$first_clock ni $leaf_nets || [$second_pin getNet] ni $leaf_nets} {
+            error "clock_trunks: [$inst getName] and [$second getName] are clocked from [$first_clock getName] and [[$second_pin getNet] getName], not from two leaves"
+        }
+        $second_pin disconnect
+        $second_pin connect $first_clock
+        incr moved
+    }
+    $q_net setDoNotTouch 1
+    incr paired
+}
+puts "clock_trunks: $paired synchronizers on one leaf each ($moved second stages moved), first stage nets kept from repair"
+lappend report_lines [format "synchronizers %d, second stages moved to the first stage's leaf %d" $paired $moved]
 
 # Every leaf is padded to its tree's time, an SRAM clock pin by the tree
 # builder's leaf stage less.

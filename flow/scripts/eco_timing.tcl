@@ -75,9 +75,12 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+source $::env(CAL_FLOW_SCRIPTS)/sync_nets.tcl
+cal_keep_sync_nets 1
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
+cal_keep_sync_nets 0
 
 # Unchanged cells are locked while the new and resized ones are legalized.
 set locked {}

@@ -256,3 +256,8 @@ foreach gate $gates {
 close $report
 
 estimate_parasitics -placement
+
+# Synchronizer nets carry no cell from here on (flow/scripts/sync_nets.tcl);
+# the chains above are stitched, so nothing else connects to them.
+source $::env(CAL_FLOW_SCRIPTS)/sync_nets.tcl
+cal_keep_sync_nets 1
