@@ -120,6 +120,10 @@ export IO_PLACER_V         = met2
 # Scan
 # ------------------------------------------------------------------------------
 
+# Memories whose read data registers go beside their dout pins after global
+# placement (flow/scripts/post_global_place.tcl, study P07); none in run F05.
+export CAL_READ_REGISTER_MACROS =
+
 # Chains by clock domain; scan_in and scan_out bits are taken in this order.
 export CAL_SCAN_CHAINS     = core_clk 4 ddc_clk 3 axil_clk 1
 

@@ -43,6 +43,90 @@ proc clock_domain {net} {
 }
 
 # ------------------------------------------------------------------------------
+# Memory read registers
+# ------------------------------------------------------------------------------
+
+# Each memory's read data register loads on the rising edge after the
+# falling edge at which the macro's output becomes valid, so its path from
+# the dout pin has half a period. In runs F04 and F05 the registers of the
+# west leg's upper row (u_xfer3, u_target) were placed up to 1.4 mm from
+# their macros, at the edge of the soft blockage over the west leg's rows,
+# and those paths missed setup by up to 1.0 ns after the trees. Each read
+# data register, and the cells and buffers between its dout pin and its D
+# pin, go beside the pin just outside the macro face; legalization takes
+# them from there. What the register drives has a whole period. The macros
+# are named in CAL_READ_REGISTER_MACROS; with all seven, global route
+# overflowed about ten times as many edges (study P07).
+
+# Cells from a net forward to a read data register's D pin, at most the
+# depth deep: returns {register cells} or {} when no register is reached.
+proc read_path {net prefix depth} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+            if {[string match ${prefix}.rdata* $name] && [[$iterm getMTerm] getName] eq "D"} {
+                return [list $inst {}]
+            }
+            continue
+        }
+        if {$depth <= 0} continue
+        set out [driver_output $inst]
+        if {$out eq "NULL"} continue
+        set found [read_path $out $prefix [expr {$depth - 1}]]
+        if {[llength $found]} { return [list [lindex $found 0] [concat [list $inst] [lindex $found 1]]] }
+    }
+    return {}
+}
+
+proc driver_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+set moved 0
+set report [open $::env(REPORTS_DIR)/read_registers.txt w]
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    if {[$macro getName] ni $::env(CAL_READ_REGISTER_MACROS)} continue
+    set prefix [string map {.u_macro ""} [$macro getName]]
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set found [read_path [$iterm getNet] [string map {[ \\[ ] \\]} $prefix] 6]
+        if {![llength $found]} continue
+        lassign $found register cells
+        set pin [$iterm getBBox]
+        set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set gap [expr {4 * $dbu}]
+        # The face nearest to the pin's centre
+        set faces [list [list north [expr {abs([$box yMax] - $py)}]] [list south [expr {abs($py - [$box yMin])}]] \
+                        [list east [expr {abs([$box xMax] - $px)}]] [list west [expr {abs($px - [$box xMin])}]]]
+        switch [lindex [lsort -integer -index 1 $faces] 0 0] {
+            north { set x $px; set y [expr {[$box yMax] + $gap}] }
+            south { set x $px; set y [expr {[$box yMin] - $gap - 3 * 2720}] }
+            east  { set x [expr {[$box xMax] + $gap}]; set y $py }
+            west  { set x [expr {[$box xMin] - $gap - 20 * $dbu}]; set y $py }
+        }
+        foreach inst [concat $cells [list $register]] {
+            if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr moved
+        }
+        puts $report [format "%-40s %-10s %3d cells to %8.1f %8.1f" [$register getName] [[$iterm getMTerm] getName] \
+            [expr {[llength $cells] + 1}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+}
+close $report
+puts "read registers: $moved cells moved beside their macros' dout pins"
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 
