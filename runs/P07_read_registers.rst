@@ -28,27 +28,36 @@ tree stage ran from F05's floorplan on 4 threads (the flow runs on 12, so
 the global placement itself also differs), and a global route alone with
 the G05 adjustments ran on the tree database.
 
-====================================  ==============  ==============
-Figure                                F05             P07
-====================================  ==============  ==============
-Setup before repair after the trees   -2.163 ns       -0.059 ns
-Setup after that repair               -0.460 ns       +0.079 ns
-Hold buffers after the trees          303             403
-Detailed placement HPWL               1,901,066 um    2,027,031 um
-Global route overflow, 30 iterations  78 (first run)  773
-Global route demand                   362,923         393,447
-====================================  ==============  ==============
+A second trial, P07b, moved only the upper west-leg row's registers
+(u_xfer3 and u_target, 194 cells) and ran on 12 threads like the flow.
+
+====================================  ==============  ==============  ==============
+Figure                                F05             P07             P07b
+====================================  ==============  ==============  ==============
+Setup before repair after the trees   -2.163 ns       -0.059 ns       -0.004 ns
+Setup after that repair               -0.460 ns       +0.079 ns       0.000 ns
+Hold buffers after the trees          303             403             435
+Detailed placement HPWL               1,901,066 um    2,027,031 um    2,002,051 um
+Global route overflow, 30 iterations  78 (first run)  773             627
+Global route demand                   362,923         393,447         387,730
+====================================  ==============  ==============  ==============
 
 2. Reading
 ==========
 
 With the registers at the faces the half-cycle read paths meet setup after
-the trees, and the worst path left is no longer a memory read. But the
-global route overflowed about ten times as many edges, most round the
+the trees, and the worst path left is no longer a memory read. But global
+route overflowed eight to ten times as many edges: in P07 most round the
 lower west-leg row (u_xfer2 and u_coef_store, both mirrored, whose read
-faces look south onto the band) and over the coefficient store, where the
-registers' outputs now leave the face for their loads across the band. The
-two runs' global placements differ (thread count), so the trial does not
-separate the two causes. The move is not taken into the flow yet: the next
-trial keeps it to the upper west-leg row (u_xfer3, u_target), whose
-registers were the far ones, and runs at the flow's thread count.
+faces look south onto the band) and over the coefficient store, in P07b
+along the west edge channel (x = 0 to 100 um, y = 700 to 1,100 um) and the
+channel on the notch's west edge (x = 1,300 um), the ways out of the west
+leg, and round the coefficient store. The placement's
+wire grew by 5 to 7%, also in P07b, whose global placement ran on the
+flow's thread count, so that it should differ from F05's by the move of 194
+cells. The registers' outputs now leave the faces of the west leg for
+loads across the band, through the same corridors that limit its global
+route (study G01). The move stays an option (CAL_READ_REGISTER_MACROS,
+empty in the flow); the read paths of the upper row need room for their
+registers that the corridors can serve, or a different side of the macro
+toward the band.

@@ -67,4 +67,14 @@ P05    one site of cell padding in global     the lanes region denser: 51 of 111
 P06    outline growth 1.28, channel mouths    growth alone: no global route           P06_channel_mouths.rst
        and west rows opened, three            overflow, 41 bins over 65%; west rows
        placements of F03's netlist            opened: 25,019 overflowing edges
+G05    global route layer adjustments on      met1 0.55, met2 0.25: no overflow,      G05_layer_adjustment.rst
+       F04's tree database, six settings      met1 demand -30%, wire +2.3%; any
+                                              met3 or met4 derating overflows
+C03    leaf span limit, smaller gate copies   none lowers insertion or skew; the      C03_leaf_span_and_copies.rst
+       and copies by span, five tree stages   latest leaves stay the table gate's
+                                              SRAM pins on the west edge
+P07    memory read registers moved beside     setup after the trees -0.460 to         P07_read_registers.rst
+       their dout pins, all seven memories    +0.079 ns (all) and 0.000 ns (upper
+       and the upper west-leg row             row), but global route overflow 773
+                                              and 627 edges against 78
 =====  =====================================  ======================================  ==========================
