@@ -32,12 +32,12 @@ Engine Verification document describes each bench run named here.
      - At 45% utilization the west leg leaves too little room between macro columns, so the lanes would sit at about 70% local density.
      - serious
      - Outline computed from the first synthesis at 45%. The macro arrangement is the main floorplan task, with the lanes region at 65% or less.
-     - Runs P01 to P03, A02 and A03: the fourth arrangement routes at the 45% outline once every memory top edge lies within 0.4 um above a global-route tile boundary, and run F03 leaves 76 overflowing edges after the trees. Run F04, with the outline computed for 45% routed utilization (45.6% measured) and thinned channel mouths, has none (study P06). The lanes region still has 18 of its 52 bins of 50 um above 65% in the placement of F03 and F04, maximum 73% (open).
+     - Runs P01 to P03, A02 and A03: the fourth arrangement routes at the 45% outline once every memory top edge lies within 0.4 um above a global-route tile boundary, and run F03 leaves 76 overflowing edges after the trees. Run F04, with the outline computed for 45% routed utilization (45.6% measured) and thinned channel mouths, has none (study P06). Run F05 took F04's placement over and routes with no detailed router violation. The lanes region still has 18 of its 52 bins of 50 um above 65% in the placement of F03 and F04, maximum 73%, and thinning the router's hot spots raised it to 85% (record F05, open).
    * - R3
      - A core reset alone stops axil_clk in mid-transfer and restarts it at an arbitrary phase.
      - serious
      - The divider is cleared only while both core_rst_n and axil_rst_n are asserted. The first axil_clk edge after a power-on release is fixed in the specification.
-     - Bench run bus (core reset in each cycle of a read and of a write), passing. Sign-off timing ran at ss and ff on the routed layout of run F03, which misses setup on 47 endpoints at ss (open).
+     - Bench run bus (core reset in each cycle of a read and of a write), passing. Sign-off timing ran at ss, tt and ff on the routed layout of run F05, which meets hold in both modes and misses setup on 53 endpoints at ss, all SRAM half-cycle reads (open).
    * - R4
      - Different resets on the two sides of the result FIFO replay stale words or write garbage.
      - serious
@@ -57,7 +57,7 @@ Engine Verification document describes each bench run named here.
      - Gates on a trunk confined to the east side give far sinks 3.3 to 3.9 ns of insertion.
      - serious
      - West branch of the core trunk. Each gate near the centroid of its sinks.
-     - Run F01 (first trunk script, west branch built): core_clk insertion up to 5.82 ns. Run C02 (planned trees, split gates, trunk buffers 600 um apart, on the F02 placement): core_clk 3.67 to 4.53 ns, and the SRAM clock pins at the far ends of the L set the latest leaf. Run F03 routed: core_clk 4.02 to 7.38 ns, with the root buffer's net routed through the street mouth. Run F04 (root buffer driving the stem alone, trunk buffers 800 um apart): core_clk 3.64 to 4.37 ns with placement parasitics and 3.60 to 4.58 ns routed, skew 0.573 ns (open).
+     - Run F01 (first trunk script, west branch built): core_clk insertion up to 5.82 ns. Run C02 (planned trees, split gates, trunk buffers 600 um apart, on the F02 placement): core_clk 3.67 to 4.53 ns, and the SRAM clock pins at the far ends of the L set the latest leaf. Run F03 routed: core_clk 4.02 to 7.38 ns, with the root buffer's net routed through the street mouth. Run F04 (root buffer driving the stem alone, trunk buffers 800 um apart): core_clk 3.64 to 4.37 ns with placement parasitics and 3.60 to 4.58 ns routed, skew 0.573 ns. Run F05 (same trees, met1 and met2 derated at global route): 3.64 to 4.75 ns routed, skew 0.689 ns; a leaf span limit and more gate copies did not lower insertion (study C03, open).
    * - R8
      - A decoded lanes enable glitches into its synchronizer.
      - moderate
@@ -82,7 +82,7 @@ Engine Verification document describes each bench run named here.
      - One lanes gate cannot reach 2,000 or more flops in time.
      - serious
      - Gates take their clock at 1.2 to 1.3 ns, planned subtrees, split gates if needed.
-     - Run C02: the lanes gate's three copies take their clock at 1.28 to 1.48 ns, and ddc_clk reaches its sinks at 3.01 to 3.57 ns with 0.233 ns of skew, against 3.0 ns. Run F03 routed: lanes gates 1.30 to 1.46 ns, ddc_clk 2.95 to 3.92 ns with 0.626 ns of skew. Run F04 with placement parasitics: every gate copy 1.26 to 1.54 ns, early to late, ddc_clk 3.06 to 3.64 ns with 0.244 ns of skew; routed: gates 1.24 to 1.62 ns, ddc_clk 3.08 to 3.73 ns with 0.310 ns (open).
+     - Run C02: the lanes gate's three copies take their clock at 1.28 to 1.48 ns, and ddc_clk reaches its sinks at 3.01 to 3.57 ns with 0.233 ns of skew, against 3.0 ns. Run F03 routed: lanes gates 1.30 to 1.46 ns, ddc_clk 2.95 to 3.92 ns with 0.626 ns of skew. Run F04 with placement parasitics: every gate copy 1.26 to 1.54 ns, early to late, ddc_clk 3.06 to 3.64 ns with 0.244 ns of skew; routed: gates 1.24 to 1.62 ns, ddc_clk 3.08 to 3.73 ns with 0.310 ns. Run F05 routed: gates 1.26 to 1.71 ns (lanes copies 1.34 to 1.60 ns), ddc_clk 3.09 to 3.72 ns with 0.285 ns (open).
 
 2. Second review
 ================

@@ -85,8 +85,15 @@ route: grt
 
 # Timing repair on the routed database writes the final stage's input in
 # place of the density fill, which only copies the database with fill off.
+# The stage's detailed route stops on DRT-1010 on the layout of run F05
+# (signoff/pending, eco_stage), so it runs only with ECO = 1; without it the
+# final stage reads the route stage's database, as in runs F04 and F05.
+ECO ?= 0
+
 eco: route
-	@if [ ! -f $(FLOW_RESULTS)/6_1_fill.odb ] || [ $(FLOW_RESULTS)/5_route.odb -nt $(FLOW_RESULTS)/6_1_fill.odb ]; then \
+	@if [ "$(ECO)" != 1 ]; then \
+	    echo "eco: skipped (ECO = $(ECO)); the final stage reads the route stage's database"; \
+	elif [ ! -f $(FLOW_RESULTS)/6_1_fill.odb ] || [ $(FLOW_RESULTS)/5_route.odb -nt $(FLOW_RESULTS)/6_1_fill.odb ]; then \
 	    $(FLOW_ORFS) run RUN_SCRIPT=flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco; \
 	else \
 	    echo "eco: 6_1_fill.odb is newer than 5_route.odb"; \

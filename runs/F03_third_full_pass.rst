@@ -172,17 +172,17 @@ not fit the session. The final stage read the routed database through the
 density fill stage, which only copies it, and wrote the DEF, the netlist,
 the SPEF (OpenRCX) and the merged GDS. Its cell count is given below.
 
-=========================  ==========  ============
-Cells                      Count       Area um2
-=========================  ==========  ============
-Sequential                 6,679       180,064
-Combinational, multi-input 41,079      214,658
-Inverters                  6,576       25,059
-Buffers and repair         5,018       46,206
-Clock buffers, inverters   1,681       28,831
-Clock gates                11          248
-Taps                       13,927      17,425
-=========================  ==========  ============
+==========================  ==========  ============
+Cells                       Count       Area um2
+==========================  ==========  ============
+Sequential                  6,679       180,064
+Combinational, multi-input  41,079      214,658
+Inverters                   6,576       25,059
+Buffers and repair          5,018       46,206
+Clock buffers, inverters    1,681       28,831
+Clock gates                 11          248
+Taps                        13,927      17,425
+==========================  ==========  ============
 
 The 818 hold buffers of section 4 are among the repair buffers. The stage
 checks on the final database pass for the flow SDC and both mode SDCs

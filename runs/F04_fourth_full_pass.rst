@@ -174,19 +174,19 @@ final stage read the routed database through the density fill stage,
 which only copies it, and wrote the DEF, the netlist, the SPEF and the
 merged GDS. The table gives its cells.
 
-=========================  ==========  ============
-Cells                      Count       Area um2
-=========================  ==========  ============
-Sequential                 6,679       180,083
-Combinational, multi-input 41,341      216,757
-Inverters                  6,587       25,368
-Buffers and repair         3,524       28,117
-Hold buffers               255         2,552
-Clock buffers, inverters   1,890       30,613
-Clock gates                11          248
-Antenna diodes             6,171       15,442
-Taps                       14,763      18,471
-=========================  ==========  ============
+==========================  ==========  ============
+Cells                       Count       Area um2
+==========================  ==========  ============
+Sequential                  6,679       180,083
+Combinational, multi-input  41,341      216,757
+Inverters                   6,587       25,368
+Buffers and repair          3,524       28,117
+Hold buffers                255         2,552
+Clock buffers, inverters    1,890       30,613
+Clock gates                 11          248
+Antenna diodes              6,171       15,442
+Taps                        14,763      18,471
+==========================  ==========  ============
 
 The standard-cell area with taps is 517,651 um2, 45.6% of the L less its
 macros, inside the floorplan check's band of 38 to 46% (F03: 47.9%).

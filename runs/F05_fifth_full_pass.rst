@@ -95,3 +95,195 @@ failed"). The flow sends such overflow to the detailed router by design,
 so a hook before detailed route now writes the 146,781 marked guides again
 unmarked (flow/scripts/pre_detail_route.tcl), and the route stage was
 started again from the same global route.
+
+4. Detailed route
+=================
+
+The stock detailed route on 12 threads reached no violation after 13
+iterations and 61 minutes (F04: 190 left after twelve, in 3 hours 20
+minutes).
+
+==========  ============  ==========  ============
+Iteration   F05           Minutes     F04
+==========  ============  ==========  ============
+0           37,739        10.6        55,909
+1           19,523        11.2        41,238
+2           17,623        9.5         38,363
+3           4,924         12.1        12,913
+4           1,208         4.4         4,285
+5           387           3.0         2,345
+6           129           1.9         1,756
+7           68            1.7         1,308
+8           41            1.7         860
+9           40            1.3         784
+10          10            0.6         371
+11          10            0.1         254
+12          0             3.3         190
+==========  ============  ==========  ============
+
+The route stage's two antenna rounds found 101 and then 29 nets, inserted
+659 and 261 diodes and routed again to no violation each time (6,794 and
+3,086 violations after their first iteration, 26 minutes in all), and left
+17 nets over an antenna ratio. The route stage ended after 1 hour 33
+minutes. Since the placement and trees are F04's, the faster route comes
+from the global route's layer adjustments (study G05), which kept met1's
+demand 31% below F04's.
+
+5. ECO stage
+============
+
+The ECO stage read the routed database and its own extraction: setup
+-0.601 ns at the slow corner, hold -0.005 ns at the fast one, 951 slew and
+57 capacitance misses. repair_design found 113 slew and 21 capacitance
+violations by its own estimate (EST-0027: no estimated parasitics, wire
+load models) and inserted 53 buffers, setup repair resized 6 cells to
++0.042 ns and hold repair inserted 76 hold buffers; 183 cells were new or
+resized and 413 nets were marked for routing. Its detailed route then
+stopped at 20% of its first iteration with DRT-1010 on 42 wires ("Unsupported
+non-orthogonal wire", 16 on met1, 6 on met2, 11 on met3, 8 on met4), on
+nets such as core_reset_n, tone_data[17] and scan_out[5] that the stage had
+not marked. The same stage in a scratch folder, with a search of every
+net's wire for a segment that is neither horizontal nor vertical after
+repair, legalization and the marking, found none and stopped on the same
+42 wires, so they arise after that point, in the incremental global route
+or in the router's reading of the database; the cause is not known yet.
+The final stage therefore read the route stage's database, as in F04,
+and the ECO stage's repair is not in the layout (pending row eco_stage).
+
+6. Final stage
+==============
+
+==========================  ==========  ============
+Cells                       Count       Area um2
+==========================  ==========  ============
+Sequential                  6,679       180,081
+Combinational, multi-input  41,341      216,882
+Inverters                   6,587       25,368
+Buffers and repair          3,572       29,736
+Hold buffers                389         3,894
+Clock buffers, inverters    1,890       30,621
+Clock gates                 11          248
+Antenna diodes              7,626       19,083
+Taps                        14,763      18,471
+==========================  ==========  ============
+
+The standard-cell area with taps is 524,384 um2, 46.2% of the L less its
+macros, just over the floorplan check's band of 38 to 46% (F04: 45.6%);
+without the antenna diodes it would be 44.5%. The cells apart from diodes,
+taps and fill number 60,469 (F04: 60,287). The stage checks on the final
+database pass for the flow SDC and both mode SDCs. The floorplan and scan
+check on the final DEF fails only on the utilization, which is now on the
+pending list; the synchronizer check that F04 failed passes, and every
+synchronizer's second stage takes its D input straight from the first
+stage's Q.
+
+7. Clock trees after routing
+============================
+
+The clock report on the final database with the final stage's SPEF at
+both corners:
+
+==========================  ================  ================  ==============
+Figure, ss_100C_1v60        F05 routed        F04 routed        Limit
+==========================  ================  ================  ==============
+core_clk insertion, ns      3.64 to 4.75      3.60 to 4.58      3.5
+core_clk skew, ns           0.689             0.573             0.6
+ddc_clk insertion, ns       3.09 to 3.72      3.08 to 3.73      3.0
+ddc_clk skew, ns            0.285             0.310             0.5
+Gate clocks, early to late  1.26 to 1.71      1.24 to 1.62      1.2 to 1.6
+Clock slew, ns              0.585             0.597             1.0
+==========================  ================  ================  ==============
+
+With the same trees as F04 before routing, core_clk came out 0.17 ns
+later at its latest sink and its skew now misses (0.689 ns, solver region
+0.639 ns, Gram 0.598 ns); the table gate (1.711 ns), a Gram copy
+(1.688 ns) and a solver copy (1.677 ns) arrive after their window. The
+routed clock nets of F05 were not compared with F04's, so how much of that
+comes from the derated met1 and met2 at global route is not known.
+
+8. Sign-off
+===========
+
+The sign-off command ran once on the final layout with every check and
+--record, on 10 cores (35 minutes), with the own checks and the hand-off
+views beside it. Its verdict was SIGNOFF FAIL, with 22 checks passing:
+routing, DRC and LVS failed only on their pending rows, written for F04,
+under which nothing failed any more ("remove the row"). Those rows are
+gone, and the three groups were run again alone (section 8.1).
+
+=============  ========  ==================================================
+Check          Verdict   Figure or first miss
+=============  ========  ==================================================
+lock, design   pass
+bench          pass      15 of 15 items, fit_cycles 3,075
+coverage       pass      99.3% of lines, 98.8% of branches
+mutants        pass      86.7% and 70.0%, the same 10 survivors
+gatesim        pass      22 of 22 items
+size           pass      57,111 cells synthesized
+structure      pass      7 of 7 items
+crossings      pass      9 of 9 items
+equiv, rtl     pass      6 of 6 items each
+placement      pass      4 of 4 items
+macros, grid   pass      11 and 7 items
+routing        clean     no router violation (F04: 1,224 and 252 shorts)
+antenna        open      17 nets (F04: 121), worst net6118 at
+                         u_xfer3.u_macro/addr0[8] on met4
+power          pass      77.0 mW at tt, of which 48.5 mW in the SRAMs
+ir             pass      0.041% (0.73 mV), fed over the met5 pins
+corners        pass
+parasitics     pass
+slack          open      setup -0.637 ns at ss in func (53 endpoints, TNS
+                         -11.68 ns, u_xfer3 dout1 into rdata1); hold met
+                         in both modes at every corner, worst +0.042 ns
+                         at ff (F04: -0.018 ns in shift)
+clocks         open      clock-pin slew 414 ps at tt on 140 of 6,679 pins
+                         (F04: 311 ps on 127); port register skew passes
+electrical     open      1,040 slew misses at ss (worst
+                         u_target.u_macro/din0[9] 3.90 ns) and 62
+                         capacitance misses (F04: 1,200 and 53)
+drc            clean     no marker from the kit's deck (F04: 370);
+                         density not checked
+lvs            clean     (F04: 72 shorts); the SRAMs are the kit's black
+                         boxes
+=============  ========  ==================================================
+
+The remaining setup misses are all half-cycle reads of memories in the
+west leg's upper row, whose read registers lie far from the macro (study
+P07). Of the 1,150 pins in the slow corner's slew report, 786 are antenna
+diodes on slow nets, 191 are SRAM inputs (127 of them address and mask
+pins judged against the kit's 0.04 ns) and 173 other cell pins; the ECO
+stage's repair_design was to take them. The tt clock-pin slew is on tree
+builder buffers with few, far sinks (study C03).
+
+9. Own checks and hand-off
+==========================
+
+On the final layout, with the final stage's SPEF at both corners where
+timing is used:
+
+====================  ========  ==========================================
+Check                 Verdict   Figure
+====================  ========  ==========================================
+gated flops           pass      6,050 of 6,679 flops behind a gate, 90.6%
+reset simulation      pass      no control output unknown after any reset,
+                                RTL and final netlist
+scan shift            pass      8 chains, 6,678 flops, every pattern
+                                arrives at scan_out
+floorplan and scan    fail      utilization 46.2% outside 38 to 46%; every
+                                other item passes
+clock report          fail      section 7
+bad inputs            pass      each own check fails on its bad input
+====================  ========  ==========================================
+
+The hand-off views (GDS, LEF, netlist, SPEF, the mode SDCs and a Liberty
+view for each mode and corner, each corner written in a session of its
+own) were written from this layout.
+
+10. Open
+========
+
+Every miss is on the pending list: the ECO stage's bent wires
+(eco_stage), utilization with the diodes, antenna, setup on the upper
+row's reads, slew and capacitance, clock insertion, skew and gate windows,
+clock-pin slew at tt, the lanes region's density, the size, the register
+bus phase and the mutant survivors.

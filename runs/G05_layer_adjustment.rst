@@ -26,16 +26,16 @@ C with milder met3 and met4 settings already overflowed, and G (0.60, 0.35,
 2. Results
 ==========
 
-=======  ===============================  ========  =========  ==========  ==========
+=======  ===============================  ========  =========  ===========  ==========
 Trial    Adjustment met1, met2, met3, 4   Overflow  met1 use   met1 demand  Wire, um
-=======  ===============================  ========  =========  ==========  ==========
-F04      0.25  0.20  0     0              0         44.6%      115,197     3,338,627
-B        0.45  0.35  0.10  0.10           503       57.7%      105,498     3,750,957
-C        0.50  0.30  0.05  0.05           190       57.1%      98,337      3,678,238
-D        0.45  0.20  0     0              0         50.4%      92,127      3,348,307
-E        0.55  0.25  0     0              0         54.4%      80,565      3,414,168
-F        0.65  0.30  0     0              200       63.2%      69,729      not read
-=======  ===============================  ========  =========  ==========  ==========
+=======  ===============================  ========  =========  ===========  ==========
+F04      0.25  0.20  0     0              0         44.6%      115,197      3,338,627
+B        0.45  0.35  0.10  0.10           503       57.7%      105,498      3,750,957
+C        0.50  0.30  0.05  0.05           190       57.1%      98,337       3,678,238
+D        0.45  0.20  0     0              0         50.4%      92,127       3,348,307
+E        0.55  0.25  0     0              0         54.4%      80,565       3,414,168
+F        0.65  0.30  0     0              200       63.2%      69,729       not read
+=======  ===============================  ========  =========  ===========  ==========
 
 The F04 row is the flow's own global route of that database. In B and C the
 overflow lay on met3 and met4 (186 and 184 edges in B, 109 and 72 in C),

@@ -23,7 +23,10 @@ is the output hold of scan_out in shift at ss; hold between registers is
 met at ss and ff and misses by 0.066 ns at tt on one endpoint. F04's figures are
 sign-off's on its routed layout, its hold figure is s_axil_awaddr into the
 register file in shift at ss, and its cell count leaves out 6,171 antenna
-diodes, whose area is in the area column.
+diodes, whose area is in the area column. F05's figures are sign-off's on
+its routed layout, its hold figure is the worst of both modes at ff, its
+overflow is the first global route's (one gcell by one track was left
+after repair), and its cell count leaves out 7,626 antenna diodes.
 
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 Run    Stage reached               WNS ns       TNS ns      Hold ns     Overflow  DRC count   Cells  Area um2     Record
@@ -33,10 +36,11 @@ P01    global route of placement   not read     not read    not read    51,765  
 P02    detailed placement          -3.680       -92.73      +0.373      stopped   --          73546  467,382      P02_fixed_density.rst
 P03    detailed placement          -0.211       -0.30       +0.423      43,867    --          72777  468,462      P03_timing_fixes.rst
 P04    detailed placement          -0.072       -0.07       +0.475      not run   --          72510  466,670      P04_committed_rtl.rst
-F01    final, detailed route cut  -2.099       -154.4      -1.236      77        7,715       59388  499,423      F01_first_full_pass.rst
-F02    route stopped, 45% outline -0.086       -0.1        -0.414      98        45,147 (2)  61055  512,620      F02_second_full_pass.rst
-F03    final, detailed route cut  -2.240       -27.07      -0.681      76        15,914      61044  512,492      F03_third_full_pass.rst
-F04    final, detailed route cut  -0.668       -7.89       -0.018      0         1,224       60287  517,651      F04_fourth_full_pass.rst
+F01    final, detailed route cut   -2.099       -154.4      -1.236      77        7,715       59388  499,423      F01_first_full_pass.rst
+F02    route stopped, 45% outline  -0.086       -0.1        -0.414      98        45,147 (2)  61055  512,620      F02_second_full_pass.rst
+F03    final, detailed route cut   -2.240       -27.07      -0.681      76        15,914      61044  512,492      F03_third_full_pass.rst
+F04    final, detailed route cut   -0.668       -7.89       -0.018      0         1,224       60287  517,651      F04_fourth_full_pass.rst
+F05    final, full route           -0.637       -11.68      +0.042      78        0           60469  524,384      F05_fifth_full_pass.rst
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 
 The function runs and the studies are recorded beside them.
