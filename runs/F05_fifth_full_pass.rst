@@ -145,8 +145,9 @@ nets such as core_reset_n, tone_data[17] and scan_out[5] that the stage had
 not marked. The same stage in a scratch folder, with a search of every
 net's wire for a segment that is neither horizontal nor vertical after
 repair, legalization and the marking, found none and stopped on the same
-42 wires, so they arise after that point, in the incremental global route
-or in the router's reading of the database; the cause is not known yet.
+42 wires; a second scratch run searched again after the incremental global
+route and found none either. So they arise in the router's reading of the
+database, and the cause is not known yet.
 The final stage therefore read the route stage's database, as in F04,
 and the ECO stage's repair is not in the layout (pending row eco_stage).
 
@@ -246,6 +247,22 @@ drc            clean     no marker from the kit's deck (F04: 370);
 lvs            clean     (F04: 72 shorts); the SRAMs are the kit's black
                          boxes
 =============  ========  ==================================================
+
+8.1 Routing, DRC and LVS alone
+------------------------------
+
+With those three rows removed from the pending list, the command ran the
+three groups alone on the same layout (--only routing,drc,lvs, its own
+output folder, 10 cores, 27 minutes): routing 6 of 6 items, LVS 11 of 11
+and DRC 3 of 3 pass. The DRC deck does not check density, and both decks
+take the SRAMs as the kit's black boxes. A run of some groups is no
+sign-off, so the recorded verdict stays the whole run's.
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 354 s
+   PASS  lvs          11 of 11 items passed, 980 s
+   PASS  drc          3 of 3 items passed, 1616 s
 
 The remaining setup misses are all half-cycle reads of memories in the
 west leg's upper row, whose read registers lie far from the macro (study

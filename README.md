@@ -44,8 +44,8 @@ the register bus inputs' hold for shift.
 The sign-off command ran once on the whole layout with `--record`
 (verdict SIGNOFF FAIL: 22 checks pass). Routing, DRC and LVS are clean:
 they failed only because their pending rows, written for F04, had nothing
-left to cover; a run of those three groups alone with the rows removed
-is given below. Hold, removal and output hold are met in both modes at
+left to cover, and a run of those three groups alone with the rows removed
+passes all three (record F05, section 8.1). Hold, removal and output hold are met in both modes at
 every corner (worst +0.042 ns at ff). Open: setup -0.637 ns at ss on 53
 endpoints, the half-cycle reads of u_xfer3, whose read registers lie up to
 1.4 mm from the macro (study P07 moves them beside the pins and meets
