@@ -45,8 +45,8 @@ The sign-off command ran once on the whole layout with `--record`
 (verdict SIGNOFF FAIL: 22 checks pass). Routing, DRC and LVS are clean:
 they failed only because their pending rows, written for F04, had nothing
 left to cover, and a run of those three groups alone with the rows removed
-passes all three (record F05, section 8.1). Hold, removal and output hold are met in both modes at
-every corner (worst +0.042 ns at ff). Open: setup -0.637 ns at ss on 53
+passes all three (record F05, section 8.1). Hold, removal and output hold
+are met in both modes at every corner (worst +0.042 ns at ff). Open: setup -0.637 ns at ss on 53
 endpoints, the half-cycle reads of u_xfer3, whose read registers lie up to
 1.4 mm from the macro (study P07 moves them beside the pins and meets
 setup, but overflows global route); 17 antenna nets; 1,040 slew and 62
@@ -56,8 +56,8 @@ clock-pin slew at tt of 414 ps on 140 pins against 150 ps.
 The own checks on F05's final layout: gated flops 90.6%, the four-state
 reset simulation and the scan shift through all 8 chains pass, and each
 check fails on its bad input. The floorplan and scan check now passes the
-synchronizers and fails only on utilization, 46.2% against 46% with
-19,083 um2 of antenna diodes (44.5% without). The clock report fails:
+synchronizers and misses only utilization, 46.2% against 46% with
+19,083 um2 of antenna diodes (44.5% without), which is now a pending row. The clock report fails:
 core_clk 3.64 to 4.75 ns with 0.689 ns of skew, ddc_clk 3.09 to 3.72 ns,
 gate clocks up to 1.711 ns; every leaf is padded to the latest, which the
 table gate's SRAM clock pins on the west edge set, and neither a leaf span
