@@ -146,8 +146,13 @@ not marked. The same stage in a scratch folder, with a search of every
 net's wire for a segment that is neither horizontal nor vertical after
 repair, legalization and the marking, found none and stopped on the same
 42 wires; a second scratch run searched again after the incremental global
-route and found none either. So they arise in the router's reading of the
-database, and the cause is not known yet.
+route and found none either. Two detailed routes (one iteration, 10
+threads) of the route stage's database with one net's wire removed then
+separated the cause: without any other step it ran clean, and after the
+ECO stage's in-session extraction (extract_parasitics with the kit's RCX
+rules) it stopped on 43 such wires. The extraction in the stage's own
+session is the trigger, so the stage is to read parasitics written by
+another session instead.
 The final stage therefore read the route stage's database, as in F04,
 and the ECO stage's repair is not in the layout (pending row eco_stage).
 

@@ -26,8 +26,9 @@ clock trees, global and detailed routing and the final stage to GDS, and
 `make signoff` runs every stage, the sign-off command, the own checks and
 the hand-off views. The timing ECO stage on the routed database is in the
 flow but off by default (`ECO = 1` runs it), because its detailed route
-stops on 42 wires that it reads as bent (DRT-1010) on F05's layout; the
-final stage then reads the route stage's database.
+stops on 42 wires that it reads as bent (DRT-1010) on F05's layout, which
+its in-session extraction turned out to trigger (record F05, section 5);
+the final stage then reads the route stage's database.
 
 Run F05 (flow of commit 71dc60b, record F05) took F04's placement over
 (the same netlist and the same soft blockages; a first placement with
@@ -67,9 +68,10 @@ dense as in F04 (73% at most), the cell count is 60,000 against the planned
 port under any sequence that the specification allows (verification
 document, section 9).
 
-The next work is the ECO stage's bent wires, room for the upper west-leg
-row's read registers (or a macro side toward the band), fewer clock
-stages to the SRAM pins at the far west edge, and the clock-pin slew at tt.
+The next work is the ECO stage's parasitics from another session, room
+for the upper west-leg row's read registers (or a macro side toward the
+band), fewer clock stages to the SRAM pins at the far west edge, and the
+clock-pin slew at tt.
 
 The table gives every target against the latest measured figure, with the
 run it comes from.
