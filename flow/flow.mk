@@ -122,9 +122,12 @@ trial: place
 # ------------------------------------------------------------------------------
 
 # The case has a macro turned R270 and one too close to the core edge, a
-# stream pin on the south edge, a wire on met5 and one chain of eight.
+# stream pin on the south edge, a wire on met5 and one chain of eight. The
+# full case is a small L whose cells and taps fill 45.5% of it, just over
+# the band's upper bound.
 FLOW_BAD_CASE_MISSES = "has orientation R270" "um to the core edge" "is on the south edge" \
                   "segments on met5" "chain 1: scan_in"
+FLOW_FULL_CASE_MISSES = "utilization 45.5% is outside 38.0 to 45.0%"
 
 floorplan-check-fails:
 	@mkdir -p $(FLOW_CHECKS)
@@ -136,7 +139,15 @@ floorplan-check-fails:
 	@for miss in $(FLOW_BAD_CASE_MISSES); do \
 	    grep -q "FAIL.*$$miss" $(FLOW_CHECKS)/floorplan_bad.txt || { echo "not reported: $$miss"; exit 1; }; \
 	done
-	@echo "check_floorplan.py rejects the bad case with every expected miss"
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_full.def $(FLOW_CHECK_LEFS) \
+	    --targets flow/floorplan_targets.json --config flow/config.mk \
+	    --report $(FLOW_CHECKS)/floorplan_full.txt > /dev/null; then \
+	    echo "check_floorplan.py passed the full case"; exit 1; \
+	fi
+	@for miss in $(FLOW_FULL_CASE_MISSES); do \
+	    grep -q "FAIL.*$$miss" $(FLOW_CHECKS)/floorplan_full.txt || { echo "not reported: $$miss"; exit 1; }; \
+	done
+	@echo "check_floorplan.py rejects the bad and full cases with every expected miss"
 
 # ------------------------------------------------------------------------------
 # Hand-off views
