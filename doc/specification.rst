@@ -609,12 +609,16 @@ Flops behind a regional gate                   85% or more of all flops
 8.1 Size
 --------
 
-The trial synthesis (run S01, repeated as P03 after the timing fixes) sets
-the size. The table compares the units with the plan's estimates. Cells are
-counted with the first register they feed, at LANES = 2.
+The planned size is that of the trial synthesis, about 57,000 cells at
+LANES = 2, which is the lane count nearest the size estimated in the
+requirements. The first estimates (36,000 cells at four lanes) were low by
+about a factor of two in every datapath unit. The table compares the units
+of the trial synthesis (run S01, repeated as P03 after the timing fixes)
+with those estimates. Cells are counted with the first register they feed,
+at LANES = 2, and the estimates' total is for four lanes.
 
 =====================  ======  =====  ==========  ===========
-Unit                   Cells   Flops  Area um2    Plan cells
+Unit                   Cells   Flops  Area um2    Estimate
 =====================  ======  =====  ==========  ===========
 demod_lane, each       8,233   696    50,515      3,700
 gram                   19,974  2,527  137,001     7,000
@@ -632,8 +636,20 @@ total                  57,293  6,729  385,970     36,000
 
 The multipliers and the held registers set the area. Enable flops are kept
 out of the mapping, because their scan twin is slow, so every held bit costs
-a flop and a mux. Four lanes would add about 16,400 cells. LANES = 2 is
-therefore the size nearest the plan, and it is still 59% above it.
+a flop and a mux. Four lanes would add about 16,400 cells. No cell is added
+or removed to bring the design nearer the first estimates, and the cell
+ceiling of the specification stays at 72,000.
+
+The measured counts are listed below.
+
+==================================================  ======  ===
+Netlist                                             Cells   Run
+==================================================  ======  ===
+First synthesis                                     57,973  S01
+Synthesis after the timing fixes                    57,293  P03
+Synthesis of the committed RTL                      57,118  P04
+Final layout (taps, antenna diodes and fill apart)  60,469  F05
+==================================================  ======  ===
 
 8.2 Outline
 -----------
