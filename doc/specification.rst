@@ -603,6 +603,41 @@ Clock arrival at each regional gate            1.2 ns to 1.6 ns
 Flops behind a regional gate                   85% or more of all flops
 =============================================  ===============================
 
+7.6 Clock-path slew limit
+-------------------------
+
+Sign-off holds every register clock pin to 150 ps of slew at tt_025C_1v80,
+while the trees are built and checked at ss_100C_1v60. The slow-corner
+limit follows from the ratio of output transition at ss to that at tt of
+the cells that drive the clock nets (the tree buffers clkbuf_4, clkbuf_8
+and clkbuf_16, and the gate sdlclkp_4), at the same input transition and
+load. The kit's NLDM tables are interpolated bilinearly, each corner on its
+own indices. The table gives the ratio over input transitions of 0.05 to
+0.3 ns and loads of 20 to 200 fF, and at the load where the worse edge
+reaches 150 ps at tt.
+
+==========  ============  ============  ============  ==============  ============
+Cell        Rise          Fall          Worse edge    Load at 150 ps  Ratio there
+==========  ============  ============  ============  ==============  ============
+clkbuf_4    1.55 to 1.63  1.69 to 1.79  1.55 to 1.63  46 to 47 fF     1.59
+clkbuf_8    1.53 to 1.63  1.61 to 1.75  1.53 to 1.63  81 fF           1.56
+clkbuf_16   1.48 to 1.61  1.56 to 1.64  1.48 to 1.61  132 to 133 fF   1.50 to 1.52
+sdlclkp_4   1.58 to 1.72  1.69 to 1.81  1.58 to 1.72  46 to 47 fF     1.64 to 1.65
+==========  ============  ============  ============  ==============  ============
+
+A pin held to a slow-corner limit L meets 150 ps at tt only where L is at
+most 150 ps times the ratio of its driver, so the smallest ratio sets the
+limit. With 1.505 (clkbuf_16) that gives 225.7 ps, and the clock-path
+transition limit at ss is 0.220 ns in every mode. The largest ratio at
+150 ps (1.652, sdlclkp_4) would allow 0.240 ns, at which a clkbuf_16 leaf
+reaches about 160 ps at tt. The table and the limit are printed by
+scripts/liberty_slew_ratio.py.
+
+The ratio is that of the driver alone. The wire's resistance and
+capacitance are the same at both corners, because the extraction rules hold
+one process corner, so on a long leaf net, whose slew the wire sets in part,
+the ratio is lower and the limit less safe.
+
 8. Size and floorplan
 =====================
 
