@@ -19,10 +19,62 @@ The sample stream enters on the west edge, the tone link leaves on the north
 edge of the west leg toward the front-end controller, and the register bus,
 both clock pins, the resets and the test pins are on the south edge.
 
-Signals inside the block route on met1 to met4. The power grid uses met4 and
-met5, and the chip's met5 straps join the block's met5 straps over its whole
-area. Every SRAM is counted at 5 mW in the static IR-drop analysis of the
-block.
+1.1 Outline and keep-out
+------------------------
+
+The outline of the layout of runs F04 and F05 is given below in die
+coordinates, with the origin at the south-west corner. The LEF abstract is
+the reference for the chip.
+
+==================================  ==========================================
+Item                                Value
+==================================  ==========================================
+Die bounding box                    2,170.3 x 1,675.5 um (3.636 mm2)
+Core bounding box                   2,150.0 x 1,653.8 um, about 10 um inside
+                                    the die on every edge
+Notch                               north-east corner of the box, from
+                                    x = 1,310.5 um and y = 848.6 um to the
+                                    box corner (859.7 x 826.9 um)
+Signal routing                      met1 to met4
+Supply straps                       met4 and met5
+Signal pins                         met2 on the south, north and notch south
+                                    edges, met3 on the west and notch west
+                                    edges, 1 um deep
+==================================  ==========================================
+
+The notch lies outside the die, so it holds no shape of the block on any
+layer and the equalizer bank can take it whole. Over the L the abstract
+blocks every layer that the block uses, met5 included, apart from the pins.
+The chip therefore routes no signal over the block and reaches every pin
+from outside the die edge.
+
+1.2 Power grid
+--------------
+
+The supply pins are VDD and VSS, both on met5. The grid of the block is
+listed below (flow/scripts/pdn.tcl). Offsets are taken from the south-west
+corner of the core, and each net has one strap in every pitch, with VDD and
+VSS alternating.
+
+=====  ==========  ========  =========  =========  =======================
+Layer  Direction   Width um  Pitch um   Offset um  Connects
+=====  ==========  ========  =========  =========  =======================
+met1   horizontal  0.48      row pitch             cell rails
+met4   vertical    1.60      54.28      13.57      met1 rails, met5
+met5   horizontal  1.60      27.20      13.60      met4, the chip's straps
+=====  ==========  ========  =========  =========  =======================
+
+The met5 straps also pass over every SRAM and connect to its met4 vccd1 and
+vssd1 rails. They are the supply pins of the abstract, so the chip's met5
+straps must lie on them, and the two join over the whole area of the L.
+
+The static IR-drop limit is 2% of the supply on each rail. The block's
+share of it is the drop from its met5 pins to its cells, which sign-off
+holds to that limit with every SRAM counted at 5 mW. The layout of run F05
+gives 0.041% (0.73 mV), fed over the met5 pins. The drop in the chip's grid
+up to those pins adds to the block's own, so the chip must count both
+against its budget. Sign-off of run F05 gives a power of 77.0 mW at
+tt_025C_1v80, of which 48.5 mW is in the SRAMs.
 
 2. Clocks
 =========
@@ -41,14 +93,58 @@ is running.
 In shift mode (test_mode = 1, scan_en = 1) both clock pins carry the 25 MHz
 scan clock, and axil_clk follows core_clk.
 
+The core_clk pin sits in the street between xfer1 and the solver store, and
+the ddc_clk pin at the south-west corner, where the ddc_clk trunk starts.
+The block's timing assumes that a sky130_fd_sc_hd__buf_4 drives every input,
+the clock pins included. The insertion delay at every flop and SRAM clock
+pin is given below at ss_100C_1v60 in functional mode, with the routed
+figures of run F05, which miss both insertion limits and the core_clk skew
+limit.
+
+==================  ================  ==========  ==================  ==========
+Clock               Insertion limit   Skew limit  F05 insertion       F05 skew
+==================  ================  ==========  ==================  ==========
+core_clk, axil_clk  3.5 ns            0.6 ns      3.64 to 4.75 ns     0.689 ns
+ddc_clk             3.0 ns            0.5 ns      3.09 to 3.72 ns     0.285 ns
+==================  ================  ==========  ==================  ==========
+
 3. Resets
 =========
 
-Each reset is asynchronous and active low, and must be held for at least 48
-core_clk periods with the clocks running. A core or ddc reset alone ends a
-sweep, and the register file keeps its settings. The ddc reset also restarts
-the sample instant count, so the synthesizer's phase reference must restart
-with it.
+The three resets are active low. Each is asserted asynchronously and
+released through a two-flop synchronizer in every domain that it reaches.
+Each must be held asserted for at least 48 core_clk periods (576 ns) with
+the clocks running, alone or together.
+
+Apart from the rule for the register bus clock in section 2, the engine
+sets no order between the resets. Both sides of every crossing between
+ddc_clk and core_clk are cleared by either core_rst_n or ddc_rst_n, and
+neither side moves until it sees the other out of reset. What each reset
+does alone is given below.
+
+==========  ================================================================
+Reset       Effect alone
+==========  ================================================================
+core_rst_n  Ends any sweep or fit, with BUSY and SENDING cleared. tone_valid
+            and tap_valid stay low while it is asserted. Beats on the sample
+            stream are accepted and dropped, so the sample instant count
+            keeps running. The register file keeps its contents and
+            axil_clk keeps running. A CONTROL write that issues a command is
+            answered only after the reset ends.
+ddc_rst_n   Ends a sweep with DDC_ERROR set and BUSY cleared. s_axis_tready
+            is low while it is asserted and rises on the first ddc_clk edge
+            after it ends. The sample instant count restarts, so the
+            synthesizer's phase reference must restart with it. A tone
+            request that is held stays valid through the reset.
+axil_rst_n  Restores the register reset values. A running sweep or fit goes
+            on with the settings copied at its start. The register bus
+            accepts nothing while it is asserted, and a command or target
+            write in flight is taken whole or dropped.
+==========  ================================================================
+
+In shift mode the reset synchronizers are bypassed and the reset pins reach
+every flop directly, so the resets must stay released while the chains
+shift.
 
 4. Sample stream and synthesizer
 ================================
@@ -77,15 +173,97 @@ Tap link             core_clk   4.8 ns           12.0 ns
 Register bus         axil_clk   12.0 ns          24.0 ns
 ===================  =========  ===============  ====================
 
-6. Hand-off views
+Every port has a minimum delay of 0 ns, so the block assumes that the
+chip's inputs change no earlier than the clock edge at its port registers
+and that the chip's receivers need no hold time past that edge. The block's
+timing also assumes a load of 10 fF on every output. In functional mode
+each scan port is timed on the clock of its own chain with 30% of the
+period outside the block (3.6 ns on core_clk, 4.883 ns on ddc_clk and
+7.2 ns on axil_clk).
+
+The ports meet the block's registers as listed below (rtl/).
+
+=============  =========================================  =============================================
+Interface      Outputs                                    Inputs
+=============  =========================================  =============================================
+Sample stream  s_axis_tready from a flop                  tdata and tuser into the input register or the
+                                                          skid buffer through one mux, tvalid through
+                                                          the accept logic into the same registers and
+                                                          s_axis_tready
+Tone link      tone_data and tone_valid from flops        tone_ready into tone_valid and the sequencer
+                                                          state register
+Tap link       tap_data, tap_addr and tap_valid from      tap_ready through one gate into each of three
+               flops                                      flops (tap_valid, stall_seen, last_accepted)
+Register bus   every ready, valid and rdata output from   awaddr, wdata and wstrb into capture
+               a flop, bresp and rresp tied to OKAY       registers, araddr through the read decode
+                                                          into s_axil_rdata, valid and ready inputs
+                                                          through the handshake logic
+Scan           scan_out from the last flop of its chain   scan_in into the first flop of its chain,
+               through buffers only                       through buffers only
+=============  =========================================  =============================================
+
+6. Scan test
+============
+
+Full scan uses 8 chains, each in one clock domain, and none ends on the
+first stage of a synchronizer. The chains are listed below with their
+lengths in run F04, whose placement run F05 took over (6,678 flops in
+both). The divider flop is the one flop left off the chains, because its
+output is the register bus clock.
+
+=======  =========  ===============================  ======
+Chains   Domain     Pins                             Flops
+=======  =========  ===============================  ======
+0 to 3   core_clk   south edge, street               1,053 each
+4 to 6   ddc_clk    south edge, south-west corner    767, 767 and 765
+7        axil_clk   south edge, street               167
+=======  =========  ===============================  ======
+
+The chains are stitched after placement, so their order exists only in the
+delivered netlist, and test patterns must be generated from it. A shift
+runs as follows.
+
+1. Hold the resets released and set test_mode = 1 and scan_en = 1. The
+   divider and the reset synchronizers are bypassed, and every clock gate
+   is open.
+2. Drive core_clk and ddc_clk from one 25 MHz scan clock. The two trees are
+   not balanced against each other, which no chain sees, because no chain
+   crosses between them.
+3. Present scan_in and take scan_out within 12 ns of the 40 ns period on
+   each side, counted from the mean clock arrival. The functional inputs
+   are held still by the tester and have the same budget.
+
+Capture is not a timed mode, so the hand-off views cover shift and
+functional operation only.
+
+7. Hand-off views
 =================
 
 The block is delivered as GDS, LEF, Liberty for the slow, typical and fast
 corners in each mode, the gate-level netlist, SPEF and the SDC of each mode
-(func and shift). The Liberty views rest on the SRAMs' typical-only models,
-so their SRAM arcs are estimates.
+(func and shift). The SRAMs have a typical view only, and the slow and fast
+corners read renamed copies of it, with the SRAM arcs derated by 10% each
+way in the SDCs in place of corner data. The figures that rest on it are
+estimates, and they are listed below.
 
-7. View files
+==========================================  ====================================================
+Figure                                      Reason
+==========================================  ====================================================
+Setup and hold of every path through an     SRAM arcs at ss and ff are typical arcs with the
+SRAM (run F05 worst setup, -0.637 ns on     derate
+u_xfer3 dout1 into rdata1)
+SRAM arcs of the hand-off Liberty views     as above
+Clock insertion and skew at the SRAM clock  SRAM pin capacitance is the typical value at every
+pins, and net delays into SRAM inputs       corner
+Slew at SRAM address and mask pins          the view's 0.04 ns limit is removed in the run-time
+                                            copies, and the pins are held to 1.5 ns
+SRAM share of the power (48.5 mW)           typical power tables
+==========================================  ====================================================
+
+The IR-drop analysis counts each SRAM at a fixed 5 mW instead of the
+views' power.
+
+8. View files
 =============
 
 The views are written from the routed database by ``make handoff`` into
