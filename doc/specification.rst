@@ -683,6 +683,7 @@ Netlist                                             Cells   Run
 First synthesis                                     57,973  S01
 Synthesis after the timing fixes                    57,293  P03
 Synthesis of the committed RTL                      57,118  P04
+Synthesis of run F05, as sign-off counts it         57,111  F05
 Final layout (taps, antenna diodes and fill apart)  60,469  F05
 ==================================================  ======  ===
 
