@@ -295,6 +295,65 @@ core_clk cycles from the start of a channel's Gram accumulation to the last
 write of its taps, in a 128-tone sweep. It must not exceed 4,400, and the
 register FIT_SPAN gives it for the last fit.
 
+A channel's span is counted in core_clk edges from its first accumulation
+cycle to the cycle in which its last tap is written. The schedule does not
+depend on the data. When the solver has finished the previous channel
+before the Gram unit reaches the hand-off, which holds for T = TONES_M1 + 1
+of 58 or more, the span is the sum of the phases in the table below.
+
+====================  ===============  =======
+Phase                 Cycles           T = 128
+====================  ===============  =======
+Accumulation          16 T + 11        2,059
+Drain and exponents   24               24
+Hand-off              34               34
+Solve                 955 + a          958
+Span                  16 T + 1024 + a  3,075
+====================  ===============  =======
+
+The accumulation starts with 12 lead positions (4 to 15) that fetch the
+first tone and ends at position 14 of the last of T slots. The drain
+empties the multiplier pipeline in 6 cycles, the exponent scan reads the 16
+accumulators in 16, and the exponent and the check of solver_ready take one
+cycle each. The hand-off writes 32 words and takes 2 more cycles to pass
+ho_done to the solver. The solve runs from the load step to the last tap
+write, in the stages below. Column j forms the pivot of row j with its
+reciprocal square root, the entries L[i][j] below it and the forward step
+y[j].
+
+====================================  ============================
+Solve stage                           Cycles
+====================================  ============================
+Load step                             1
+Column 0                              83 + a
+Columns 1 to 7                        78, 90, 100, 102, 98, 86, 77
+Back substitution and tap rounding    240
+Solve                                 955 + a
+====================================  ============================
+
+The Newton steps of section 4.4 issue on every fifth cycle of the solver
+clock, in a frame that core_rst_n clears. That clock runs only in a fit and
+in core reset (section 5.3). Column 0 waits a = 0 to 4 cycles for the
+frame, and the rest of the solve is then locked to it, so the last tap of
+every channel is written on the same phase of the frame. With f the phase
+of the channel's first accumulation cycle (solver clock edges since the
+core reset, modulo 5),
+
+   a = (3 - f - T) mod 5
+
+Channel 0 starts at f0 = 2 in the first fit after a core reset and at f0 = 4
+in every later fit, because two solver clock edges pass between the last
+tap write of one fit and the first accumulation cycle of the next. Channel
+c starts c (16 T + 67) cycles after channel 0, so its phase is
+(f0 + c (T + 2)) mod 5.
+
+At 128 tones T + 2 is a multiple of 5, so every channel has the phase of
+channel 0. fit_cycles is therefore 3,075 in the first fit after a core reset
+(a = 3) and 3,073 in every later fit (a = 1). When T + 2 is not a multiple
+of 5 the 16 channels take every phase, and FIT_SPAN is 16 T + 1028 (2,052
+at 64 tones). Below 58 tones the Gram unit waits for the solver before the
+hand-off, and the span grows by that wait.
+
 5. Units
 ========
 

@@ -25,6 +25,11 @@ module cal_engine_tb;
   localparam int  MAX_SETS         = 8;
   localparam int  BUS_TIMEOUT      = 2000;
 
+  // FIT_SPAN of the fit schedule, in core_clk cycles
+  localparam int  SPAN_128_FIRST   = 3075;
+  localparam int  SPAN_128_LATER   = 3073;
+  localparam int  SPAN_64          = 2052;
+
   localparam logic [11:0] ADDRESS_ID       = 12'h000;
   localparam logic [11:0] ADDRESS_CONTROL  = 12'h004;
   localparam logic [11:0] ADDRESS_STATUS   = 12'h008;
@@ -1179,6 +1184,14 @@ module cal_engine_tb;
     check_finished(what, 0, 1'b0);
   endtask
 
+  task automatic check_fit_span(input int expected, input string what);
+    logic [31:0] span;
+    bus_read(ADDRESS_FIT_SPAN, span);
+    if (span != 32'(expected)) begin
+      fail($sformatf("%s: FIT_SPAN %0d, expected %0d", what, span, expected));
+    end
+  endtask
+
   task automatic check_sets(input int expected, input string what);
     if (sets_received != expected) begin
       fail($sformatf("%s: %0d tap sets sent, expected %0d", what, sets_received, expected));
@@ -1195,10 +1208,14 @@ module cal_engine_tb;
     sweep_and_check(CASE_WORKLOAD, CASE_WORKLOAD, "workload sweep", 5000.0);
     bus_read(ADDRESS_FIT_SPAN, span);
     $display("FIGURE fit_cycles %0d", span[15:0]);
-    if (span[31:16] != 16'h0 || span[15:0] < 16'd2048 || span[15:0] > 16'd4400) begin
-      fail($sformatf("FIT_SPAN %08h, expected 2048 to 4400 cycles", span));
+    if (span != 32'(SPAN_128_FIRST)) begin
+      fail($sformatf("FIT_SPAN %0d after the first fit, expected %0d", span, SPAN_128_FIRST));
     end
-    check_sets(1, "workload");
+
+    // A later fit starts on another phase of the Newton frame
+    fit_and_check(CASE_WORKLOAD, CASE_WORKLOAD, "workload fit");
+    check_fit_span(SPAN_128_LATER, "workload fit");
+    check_sets(2, "workload");
   endtask
 
   // ==========================================================================
@@ -1815,10 +1832,12 @@ module cal_engine_tb;
     program_target(CASE_RANDOM, 1'b1);
     program_settings(CASE_RANDOM, -1);
     sweep_and_check(CASE_RANDOM, CASE_ZERO, "sweep with a zero target");
+    check_fit_span(SPAN_64, "sweep with a zero target");
     for (int w = 0; w < 128; w++) begin
       bus_write(ADDRESS_TARGET + 12'(4 * w), case_target(CASE_RANDOM, w));
     end
     fit_and_check(CASE_RANDOM, CASE_RANDOM, "fit with the new target");
+    check_fit_span(SPAN_64, "fit with the new target");
 
     // Narrow-band plan, whose small pivots take the normalization steps
     program_case(CASE_NARROW);
