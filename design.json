@@ -72,6 +72,7 @@
       "+test=reset_ddc",
       "+test=reset_axil",
       "+test=reset_length",
+      "+test=reset_steps +verilator+rand+reset+2",
       "+test=bus",
       "+test=delay",
       "+test=fit_only",

@@ -327,7 +327,7 @@ module cal_engine_tb;
   bit          stream_take;
   int          rotation_beats;
   int          ready_low_run;
-  int          ddc_release_age;
+  int          ddc_release_edges;
   int          core_assert_age;
   bit          expect_ready_high;
 
@@ -371,7 +371,6 @@ module cal_engine_tb;
     instant_count = 0;
     rotation_beats = 0;
     ready_low_run = 0;
-    ddc_release_age = 0;
     core_assert_age = 0;
     @(reset_asserted);
     forever begin
@@ -386,10 +385,6 @@ module cal_engine_tb;
       end
       if (!ddc_rst_n) begin
         instant_count = 0;
-        ddc_release_age = 0;
-      end
-      else if (ddc_release_age < 1000) begin
-        ddc_release_age = ddc_release_age + 1;
       end
       if (!core_rst_n) begin
         core_assert_age = core_assert_age + 1;
@@ -418,14 +413,23 @@ module cal_engine_tb;
       #0.1;
       stream_take = s_axis_tvalid && s_axis_tready && ddc_rst_n;
 
-      // Ready rules
+      // Ready rules. The ddc reset ends two edges after ddc_rst_n rises, at
+      // the output of its synchronizer, and tready rises on the next edge.
       if (!ddc_rst_n) begin
         if (s_axis_tready) begin
           fail("s_axis_tready high during ddc reset");
         end
         ready_low_run = 0;
       end
-      else if (ddc_release_age > 8) begin
+      else if (ddc_release_edges < 3) begin
+        if (s_axis_tready) begin
+          fail($sformatf("s_axis_tready high %0d ddc_clk edges after ddc_rst_n rose", ddc_release_edges));
+        end
+      end
+      else begin
+        if (ddc_release_edges == 3 && !s_axis_tready) begin
+          fail("s_axis_tready still low at the third ddc_clk edge after ddc_rst_n rose");
+        end
         if (s_axis_tvalid && !s_axis_tready) begin
           ready_low_run = ready_low_run + 1;
           if (ready_low_run == 1 && core_assert_age > 8) begin
@@ -456,6 +460,16 @@ module cal_engine_tb;
     end
   end
 
+  // ddc_clk edges since the ddc reset was released
+  always @(posedge ddc_clk or negedge ddc_rst_n) begin
+    if (!ddc_rst_n) begin
+      ddc_release_edges = 0;
+    end
+    else if (ddc_release_edges < 1000) begin
+      ddc_release_edges = ddc_release_edges + 1;
+    end
+  end
+
   // ==========================================================================
   // Tone link
   // ==========================================================================
@@ -468,6 +482,7 @@ module cal_engine_tb;
   int          sweep_case;
   int          sweep_tones;
   real         tone_time;
+  event        tone_taken;
   bit          tone_take;
   bit          tone_waiting;
   logic [23:0] tone_held;
@@ -511,6 +526,7 @@ module cal_engine_tb;
         synth_grid = int'(tone_held[23:14]);
         tones_seen = tones_seen + 1;
         tone_time = $realtime;
+        -> tone_taken;
       end
 
       tone_ready = !tone_hold && random_range(0, 99) < tone_ready_percent;
@@ -621,6 +637,7 @@ module cal_engine_tb;
   bit          bus_stall;
   int          axil_reset_count;
   bit          bus_edge_reset;
+  int          bus_release_edges;
 
   always @(negedge axil_rst_n) begin
     axil_reset_count = axil_reset_count + 1;
@@ -628,6 +645,15 @@ module cal_engine_tb;
 
   always @(posedge bus_clk) begin
     bus_edge_reset = !axil_rst_n;
+  end
+
+  always @(posedge bus_clk or negedge axil_rst_n) begin
+    if (!axil_rst_n) begin
+      bus_release_edges = 0;
+    end
+    else if (bus_release_edges < 1000) begin
+      bus_release_edges = bus_release_edges + 1;
+    end
   end
 
   // One write: AW and W in the chosen order, then B. It ends early when an
@@ -912,8 +938,30 @@ module cal_engine_tb;
       phase_sample_valid = axil_rst_n;
       phase_axil_resets = axil_reset_count;
 
+      // A joint reset stops the bus clock, so nothing sampled before it may
+      // count at the first edge after it.
+      if (!axil_rst_n) begin
+        monitor_aw = 1'b0;
+        monitor_w = 1'b0;
+        monitor_b = 1'b0;
+        monitor_ar = 1'b0;
+        monitor_r = 1'b0;
+        monitor_b_wait = 1'b0;
+        monitor_r_wait = 1'b0;
+        aw_count = 0;
+        w_count = 0;
+        b_count = 0;
+        ar_count = 0;
+        r_count = 0;
+      end
+
       if (bus_clk) begin
-        // Handshakes of the edge just passed
+        // Handshakes of the edge just passed. The register file leaves reset
+        // two bus clock edges after axil_rst_n rises.
+        if (axil_rst_n && bus_release_edges <= 2 && (monitor_aw || monitor_w || monitor_ar)) begin
+          fail($sformatf("register bus handshake %0d bus clock edges after axil_rst_n rose",
+                         bus_release_edges));
+        end
         if (!bus_edge_reset) begin
           aw_count = aw_count + int'(monitor_aw);
           w_count = w_count + int'(monitor_w);
@@ -929,13 +977,6 @@ module cal_engine_tb;
           if (s_axil_bvalid || s_axil_rvalid) begin
             fail("register bus response valid during axil reset");
           end
-          aw_count = 0;
-          w_count = 0;
-          b_count = 0;
-          ar_count = 0;
-          r_count = 0;
-          monitor_b_wait = 1'b0;
-          monitor_r_wait = 1'b0;
         end
         else begin
           // Responses only for requests
@@ -1184,6 +1225,26 @@ module cal_engine_tb;
     check_finished(what, 0, 1'b0);
   endtask
 
+  // A sweep commanded in the first bus cycle after a reset ends. The CONTROL
+  // response waits for the core, so the STATUS read after it shows BUSY.
+  task automatic command_at_release(input int case_id, input string what);
+    logic [31:0] status;
+    int          set_index;
+    set_index = sets_received;
+    sweep_case = case_id;
+    sweep_tones = case_tones(case_id);
+    tones_seen = 0;
+    bus_write(ADDRESS_CONTROL, CONTROL_SWEEP);
+    read_status(status);
+    if (!status[STATUS_BUSY] || status[STATUS_DONE] || status[STATUS_DDC_ERROR]) begin
+      fail($sformatf("%s: STATUS %02h after the command, expected BUSY and no DONE or DDC_ERROR", what,
+                     status[5:0]));
+    end
+    wait_sets(set_index + 1, 3000.0);
+    compare_set(set_index, case_id, 64, what);
+    check_finished(what, case_tones(case_id), 1'b0);
+  endtask
+
   task automatic check_fit_span(input int expected, input string what);
     logic [31:0] span;
     bus_read(ADDRESS_FIT_SPAN, span);
@@ -1237,29 +1298,38 @@ module cal_engine_tb;
   // Run: reset_core
   // ==========================================================================
 
-  // After a core reset alone: quiet links, no sweep, an access on every port
-  // in the first cycle after the release.
+  // After a core reset alone: a STATUS read and a SETTLE write in the first
+  // bus cycle, the other settings kept, both links quiet.
   task automatic core_reset_and_restart(input string what);
     logic [31:0] status;
-    logic [31:0] settle;
     int          tones_before;
     int          sets_before;
+    bit          quiet;
     reset_pulse(1'b1, 1'b0, 1'b0);
-    ddc_cycles(8);
-    expect_ready_high = 1'b1;
     tones_before = tones_seen;
     sets_before = sets_received;
     fork
+      begin
+        ddc_cycles(8);
+        expect_ready_high = 1'b1;
+      end
       read_status(status);
       bus_write(ADDRESS_SETTLE, 32'h0000_0021);
     join
-    check_register(ADDRESS_SETTLE, 32'h0000_0021, {what, ", register file after a core reset"});
-    if (status[STATUS_BUSY] || status[STATUS_SENDING]) begin
-      fail($sformatf("%s: STATUS %02h after a core reset, expected BUSY and SENDING clear", what,
+    if (status[STATUS_BUSY] || status[STATUS_DONE] || status[STATUS_SENDING]) begin
+      fail($sformatf("%s: STATUS %02h after a core reset, expected BUSY, DONE and SENDING clear", what,
                      status[5:0]));
     end
-    core_cycles(200);
-    if (tones_seen != tones_before || sets_received != sets_before || beats_seen != 0) begin
+    check_register(ADDRESS_SETTLE, 32'h0000_0021, {what, ", SETTLE written in the first bus cycle"});
+    check_register(ADDRESS_TONES, vector_settings[CASE_DELAY * 4], {what, ", TONES kept"});
+    check_register(ADDRESS_DWELL, vector_settings[CASE_DELAY * 4 + 2], {what, ", DWELL kept"});
+    check_register(ADDRESS_SHIFT, vector_settings[CASE_DELAY * 4 + 3], {what, ", SHIFT kept"});
+    quiet = 1'b1;
+    repeat (200) begin
+      core_cycles(1);
+      quiet = quiet && !tone_valid && !tap_valid;
+    end
+    if (!quiet || tones_seen != tones_before || sets_received != sets_before || beats_seen != 0) begin
       fail($sformatf("%s: link traffic after a core reset", what));
     end
     expect_ready_high = 1'b0;
@@ -1282,6 +1352,15 @@ module cal_engine_tb;
     ddc_cycles(12);
     core_reset_and_restart("core reset in mid-dwell");
 
+    // Tone request held by the synthesizer
+    issue_command(CONTROL_SWEEP, CASE_DELAY, 32);
+    wait_tones(2, 200.0);
+    tone_hold = 1'b1;
+    wait_request(100.0);
+    core_cycles(random_range(1, 20));
+    core_reset_and_restart("core reset with a tone request held");
+    tone_hold = 1'b0;
+
     // Mid-fit
     issue_command(CONTROL_SWEEP, CASE_DELAY, 32);
     wait_tones(32, 800.0);
@@ -1299,8 +1378,9 @@ module cal_engine_tb;
     compare_set(0, CASE_DELAY, partial_beats, "beats sent before a core reset");
     tap_ready_percent = 100;
 
-    // Next sweep
-    sweep_and_check(CASE_DELAY, CASE_DELAY, "sweep after core resets");
+    // Next sweep, commanded in the first bus cycle after a core reset
+    reset_pulse(1'b1, 1'b0, 1'b0);
+    command_at_release(CASE_DELAY, "sweep commanded as a core reset ends");
     check_sets(1, "reset_core");
   endtask
 
@@ -1323,19 +1403,6 @@ module cal_engine_tb;
     end
   endtask
 
-  // Time in ddc_clk cycles from one tone handshake to the next, with the
-  // settings in place: the result push ends just before the later one.
-  task automatic measure_tone_period(output int cycles);
-    real start;
-    issue_command(CONTROL_SWEEP, CASE_SHORT, 2);
-    wait_tones(1, 100.0);
-    start = tone_time;
-    wait_tones(2, 100.0);
-    cycles = int'((tone_time - start) / DDC_PERIOD);
-    reset_pulse(1'b0, 1'b1, 1'b0);
-    expect_ddc_error("ddc reset after a measured tone");
-  endtask
-
   task automatic wait_request(input real timeout_us);
     real deadline;
     deadline = $realtime + timeout_us * 1000.0;
@@ -1348,7 +1415,6 @@ module cal_engine_tb;
   endtask
 
   task automatic run_reset_ddc();
-    int          period;
     int          sets_before;
     logic [23:0] stale_word;
     logic [31:0] status;
@@ -1363,22 +1429,8 @@ module cal_engine_tb;
     expect_ddc_error("ddc reset in mid-dwell");
     check_sets(0, "after a ddc reset");
 
-    // Across every cycle of a result push
-    bus_write(ADDRESS_TONES, 32'h1);
-    bus_write(ADDRESS_SETTLE, 32'h0);
-    measure_tone_period(period);
-    $display("tone period %0d ddc_clk cycles", period);
-    for (int offset = period - 40; offset <= period + 2; offset++) begin
-      issue_command(CONTROL_SWEEP, CASE_SHORT, 2);
-      wait_tones(1, 100.0);
-      ddc_cycles(offset);
-      reset_pulse(1'b0, 1'b1, 1'b0);
-      expect_ddc_error($sformatf("ddc reset %0d cycles after a tone", offset));
-    end
-
     // A tone request that a ddc reset leaves held is still held at the next
     // command, and that sweep starts once the request is accepted
-    program_settings(CASE_SHORT, -1);
     issue_command(CONTROL_SWEEP, CASE_SHORT, 16);
     wait_tones(1, 100.0);
     tone_hold = 1'b1;
@@ -1406,9 +1458,9 @@ module cal_engine_tb;
       fail("held tone request never accepted");
     end
 
-    // Next sweep
-    program_settings(CASE_SHORT, -1);
-    sweep_and_check(CASE_SHORT, CASE_SHORT, "sweep after ddc resets");
+    // Next sweep, commanded in the first bus cycle after a ddc reset
+    reset_pulse(1'b0, 1'b1, 1'b0);
+    command_at_release(CASE_SHORT, "sweep commanded as a ddc reset ends");
     check_sets(2, "reset_ddc");
 
     // Outside a sweep, during a tap set
@@ -1468,14 +1520,18 @@ module cal_engine_tb;
 
   task automatic run_reset_axil();
     logic [31:0] status;
+    logic [31:0] value;
+    bit          completed;
     program_case(CASE_SHORT);
 
     // During a sweep, at both core phases of the bus clock
     issue_command(CONTROL_SWEEP, CASE_SHORT, 16);
     wait_tones(3, 200.0);
+    @(posedge bus_clk);
     axil_reset_with_probe("axil reset in a sweep");
     check_reset_values("after an axil reset in a sweep");
     wait_tones(9, 200.0);
+    @(posedge bus_clk);
     core_cycles(1);
     axil_reset_with_probe("axil reset in a sweep, other phase");
     read_status(status);
@@ -1485,6 +1541,42 @@ module cal_engine_tb;
     wait_sets(1, 3000.0);
     compare_set(0, CASE_SHORT, 64, "sweep across axil resets");
     check_finished("sweep across axil resets", 16, 1'b0);
+
+    // Accesses in the first bus cycle after an axil reset
+    bus_write(ADDRESS_DWELL, 32'h0000_0055);
+    reset_pulse(1'b0, 1'b0, 1'b1);
+    fork
+      bus_read(ADDRESS_DWELL, value);
+      bus_write(ADDRESS_SETTLE, 32'h0000_0123);
+    join
+    if (value != 32'h0000_007F) begin
+      fail($sformatf("DWELL read in the first bus cycle after an axil reset gives %08h, expected 0000007f",
+                     value));
+    end
+    check_register(ADDRESS_SETTLE, 32'h0000_0123, "SETTLE written in the first bus cycle after an axil reset");
+    check_bus_balance("accesses in the first bus cycle after an axil reset");
+
+    // During reads, in every core cycle of the read
+    for (int offset = 0; offset < 12; offset++) begin
+      bus_write(ADDRESS_SETTLE, 32'h0000_0200 | 32'(offset));
+      fork
+        begin
+          bus_read_full(ADDRESS_SETTLE, 1'b0, value, completed);
+          if (completed && value != (32'h0000_0200 | 32'(offset))) begin
+            fail($sformatf("SETTLE read across an axil reset gives %08h, expected %08h", value,
+                           32'h0000_0200 | 32'(offset)));
+          end
+        end
+        begin
+          core_cycles(offset);
+          reset_pulse(1'b0, 1'b0, 1'b1);
+        end
+      join
+      bus_cycles(2);
+      check_register(ADDRESS_SETTLE, 32'h0000_0100,
+                     $sformatf("SETTLE after an axil reset %0d cycles into a read", offset));
+      check_bus_balance($sformatf("axil reset %0d cycles into a read", offset));
+    end
 
     // During target writes, in every core cycle of the write
     for (int offset = 0; offset < 12; offset++) begin
@@ -1515,89 +1607,340 @@ module cal_engine_tb;
   // Run: reset_length
   // ==========================================================================
 
-  task automatic recover_core(input string what);
+  // After a reset that ends any command: idle, and no tone request follows
+  task automatic expect_idle(input string what);
     logic [31:0] status;
+    int          tones_before;
+    tones_before = tones_seen;
     bus_cycles(2);
     read_status(status);
     if (status[STATUS_BUSY]) begin
-      fail($sformatf("%s: BUSY after a core reset", what));
+      fail($sformatf("%s: STATUS %02h, expected BUSY clear", what, status[5:0]));
+    end
+    core_cycles(60);
+    if (tones_seen != tones_before || tone_valid) begin
+      fail($sformatf("%s: tone request after the reset", what));
+    end
+    last_bank = -1;
+  endtask
+
+  // After all three resets: a SETTLE read and a TONES write in the first bus
+  // cycle, then the reset values and an idle engine. TONES is left at two
+  // tones.
+  task automatic check_joint_reset(input string what);
+    logic [31:0] value;
+    logic [31:0] status;
+    int          tones_before;
+    tones_before = tones_seen;
+    fork
+      bus_read(ADDRESS_SETTLE, value);
+      bus_write(ADDRESS_TONES, 32'h0000_0001);
+    join
+    if (value != 32'h0000_0100) begin
+      fail($sformatf("%s: SETTLE read in the first bus cycle gives %08h, expected 00000100", what, value));
+    end
+    check_register(ADDRESS_TONES, 32'h0000_0001, {what, ", TONES written in the first bus cycle"});
+    check_register(ADDRESS_DWELL, 32'h0000_007F, what);
+    check_register(ADDRESS_SHIFT, 32'h0000_0A0E, what);
+    check_register(ADDRESS_FIT_SPAN, 32'h0, what);
+    read_status(status);
+    if (status[5:0] != 6'h0) begin
+      fail($sformatf("%s: STATUS %02h after all resets together", what, status[5:0]));
+    end
+    if (tones_seen != tones_before || tone_valid) begin
+      fail($sformatf("%s: tone request after all resets together", what));
     end
     last_bank = -1;
   endtask
 
   task automatic run_reset_length();
-    int period;
-    logic [31:0] status;
+    int sets_before;
     program_case(CASE_SHORT);
     bus_write(ADDRESS_TONES, 32'h1);
     bus_write(ADDRESS_SETTLE, 32'h0);
 
-    // From a random point of a running sweep
+    // Each reset alone at a random point of a two-tone command, anywhere in
+    // it for the core reset and within its tones for the ddc reset
     issue_command(CONTROL_SWEEP, CASE_SHORT, 2);
-    ddc_cycles(random_range(50, 400));
+    ddc_cycles(random_range(0, 13000));
     reset_pulse(1'b1, 1'b0, 1'b0);
-    recover_core("core reset at a random point");
+    expect_idle("core reset at a random point");
     issue_command(CONTROL_SWEEP, CASE_SHORT, 2);
-    ddc_cycles(random_range(50, 200));
+    ddc_cycles(random_range(0, 800));
     reset_pulse(1'b0, 1'b1, 1'b0);
     expect_ddc_error("ddc reset at a random point");
+
+    // All three together at random points, at both core phases of the bus clock
     for (int phase = 0; phase < 2; phase++) begin
       issue_command(CONTROL_SWEEP, CASE_SHORT, 2);
-      ddc_cycles(random_range(50, 400));
+      ddc_cycles(random_range(0, 13000));
       @(posedge bus_clk);
       core_cycles(phase);
       reset_pulse(1'b1, 1'b1, 1'b1);
-      bus_cycles(4);
-      check_reset_values("after all resets together");
-      read_status(status);
-      if (status[5:0] != 6'h0) begin
-        fail($sformatf("STATUS %02h after all resets together", status[5:0]));
-      end
-      bus_write(ADDRESS_TONES, 32'h1);
+      check_joint_reset($sformatf("all resets together at a random point, phase %0d", phase));
       bus_write(ADDRESS_SETTLE, 32'h0);
     end
-    last_bank = -1;
-    program_settings(CASE_SHORT, 0);
-    bus_write(ADDRESS_TONES, 32'h1);
 
-    // Every cycle of the dwell handshake, core reset alone
-    for (int offset = 0; offset < 24; offset++) begin
-      issue_command(CONTROL_SWEEP, CASE_SHORT, 2);
-      wait_tones(1, 100.0);
-      core_cycles(offset);
-      reset_pulse(1'b1, 1'b0, 1'b0);
-      recover_core($sformatf("core reset %0d cycles after a tone", offset));
-    end
-
-    // Every cycle of the dwell handshake, ddc reset alone
-    for (int offset = 0; offset < 24; offset++) begin
-      issue_command(CONTROL_SWEEP, CASE_SHORT, 2);
-      wait_tones(1, 100.0);
-      ddc_cycles(offset);
-      reset_pulse(1'b0, 1'b1, 1'b0);
-      expect_ddc_error($sformatf("ddc reset %0d cycles after a tone", offset));
-    end
-
-    // Every cycle of a result push, core reset alone
-    measure_tone_period(period);
-    for (int offset = period - 36; offset <= period + 2; offset++) begin
-      issue_command(CONTROL_SWEEP, CASE_SHORT, 2);
-      wait_tones(1, 100.0);
-      ddc_cycles(offset);
-      reset_pulse(1'b1, 1'b0, 1'b0);
-      recover_core($sformatf("core reset %0d ddc cycles after a tone", offset));
-    end
-
-    // Next sweep, with an axil reset alone in its fit
+    // Next sweep, with an axil reset alone at a random point of it
     program_case(CASE_DELAY);
+    sets_before = sets_received;
     issue_command(CONTROL_SWEEP, CASE_DELAY, 32);
-    wait_tones(32, 800.0);
-    core_cycles(2000);
+    ddc_cycles(random_range(0, 33000));
     reset_pulse(1'b0, 1'b0, 1'b1);
-    wait_sets(1, 3000.0);
-    compare_set(0, CASE_DELAY, 64, "sweep after minimum-length resets");
+    wait_sets(sets_before + 1, 3000.0);
+    compare_set(sets_before, CASE_DELAY, 64, "sweep after minimum-length resets");
     check_finished("sweep after minimum-length resets", 32, 1'b0);
-    check_sets(1, "reset_length");
+  endtask
+
+  // ==========================================================================
+  // Run: reset_steps
+  // ==========================================================================
+
+  // Stepped resets run two-tone or one-tone sweeps on the peak case's tone
+  // plan, with no settle time and a dwell of one instant.
+  real tone_period;
+
+  task automatic step_settings(input int tones_m1);
+    bus_write(ADDRESS_TONES, 32'(tones_m1));
+    bus_write(ADDRESS_SETTLE, 32'h0);
+    bus_write(ADDRESS_DWELL, 32'h0);
+  endtask
+
+  // The two clocks are asynchronous, so a step of one cycle after a core_clk
+  // event would land on a varying cycle of the ddc side. Every stepped
+  // command therefore starts at a core_clk falling edge 4.0 to 4.5 ns after
+  // a ddc_clk rising edge, with the same stream group in flight and, where
+  // asked, the same bus clock phase.
+  real ddc_rise_time;
+
+  always @(posedge ddc_clk) begin
+    ddc_rise_time = $realtime;
+  end
+
+  task automatic align_clocks(input bit bus_phase);
+    real phase;
+    forever begin
+      @(negedge core_clk);
+      phase = $realtime - ddc_rise_time;
+      if (phase >= 4.0 && phase < 4.5 && stream_next_group == 2'd0 && (!bus_phase || bus_clk)) begin
+        break;
+      end
+    end
+  endtask
+
+  // A sweep whose tone 0 is held until the command has been checked. It
+  // returns at the anchor, the core_clk falling edge after tone 0 is taken.
+  task automatic start_at_tone(input int tones);
+    tone_hold = 1'b1;
+    issue_command(CONTROL_SWEEP, CASE_PEAK, tones);
+    wait_request(100.0);
+    fork
+      @(tone_taken);
+      begin
+        align_clocks(1'b0);
+        #1;
+        tone_hold = 1'b0;
+      end
+    join
+  endtask
+
+  // The reset is asserted at falling edge cycles + 1 of its own clock after
+  // the anchor (core_clk for the joint reset).
+  task automatic step_reset(input bit core, input bit ddc, input bit axil, input int tones_m1,
+                            input int cycles, input string what);
+    if (ddc && !core) begin
+      ddc_cycles(cycles);
+    end
+    else begin
+      core_cycles(cycles);
+    end
+    reset_pulse(core, ddc, axil);
+    if (core && ddc && axil) begin
+      check_joint_reset(what);
+      step_settings(tones_m1);
+    end
+    else if (core) begin
+      expect_idle(what);
+    end
+    else begin
+      expect_ddc_error(what);
+    end
+  endtask
+
+  // One command for every cycle from from_ns to to_ns after the anchor
+  task automatic step_across(input bit core, input bit ddc, input bit axil, input int tones_m1,
+                             input real from_ns, input real to_ns, input string what);
+    real period;
+    int  first;
+    int  last;
+    period = (ddc && !core) ? DDC_PERIOD : core_period;
+    first = int'($floor(from_ns / period)) - 1;
+    last = int'($ceil(to_ns / period));
+    if (first < 0) begin
+      first = 0;
+    end
+    $display("%s: cycles %0d to %0d after tone 0", what, first, last);
+    step_settings(tones_m1);
+    for (int cycles = first; cycles <= last; cycles++) begin
+      start_at_tone(tones_m1 + 1);
+      step_reset(core, ddc, axil, tones_m1, cycles, $sformatf("%s, %0d cycles after tone 0", what, cycles));
+    end
+  endtask
+
+  // A reset in one cycle of the CONTROL write that starts a two-tone sweep.
+  // A command that the core takes after a core or axil reset has the plan's
+  // tone 0 and is then ended by a core reset.
+  task automatic command_step(input bit core, input bit ddc, input bit axil, input int cycles,
+                              input string what);
+    logic [31:0] status;
+    sweep_case = CASE_PEAK;
+    sweep_tones = 2;
+    tones_seen = 0;
+    align_clocks(1'b1);
+    fork
+      bus_write(ADDRESS_CONTROL, CONTROL_SWEEP);
+      begin
+        if (ddc && !core) begin
+          ddc_cycles(cycles);
+        end
+        else begin
+          core_cycles(cycles);
+        end
+        reset_pulse(core, ddc, axil);
+      end
+    join
+    if (core && ddc && axil) begin
+      check_joint_reset(what);
+      step_settings(1);
+    end
+    else if (ddc) begin
+      expect_ddc_error(what);
+    end
+    else begin
+      check_bus_balance(what);
+      core_cycles(40);
+      read_status(status);
+      if (status[STATUS_BUSY]) begin
+        wait_tones(1, 100.0);
+        reset_pulse(1'b1, 1'b0, 1'b0);
+        expect_idle({what, ", sweep taken after the reset"});
+      end
+      else begin
+        expect_idle({what, ", command dropped or ended"});
+      end
+    end
+  endtask
+
+  task automatic run_reset_steps();
+    real         start;
+    int          first;
+    int          last;
+    int          fits;
+    logic [31:0] status;
+    program_target(CASE_PEAK, 1'b0);
+
+    // Tone period of a two-tone sweep
+    step_settings(1);
+    start_at_tone(2);
+    start = tone_time;
+    wait_tones(2, 100.0);
+    tone_period = tone_time - start;
+    $display("tone period %0.3f ns", tone_period);
+    reset_pulse(1'b1, 1'b0, 1'b0);
+    expect_idle("end of the measured sweep");
+
+    // Dwell handshake, from before the request until after the acknowledge falls
+    step_across(1'b1, 1'b0, 1'b0, 1, 0.0, 190.0, "core reset in a dwell handshake");
+    step_across(1'b0, 1'b1, 1'b0, 1, 0.0, 190.0, "ddc reset in a dwell handshake");
+    step_across(1'b1, 1'b1, 1'b1, 1, 0.0, 190.0, "all resets in a dwell handshake");
+
+    // Result push of the last dwell through the FIFO, then the lanes enable
+    // falling, in a one-tone sweep
+    step_across(1'b1, 1'b0, 1'b0, 0, tone_period - 1080.0, tone_period + 100.0,
+                "core reset in the last result push");
+    step_across(1'b1, 1'b1, 1'b1, 0, tone_period - 1080.0, tone_period + 100.0,
+                "all resets in the last result push");
+
+    // The ddc reset is stepped across the push before tone 1, where it must
+    // end the sweep
+    step_across(1'b0, 1'b1, 1'b0, 1, tone_period - 1080.0, tone_period + 40.0,
+                "ddc reset in a result push");
+
+    // ddc reset as the lanes enable falls. After the last result word is
+    // written the sweep's tones are over and the fit runs on, and a core reset
+    // then ends it.
+    step_settings(0);
+    first = int'($floor((tone_period - 250.0) / DDC_PERIOD)) - 1;
+    last = int'($ceil((tone_period + 100.0) / DDC_PERIOD));
+    fits = 0;
+    for (int cycles = first; cycles <= last; cycles++) begin
+      start_at_tone(1);
+      ddc_cycles(cycles);
+      reset_pulse(1'b0, 1'b1, 1'b0);
+      core_cycles(40);
+      read_status(status);
+      if (status[STATUS_DDC_ERROR]) begin
+        if (status[STATUS_BUSY] || status[STATUS_DONE]) begin
+          fail($sformatf("ddc reset %0d cycles after tone 0: STATUS %02h", cycles, status[5:0]));
+        end
+        expect_idle($sformatf("ddc reset %0d cycles after tone 0 of a one-tone sweep", cycles));
+      end
+      else begin
+        if (!status[STATUS_BUSY] || status[STATUS_DONE]) begin
+          fail($sformatf("ddc reset %0d cycles after tone 0: STATUS %02h, expected DDC_ERROR or a fit",
+                         cycles, status[5:0]));
+        end
+        fits = fits + 1;
+        reset_pulse(1'b1, 1'b0, 1'b0);
+        expect_idle($sformatf("core reset in the fit after a ddc reset %0d cycles after tone 0", cycles));
+      end
+    end
+    $display("ddc reset as the lanes enable falls: %0d of %0d left the fit running", fits, last - first + 1);
+
+    // Exact sweeps after a reset in the middle of a result push
+    step_settings(0);
+    start_at_tone(1);
+    step_reset(1'b1, 1'b0, 1'b0, 0, int'((tone_period - 520.0) / core_period), "core reset in mid-push");
+    program_settings(CASE_PEAK, -1);
+    sweep_and_check(CASE_PEAK, CASE_PEAK, "sweep after a core reset in a result push");
+    step_settings(1);
+    start_at_tone(2);
+    step_reset(1'b0, 1'b1, 1'b0, 1, int'((tone_period - 520.0) / DDC_PERIOD), "ddc reset in mid-push");
+    program_settings(CASE_PEAK, -1);
+    sweep_and_check(CASE_PEAK, CASE_PEAK, "sweep after a ddc reset in a result push");
+
+    // Command handshake and the lanes enable rising, from the CONTROL write
+    // to its response
+    step_settings(1);
+    for (int cycles = 0; cycles < 16; cycles++) begin
+      command_step(1'b1, 1'b0, 1'b0, cycles, $sformatf("core reset %0d cycles into a command", cycles));
+    end
+    for (int cycles = 0; cycles < 16; cycles++) begin
+      command_step(1'b0, 1'b0, 1'b1, cycles, $sformatf("axil reset %0d cycles into a command", cycles));
+      step_settings(1);
+    end
+    for (int cycles = 0; cycles < 13; cycles++) begin
+      command_step(1'b0, 1'b1, 1'b0, cycles, $sformatf("ddc reset %0d cycles into a command", cycles));
+    end
+    for (int cycles = 0; cycles < 16; cycles++) begin
+      command_step(1'b1, 1'b1, 1'b1, cycles, $sformatf("all resets %0d cycles into a command", cycles));
+    end
+
+    // Target write with all three resets, then a sweep that reads the table
+    program_case(CASE_SHORT);
+    for (int cycles = 0; cycles < 12; cycles++) begin
+      fork
+        bus_write(ADDRESS_TARGET + 12'(4 * 5), 32'hA5A5_0000 | 32'(cycles));
+        begin
+          core_cycles(cycles);
+          reset_pulse(1'b1, 1'b1, 1'b1);
+        end
+      join
+      check_joint_reset($sformatf("all resets %0d cycles into a target write", cycles));
+      bus_write(ADDRESS_TARGET + 12'(4 * 5), case_target(CASE_SHORT, 5));
+    end
+    program_settings(CASE_SHORT, -1);
+    sweep_and_check(CASE_SHORT, CASE_SHORT, "sweep after stepped resets");
   endtask
 
   // ==========================================================================
@@ -1722,7 +2065,7 @@ module cal_engine_tb;
     bus_cycles(2);
 
     // Core reset alone in every cycle of a read and of a write
-    for (int offset = 0; offset < 8; offset++) begin
+    for (int offset = 0; offset < 12; offset++) begin
       fork
         begin
           bus_read_full(ADDRESS_ID, 1'b0, value, completed);
@@ -1970,6 +2313,14 @@ module cal_engine_tb;
     end
   end
 
+  initial begin : reset_steps_process
+    @(run_start);
+    if (test_name == "reset_steps") begin
+      run_reset_steps();
+      run_complete = 1'b1;
+    end
+  end
+
   initial begin : bus_process
     @(run_start);
     if (test_name == "bus") begin
@@ -2108,6 +2459,7 @@ module cal_engine_tb;
     // Watchdog
     case (test_name)
       "workload":     limit_us = 6000.0;
+      "reset_steps":  limit_us = 8000.0;
       default:        limit_us = 5000.0;
     endcase
     fork
@@ -2124,7 +2476,8 @@ module cal_engine_tb;
     // Each run has a process of its own, so that Verilator compiles it as a
     // coroutine of its own rather than as part of one very large one.
     if (!(test_name inside {"workload", "stalls", "reset_core", "reset_ddc", "reset_axil",
-                            "reset_length", "bus", "delay", "fit_only", "tapswap", "fine"})) begin
+                            "reset_length", "reset_steps", "bus", "delay", "fit_only", "tapswap",
+                            "fine"})) begin
       fail($sformatf("unknown run %s", test_name));
       finish_run();
     end
