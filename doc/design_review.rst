@@ -42,7 +42,7 @@ Engine Verification document describes each bench run named here.
      - Different resets on the two sides of the result FIFO replay stale words or write garbage.
      - serious
      - Both sides of every crossing are cleared by either reset, the foreign one through a synchronizer. The instant count is cleared by the ddc reset alone.
-     - Bench runs reset_ddc (ddc reset stepped across a result push) and reset_core, passing.
+     - Bench runs reset_steps (core, ddc and joint resets stepped across every cycle of the result push and of the dwell handshake) and reset_core, passing.
    * - R5
      - A core reset in mid-dwell freezes lane busy flags, so s_axis_tready stays low.
      - serious
