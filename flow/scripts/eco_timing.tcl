@@ -24,14 +24,10 @@ proc eco_note {text} {
     flush $report
 }
 
-# Extracted parasitics, one SPEF for both corners
-proc eco_extract {name} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/$name.spef
-    write_spef $spef
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
+# Parasitics of each corner, extracted in a session of its own
+# (flow/scripts/eco_extract.tcl)
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_$corner.spef
 }
 
 proc eco_slack {label} {
@@ -44,8 +40,6 @@ proc eco_slack {label} {
         [sta::max_capacitance_violation_count]]
 }
 
-define_process_corner -ext_model_index 0 X
-eco_extract 6_0_eco_before
 eco_slack before
 
 # ------------------------------------------------------------------------------
@@ -132,11 +126,20 @@ global_route -end_incremental -allow_congestion \
 # Routing, antennas and fill
 # ------------------------------------------------------------------------------
 
+# Rerouted long nets can break an antenna rule again, so repair and
+# routing alternate up to three times. A global route that ends with
+# overflow marks its guides congested, and the detailed router refuses
+# those (DRT-0352), so they are handed on unmarked before each route. Diodes
+# are not put on the global route first, as in the route stage, because on
+# the layout of run F05 that inserted 878 of them, against 349 for the 43
+# nets that the detailed route left.
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 if {$rerouted} {
+    source $::env(CAL_FLOW_SCRIPTS)/pre_detail_route.tcl
     detailed_route {*}$route_args
-    if {[check_antennas]} {
+    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
         repair_antennas
+        source $::env(CAL_FLOW_SCRIPTS)/pre_detail_route.tcl
         detailed_route {*}$route_args
     }
 }
@@ -146,10 +149,22 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-eco_extract 6_0_eco_after
-eco_slack after
-close $report
-
 if {![design_is_routed]} { error "eco_timing: the design has unrouted nets" }
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Slack after repair at the slow corner, from an extraction made once the
+# database is written
+set tech [ord::get_db_tech]
+foreach {layer ohms} $::env(CAL_ECO_CUT_RESISTANCE) {
+    [$tech findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [dict get $::env(CAL_ECO_RCX_RULES) slow]
+write_spef $::env(RESULTS_DIR)/6_0_eco_after.spef
+read_spef -corner slow $::env(RESULTS_DIR)/6_0_eco_after.spef
+eco_note [format "after   slow  setup %8.3f ns  hold %8.3f ns" \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow]]
+eco_note [format "after   slew misses %d, capacitance misses %d" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+close $report
