@@ -47,8 +47,9 @@ set_load 0.010 [all_outputs]
 # The SRAM views allow 0.04 ns on address and mask pins, which no cell meets.
 # The kit's 1.5 ns limit is set for the whole design in its place.
 set_max_transition 1.500 [current_design]
-# Clock pins get a tighter limit, so that the trees keep sharp edges.
-set_max_transition -clock_path 1.000 [get_clocks {core_clk axil_clk ddc_clk}]
+# Clock pins must reach 150 ps at tt. At ss that is 0.220 ns, from the clock
+# buffers' smallest ss to tt transition ratio (1.505, clkbuf_16).
+set_max_transition -clock_path 0.220 [get_clocks {core_clk axil_clk ddc_clk}]
 
 source /opt/signoff/sdc.tcl
 set core_io [at_mean_arrival core_clk]

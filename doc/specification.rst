@@ -788,12 +788,52 @@ placement keeps the band's logic out of them.
 --------------------------
 
 The core_clk pin sits on the south edge in the street, and the ddc_clk pin
-at the south-west corner, where its trunk starts up the west channel to the
-lanes at the west end of the band. The core_clk trunk runs north through
-the street to the notch corner, wraps the notch north along its west edge
-and east along its south edge, and branches west along the band. The
-regional gates sit at the centroids of their sinks, and a gate whose sinks
-lie too far apart is split into copies at the same trunk tap on the same
-enable. The trunks, taps and copies are placed by clock_trunks.tcl before
-the tree builder, which works only below the taps. The first full pass
-(run F01) still misses the insertion delay, skew and gate arrival limits.
+at the south-west corner. Three buffers on the core_clk port start the
+trunks. The stem runs north through the street to the notch's south edge,
+where the east branch runs into the east leg and the north branch wraps the
+notch corner and runs north along the notch's west edge. The band branch
+runs up the street and west along the middle of the logic band, and a leg
+branch leaves it up the channel between the west leg's two columns to the
+north edge channel. The south-west branch runs along the south edge channel
+and up the west edge channel to the top of the band, past the transfer
+tables' west faces. The ddc_clk trunk runs up the west edge channel to the
+lanes at the west end of the band. Trunk buffers (clkbuf_16) stand at most
+800 um apart.
+
+Each regional gate is split into copies of about 300 flops at the
+centroids of their sinks, on the same enable, each wired from the nearest
+trunk point and padded into the gate window. A memory clock pin farther
+than 400 um from its copy gets a copy of its own, on the trunk point
+nearest to it among those that the clock reaches by the gate's target time
+(1.46 ns). Below each copy, planned levels cut the sinks into leaves of at
+most 20 flops within 150 um (half perimeter), and each leaf drives its
+flops itself, so the tree builder gets no net. Middle buffers drive up to
+six leaves each. The trunks, taps, copies and levels are placed by
+clock_trunks.tcl before the tree stage.
+
+The latency budget below splits the insertion limits into the parts of a
+path at ss_100C_1v60. The last column gives the same parts on the tree of
+run F06 (placement parasitics, before routing), read on the paths to the
+leaves of the solver's first copy, a lanes copy and a Gram copy.
+
+================================  ============  ============  ================
+Part of the path                  core_clk      ddc_clk       Run F06 tree
+================================  ============  ============  ================
+Port to root buffer output        0.55          0.66          0.52 to 0.69
+Trunk stage of 800 um             0.50          0.45          0.39 to 0.59
+Root to gate clock pin (late)     1.33 to 1.60  1.33 to 1.60  1.29 to 1.74
+Gate clock pin to its output      0.35          0.35          0.32 to 0.33
+Driver beside the gate            0.35          0.35          0.32 to 0.64
+Middle level                      0.40          0.40          0.32 to 0.72
+Leaf input to flop clock pin      0.40          0.40          0.36 to 0.44
+Leaf input to SRAM clock pin      0.21          --            0.21
+Insertion at the latest sink      3.5           3.0           3.92 and 3.19
+================================  ============  ============  ================
+
+With the gate at its target (1.46 ns for core_clk, 1.40 ns for ddc_clk) a
+path takes 2.96 and 2.90 ns, which leaves 0.54 and 0.10 ns for the padding
+spread and the routed wires. The driver and middle stages hold that budget
+only where the wires they drive stay within about 300 um. In run F06 the
+solver's first copy has sinks up to 1,103 um away, and its driver and
+middle stages take 0.64 and 0.72 ns; the east leg's copies hang on an east
+branch that the copies' load slows to 1.74 ns at their clock pins.

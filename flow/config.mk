@@ -158,6 +158,20 @@ export CAL_GRT_ADJUST_MET1 = 0.55
 export CAL_GRT_ADJUST_MET2 = 0.25
 export CAL_GRT_ADJUST_MET3 = 0.00
 export CAL_GRT_ADJUST_MET4 = 0.00
+# Memory inputs whose driver stands farther away (um) get a buffer outside
+# the macro face before global route (flow/scripts/pre_global_route.tcl),
+# and wires longer than the length (um; 0: no limit) are buffered there.
+# Repair there and after global route keeps these margins (%) below the slew
+# and capacitance limits, because the extraction of run F05's routed layout
+# found 1,040 slew misses after the global route stage's repair. At 600 um
+# the wire limit left 503 more wire buffers at global route than run F05 had
+# (9,460 um2, study G06), about as much area as all the diodes saved, so it
+# is off.
+export CAL_MACRO_BUFFER    = sky130_fd_sc_hd__buf_4
+export CAL_MACRO_BUFFER_REACH = 50
+export CAL_MAX_WIRE_LENGTH = 0
+export CAL_GRT_SLEW_MARGIN = 25
+export CAL_GRT_CAP_MARGIN  = 20
 # The placed fourth arrangement needs about 21 iterations to clear its last
 # overflow. Any overflow that is left goes on to the detailed router.
 export GLOBAL_ROUTE_ARGS   = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
@@ -176,6 +190,13 @@ export CAL_GRT_ANTENNA_MARGIN = 30
 
 # Repair works at both corners and leaves this much hold slack.
 export HOLD_SLACK_MARGIN   = 0.10
+
+# The ECO stage reads parasitics of each corner that a session of its own
+# extracts with the kit's OpenRCX rules and contact and via resistances
+# (ohm per cut).
+export CAL_ECO_RCX_RULES   = slow $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+                             fast $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+export CAL_ECO_CUT_RESISTANCE = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl
 
@@ -197,37 +218,45 @@ export CAL_FLOW_SDC        = $(SDC_FILE)
 
 # Trunk buffers stand at most this far apart (um). A gate copy stands at its
 # sinks' centroid, moved toward their middle until no sink lies farther than
-# the reach where that is possible. A gate is split into copies of at most
-# the copy count. Below each copy and each ungated tap, planned levels cut
-# the sinks down to leaves of at most the leaf count and extent (half
-# perimeter, um); a buffer drives the first level for a copy whose first
-# groups lie farther than the gate load (um, summed). A trunk stage costs
-# about 0.47 ns at ss whether it drives 600 or 800 um of trunk, so the
-# buffers stand 800 um apart, which keeps the table gate at the end of the
-# west branch inside its window (at 600 um it reached 1.89 ns).
+# the reach where that is possible. A gate is split into copies of about the
+# copy count, and a copy is halved while a sink lies beyond the reach. Below
+# each copy and each ungated tap, planned levels cut the sinks down to
+# leaves of at most the leaf count, and a leaf of at most the direct count
+# drives its flops itself; a buffer drives the first level for a copy whose
+# first groups lie farther than the gate load (um, summed). A trunk stage
+# costs about 0.47 ns at ss whether it drives 600 or 800 um of trunk, so the
+# buffers stand 800 um apart. In study C04 a reach of 500 um split the gates
+# into 39 copies, whose load on the trunk delayed the east leg's copies to
+# 1.88 ns.
 export CAL_TRUNK_SPACING   = 800
 export CAL_GATE_REACH      = 1200
-export CAL_GATE_COPY_FLOPS = 800
-export CAL_LEAF_SINKS      = 60
+export CAL_GATE_COPY_FLOPS = 300
+export CAL_LEAF_SINKS      = 20
+export CAL_LEAF_DIRECT     = 20
 export CAL_LEAF_EXTENT     = 800
 # Below a gate copy or tap, leaf groups are halved until none spans more
-# than this (half perimeter, um; 0: no limit). At 400 um the middle buffers
-# drove up to 11 leaves, and on F05's first placement insertion rose by
-# 0.23 ns and slew at the leaf inputs to 0.765 ns (record F05, section 1).
-export CAL_LEAF_SPAN       = 0
+# than this (half perimeter, um; 0: no limit), and the groups then share
+# middle buffers by the level fanout. In run F05 the builder's buffers below
+# leaves that spread over 580 by 680 um drove register clock pins at up to
+# 414 ps of slew at tt.
+export CAL_LEAF_SPAN       = 150
 export CAL_GATE_LOAD       = 500
+# A memory clock pin farther than this from its gate copy's spot (um) gets a
+# copy of its own on the trunk.
+export CAL_SRAM_REACH      = 400
 export CAL_LEVEL_FANOUT    = 6
 # Ungated sinks within the link distance (um) share a tap, up to the count.
 export CAL_TAP_LINK        = 250
 export CAL_TAP_SINKS       = 150
 # Padded arrivals at the slow corner (ns): each gate's clock pin and each
-# leaf driver's input. An SRAM clock pin's driver is padded by the lead
-# more, since no tree of the builder follows it.
+# leaf driver's input. A leaf that drives its sinks itself (an SRAM clock
+# pin, or flops up to the direct count) is padded by the lead more, since no
+# tree of the builder follows it.
 export CAL_GATE_ARRIVAL    = table 1.46 gram 1.46 solver 1.46 coef 1.46 lanes 1.40
 # Late arrivals that keep a gate's early arrival (late less 10% for the
 # OCV derates) at 1.2 ns or more and its late one at 1.6 ns or less
 export CAL_GATE_WINDOW     = 1.33 1.60
-export CAL_LEAF_ARRIVAL    = core_clk 2.40 ddc_clk 2.10
+export CAL_LEAF_ARRIVAL    = core_clk 2.15 ddc_clk 1.90
 export CAL_SRAM_LEAD       = 0.30
 
 export CTS_BUF_LIST        = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16

@@ -126,6 +126,31 @@ proc clock_trunks::lay_line {tree name points net {end_buffer 1}} {
     return $net
 }
 
+proc clock_trunks::is_memory {sink} {
+    return [[[[lindex $sink 0] getInst] getMaster] isBlock]
+}
+
+# The trunk point nearest to (x, y) on a piece whose driver's output the
+# clock reaches by the time given, at the slow corner, as {x y net}
+proc clock_trunks::early_point {tree x y time} {
+    variable segments
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    sta::delays_invalid
+    sta::arrivals_invalid
+    set best {}
+    foreach segment [dict get $segments $tree] {
+        lassign $segment x0 y0 x1 y1 net
+        if {[arrival [pin_name [driver_of $net]]] > $time} continue
+        set px [expr {min(max($x, min($x0, $x1)), max($x0, $x1))}]
+        set py [expr {min(max($y, min($y0, $y1)), max($y0, $y1))}]
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {![llength $best] || $distance < [lindex $best 3]} { set best [list $px $py $net $distance] }
+    }
+    if {![llength $best]} { error "clock_trunks: no trunk point of $tree reached by $time ns" }
+    return [lrange $best 0 2]
+}
+
 # The point of a tree's trunk nearest to (x, y), with its driving net
 proc clock_trunks::nearest {tree x y} {
     variable segments
@@ -290,13 +315,16 @@ proc clock_trunks::extent {sinks} {
 }
 
 # Groups halved until none spans more than the leaf span (half perimeter,
-# um), so that outlying sinks get a leaf of their own. In run F04 a leaf of
-# the solver gate spread over 578 by 680 um, and the tree builder's buffer
-# below it drove 14 far flops with up to 311 ps of slew at tt.
+# um) or holds more than the leaf count, so that outlying sinks get a leaf
+# of their own and every leaf of a planned level can drive its sinks
+# itself. In run F04 a leaf of the solver gate spread over 578 by 680 um,
+# and the tree builder's buffer below it drove 14 far flops with up to
+# 311 ps of slew at tt.
 proc clock_trunks::spread {groups} {
     set result {}
     foreach group $groups {
-        if {[llength $group] < 2 || $::env(CAL_LEAF_SPAN) <= 0 || [extent $group] <= $::env(CAL_LEAF_SPAN)} {
+        set wide [expr {$::env(CAL_LEAF_SPAN) > 0 && [extent $group] > $::env(CAL_LEAF_SPAN)}]
+        if {[llength $group] < 2 || (!$wide && [llength $group] <= $::env(CAL_LEAF_SINKS))} {
             lappend result $group
         } else {
             lappend result {*}[spread [bisect $group 2]]
@@ -309,17 +337,21 @@ proc clock_trunks::compact {sinks} {
     return [expr {[llength $sinks] <= $::env(CAL_LEAF_SINKS) && [extent $sinks] <= $::env(CAL_LEAF_EXTENT)}]
 }
 
-# A leaf: a driver at the centroid of its flops, whose net the tree builder
-# takes, and a driver of its own at each SRAM clock pin, which the builder
-# would otherwise put on a separate and earlier tree. Returns leaf records
-# {pin net macro}.
+# A leaf: a driver at the centroid of its flops, and a driver of its own at
+# each SRAM clock pin, which the builder would otherwise put on a separate
+# and earlier tree. A leaf of at most the direct count drives its flops
+# itself, because the tree builder puts two buffer stages (about 0.5 ns at
+# ss) below any net it is given, even one of four sinks (study C04); the
+# builder takes the nets of larger leaves. Returns leaf records
+# {pin net direct}.
 proc clock_trunks::leaf {name net sinks} {
     variable leaf_master
+    variable trunk_master
     set flops {}
     set leaves {}
     set macro 0
     foreach sink $sinks {
-        if {[[[[lindex $sink 0] getInst] getMaster] isBlock]} {
+        if {[is_memory $sink]} {
             lassign $sink iterm x y
             set driven [buffer $leaf_master ${name}_sram_[incr macro] $x $y $net]
             move_sinks [list $sink] $driven
@@ -329,9 +361,10 @@ proc clock_trunks::leaf {name net sinks} {
         }
     }
     if {[llength $flops]} {
-        set driven [buffer $leaf_master ${name} {*}[centroid $flops] $net]
+        set direct [expr {[llength $flops] <= $::env(CAL_LEAF_DIRECT)}]
+        set driven [buffer [expr {$direct ? $trunk_master : $leaf_master}] ${name} {*}[centroid $flops] $net]
         move_sinks $flops $driven
-        lappend leaves [list [input_of $driven] $driven 0]
+        lappend leaves [list [input_of $driven] $driven $direct]
     }
     return $leaves
 }
@@ -357,16 +390,21 @@ proc clock_trunks::levels {name net sinks x y} {
         lappend leaves {*}[leaf ${name}_sram_${macro}_leaf $reach [list $sink]]
     }
     if {![llength $flops]} { return $leaves }
-    # More leaves than the fanout get a middle level of buffers.
-    set count [expr {int(ceil([llength $flops] / double($::env(CAL_LEAF_SINKS))))}]
-    set middles [expr {int(ceil($count / double($::env(CAL_LEVEL_FANOUT))))}]
+
+    # Leaf groups are cut by count and then by span. More groups than the
+    # fanout get a middle level of buffers, each at the centroid of the
+    # groups it drives.
+    set groups [spread [bisect $flops [expr {int(ceil([llength $flops] / double($::env(CAL_LEAF_SINKS))))}]]]
+    set middles [expr {int(ceil([llength $groups] / double($::env(CAL_LEVEL_FANOUT))))}]
+    set points {}
+    foreach group $groups { lappend points [list $group {*}[centroid $group]] }
     set index 0
-    foreach middle [bisect $flops $middles] {
+    foreach middle [bisect $points $middles] {
         set feed $net
         if {$middles > 1} { set feed [buffer $trunk_master ${name}_[incr index] {*}[centroid $middle] $net] }
         set part 0
-        foreach group [spread [bisect $middle [expr {int(ceil([llength $middle] / double($::env(CAL_LEAF_SINKS))))}]]] {
-            lappend leaves {*}[leaf ${name}_${index}_[incr part]_leaf $feed $group]
+        foreach point $middle {
+            lappend leaves {*}[leaf ${name}_${index}_[incr part]_leaf $feed [lindex $point 0]]
         }
     }
     return $leaves
@@ -596,6 +634,15 @@ proc clock_trunks::balance {} {
         set tree [dict get $tap tree]
         if {![dict exists $latest $tree] || $time > [dict get $latest $tree]} { dict set latest $tree $time }
     }
+    # The latest leaves before padding, for the report
+    set times [lmap tap $leaves {
+        set input [latest $tap]
+        list [expr {$input + [dict get $tap below]}] [dict get $tap name] [dict get $tap pin] $input [dict get $tap below]
+    }]
+    foreach entry [lrange [lsort -real -decreasing -index 0 $times] 0 7] {
+        lassign $entry time name pin input below
+        puts [format "clock_trunks: latest leaf %-8s %-44s input %.3f ns, below %.3f ns" $name $pin $input $below]
+    }
     set leaves [lmap tap $leaves {
         dict set tap target [expr {[dict get $latest [dict get $tap tree]] - [dict get $tap below]}]
     }]
@@ -653,10 +700,12 @@ if {[llength [concat {*}[dict values $gates]]] != 5} { error "clock_trunks: 5 re
 # core_clk: north through the street to the notch's south edge, where two
 # buffers start the east branch into the east leg and the north branch round
 # the notch corner and along the notch's west edge. The west branch starts
-# at a buffer beside the root, runs up the street beside the stem and west
-# along the middle of the logic band. In run F03 the root's own net reached
-# both branches 500 to 600 um away through the street mouth, and once routed
-# it took 1.76 ns of slew, so now it drives the stem alone.
+# at its own buffer on the port beside the root, runs up the street beside
+# the stem and west along the middle of the logic band. In run F03 the
+# root's own net reached both branches 500 to 600 um away through the street
+# mouth, and once routed it took 1.76 ns of slew, so it drives the stem
+# alone; behind the root buffer (run F05) the west branch took a stage of
+# 0.5 ns before it covered any distance.
 set stem_x  [expr {($street_x0 + $street_x1) / 2}]
 set band_y  [expr {($band_y0 + $band_y1) / 2}]
 set notch_x [expr {$core_nx - $edge_side / 2.0}]
@@ -665,7 +714,7 @@ set root_y  [expr {$core_y0 + 5}]
 lassign [dict get $roots core_clk] core_port core_pin_x
 
 set core_root [clock_trunks::buffer $trunk_cell clock_core_root $core_pin_x $root_y $core_port]
-set west_net [clock_trunks::buffer $trunk_cell clock_core_west [expr {$core_pin_x - 10}] $root_y $core_root]
+set west_net [clock_trunks::buffer $trunk_cell clock_core_west [expr {$core_pin_x - 10}] $root_y $core_port]
 set notch_net [clock_trunks::lay_line core_clk clock_core_stem \
     [list [list $core_pin_x $root_y] [list $stem_x $root_y] [list $stem_x $notch_y]] $core_root 0]
 set east_net [clock_trunks::buffer $trunk_cell clock_core_east $stem_x $notch_y $notch_net]
@@ -679,6 +728,24 @@ clock_trunks::lay_line core_clk clock_core_west \
     [list [list $core_pin_x $root_y] [list $stem_x $root_y] [list $stem_x $band_y] \
           [list [expr {$core_x0 + $edge_side / 2.0}] $band_y]] $west_net
 
+# The south-west branch runs along the south edge channel and up the west
+# edge channel to the band's top, past the table write faces' clock pins,
+# and the leg branch leaves the band up the channel between the west leg's
+# two columns to the north edge channel. Both start from their own buffer,
+# so that the band branch keeps its load.
+set south_y [expr {$core_y0 + $edge_data / 2.0}]
+set channel_x [expr {$core_x0 + 0.75 * $edge_side}]
+set south_net [clock_trunks::buffer $trunk_cell clock_core_south [expr {$core_pin_x - 20}] $root_y $core_port]
+clock_trunks::lay_line core_clk clock_core_south \
+    [list [list [expr {$core_pin_x - 20}] $south_y] [list $channel_x $south_y] [list $channel_x $band_y1]] $south_net
+set upper [dict get $row_names upper]
+lassign [dict get $placement [lindex $upper 0]] upper_x upper_y upper_orient upper_width
+set leg_x [expr {($upper_x + $upper_width + [lindex [dict get $placement [lindex $upper 1]] 0]) / 2.0}]
+lassign [clock_trunks::nearest core_clk $leg_x $band_y] tx ty trunk_net
+set leg_net [clock_trunks::buffer $trunk_cell clock_core_leg $leg_x $band_y $trunk_net]
+clock_trunks::lay_line core_clk clock_core_leg \
+    [list [list $leg_x $band_y] [list $leg_x [expr {$core_y1 - $edge_data / 2.0}]]] $leg_net
+
 # ddc_clk: up the west edge channel to the middle of the logic band
 lassign [dict get $roots ddc_clk] ddc_port ddc_pin_x
 set ddc_root [clock_trunks::buffer $trunk_cell clock_ddc_root $ddc_pin_x $root_y $ddc_port]
@@ -686,91 +753,22 @@ clock_trunks::lay_line ddc_clk clock_ddc_west \
     [list [list $ddc_pin_x $root_y] [list [expr {$core_x0 + $edge_side / 2.0}] $root_y] \
           [list [expr {$core_x0 + $edge_side / 2.0}] $band_y]] $ddc_root
 
-# ------------------------------------------------------------------------------
-# Regional gates, copies and planned levels
-# ------------------------------------------------------------------------------
-
 set taps {}
 set tap_nets {}
 set leaves {}
 set report_lines {}
 
-dict for {port members} $gates {
-    foreach gate $members {
-        set region [lindex [split [$gate getName] ._] 2]
-        set clock_net [[$gate findITerm GCLK] getNet]
-        set sinks [clock_trunks::sinks_of $clock_net]
-        set copies [expr {int(ceil([llength $sinks] / double($::env(CAL_GATE_COPY_FLOPS))))}]
-        set groups [clock_trunks::bisect $sinks $copies 0.05]
-
-        # Copies share the enables, each at the spot of its own sinks.
-        set cells {}
-        for {set index 0} {$index < $copies} {incr index} {
-            set group [lindex $groups $index]
-            lassign [clock_trunks::spot $group $::env(CAL_GATE_REACH)] x y
-            if {$index == 0} {
-                set cell $gate
-                set net $clock_net
-                lassign [clock_trunks::free_point $x $y] x y
-                $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-            } else {
-                set cell [clock_trunks::place_cell [$gate getMaster] [$gate getName]_$index $x $y]
-                foreach pin {GATE SCE} { [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet] }
-                set net [odb::dbNet_create $block [$clock_net getName]_$index]
-                $net setSigType CLOCK
-                [$cell findITerm GCLK] connect $net
-                clock_trunks::move_sinks $group $net
-            }
-            lappend cells [list $cell $x $y]
-            lappend report_lines [format "copy   %-26s %5d sinks at %7.1f %7.1f, farthest %6.1f um" \
-                [$cell getName] [llength $group] $x $y [clock_trunks::farthest $group $x $y]]
-
-            # Planned levels below the copy. Where the first groups lie far
-            # apart, a buffer next to the copy drives them, because the gate's
-            # output is weak.
-            set flops {}
-            set star 0.0
-            foreach sink $group {
-                if {[[[[lindex $sink 0] getInst] getMaster] isBlock]} {
-                    set star [expr {$star + abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}]
-                } else {
-                    lappend flops $sink
-                }
-            }
-            foreach part [clock_trunks::bisect $flops [expr {int(ceil([llength $flops] / double($::env(CAL_LEAF_SINKS))))}]] {
-                lassign [clock_trunks::centroid $part] px py
-                set star [expr {$star + abs($px - $x) + abs($py - $y)}]
-            }
-            if {$star > $::env(CAL_GATE_LOAD)} {
-                set net [clock_trunks::buffer $trunk_cell clock_${region}_${index}_driver [expr {$x + 5}] $y $net]
-            }
-            foreach leaf [clock_trunks::levels clock_${region}_$index $net $group $x $y] { lappend leaves [list $port {*}$leaf] }
-        }
-
-        # Each copy is wired from the trunk point nearest to it, with buffers
-        # only on a long route, and padded alone, so that all copies of a gate
-        # arrive together.
-        [$gate findITerm CLK] disconnect
-        foreach entry $cells {
-            lassign $entry cell x y
-            set name [string map {u_gate_ "" .u_cell ""} [$cell getName]]
-            lassign [clock_trunks::nearest $port $x $y] tx ty trunk_net distance direction
-            set reach [clock_trunks::lay_route clock_${name}_route [list $tx $ty $direction] [list $x $y] $trunk_net 0]
-            set pin [$cell findITerm CLK]
-            $pin connect $reach
-            lappend taps [dict create name $name tree $port x $x y $y pin [clock_trunks::pin_name $pin] pads {} \
-                measure [list [$cell getName]/CLK] target [dict get $::env(CAL_GATE_ARRIVAL) $region] \
-                window $::env(CAL_GATE_WINDOW)]
-        }
-    }
-}
+foreach gate [concat {*}[dict values $gates]] { [$gate findITerm CLK] disconnect }
 
 # ------------------------------------------------------------------------------
-# Ungated sinks, the divider and the test clock mux
+# Ungated sinks
 # ------------------------------------------------------------------------------
 
 # Each group of nearby ungated sinks gets a tap on the trunk, a route to a
-# buffer at its centroid and planned levels below that.
+# buffer at its centroid and planned levels below that. This comes before
+# the gates, and the gates leave the root nets first, because the copies
+# are placed by the trunk's arrival times, which the root nets' load of
+# every sink in the die would distort.
 dict for {port sinks} $plain {
     set tree [string map {_clk ""} $port]
     set count 0
@@ -782,7 +780,8 @@ dict for {port sinks} $plain {
         if {[clock_trunks::compact $group] && 1 ni $macros} {
             # The route's last buffer is the leaf driver.
             clock_trunks::move_sinks $group $reach
-            lappend leaves [list $port [clock_trunks::input_of $reach] $reach 0]
+            set direct [expr {[llength $group] <= $::env(CAL_LEAF_DIRECT) && [clock_trunks::extent $group] <= $::env(CAL_LEAF_SPAN)}]
+            lappend leaves [list $port [clock_trunks::input_of $reach] $reach $direct]
         } else {
             foreach leaf [clock_trunks::levels clock_$name $reach $group $cx $cy] { lappend leaves [list $port {*}$leaf] }
         }
@@ -790,6 +789,139 @@ dict for {port sinks} $plain {
             clock_${name}_tap [llength $group] $cx $cy [clock_trunks::farthest $group $cx $cy]]
     }
 }
+
+# ------------------------------------------------------------------------------
+# Regional gates, copies and planned levels
+# ------------------------------------------------------------------------------
+
+dict for {port members} $gates {
+    foreach gate $members {
+        set region [lindex [split [$gate getName] ._] 2]
+        set clock_net [[$gate findITerm GCLK] getNet]
+        set memories {}
+        set flops {}
+        foreach sink [clock_trunks::sinks_of $clock_net] {
+            if {[clock_trunks::is_memory $sink]} { lappend memories $sink } else { lappend flops $sink }
+        }
+        # Groups of the copy count, halved while a sink lies beyond the reach
+        # of the group's spot
+        set count [expr {max(1, int(ceil([llength $flops] / double($::env(CAL_GATE_COPY_FLOPS)))))}]
+        set open [clock_trunks::bisect $flops $count 0.05]
+        set groups {}
+        set spots {}
+        while {[llength $open]} {
+            set group [lindex $open 0]
+            set open [lrange $open 1 end]
+            set spot [clock_trunks::spot $group $::env(CAL_GATE_REACH)]
+            if {[llength $group] > 1 && [clock_trunks::farthest $group {*}$spot] > $::env(CAL_GATE_REACH)} {
+                set open [concat [clock_trunks::bisect $group 2 0.05] $open]
+            } else {
+                lappend groups $group
+                lappend spots $spot
+            }
+        }
+
+        # A memory clock pin near a copy's spot joins that copy. One farther
+        # away gets a copy of its own at the trunk point nearest to it among
+        # those that the clock reaches by the gate's target time, because a
+        # long route behind a gate sets the latest leaf of the whole tree
+        # (study C03).
+        set target [dict get $::env(CAL_GATE_ARRIVAL) $region]
+        set places {}
+        foreach group $groups spot $spots { lappend places [list $group {*}$spot] }
+        foreach memory $memories {
+            lassign $memory iterm px py
+            set best -1
+            set best_distance 1e9
+            for {set index 0} {$index < [llength $places]} {incr index} {
+                lassign [lindex $places $index] group x y
+                set distance [expr {abs($px - $x) + abs($py - $y)}]
+                if {[llength $group] && $distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            if {$best >= 0 && $best_distance <= $::env(CAL_SRAM_REACH)} {
+                lset places $best 0 [concat [lindex $places $best 0] [list $memory]]
+            } else {
+                lappend places [list [list $memory] {*}[clock_trunks::early_point $port $px $py $target]]
+            }
+        }
+        if {![llength [lindex $places 0 0]]} { set places [lrange $places 1 end] }
+
+        # Copies share the enables, each at its own spot.
+        set cells {}
+        set index 0
+        foreach place $places {
+            lassign $place group x y feed
+            if {$index == 0} {
+                set cell $gate
+                set net $clock_net
+                lassign [clock_trunks::free_point $x $y] x y
+                $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+                clock_trunks::move_sinks $group $net
+            } else {
+                set cell [clock_trunks::place_cell [$gate getMaster] [$gate getName]_$index $x $y]
+                foreach pin {GATE SCE} { [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+                set net [odb::dbNet_create $block [$clock_net getName]_$index]
+                $net setSigType CLOCK
+                [$cell findITerm GCLK] connect $net
+                clock_trunks::move_sinks $group $net
+            }
+            lappend cells [list $cell $x $y $feed]
+            lappend report_lines [format "copy   %-26s %5d sinks at %7.1f %7.1f, farthest %6.1f um" \
+                [$cell getName] [llength $group] $x $y [clock_trunks::farthest $group $x $y]]
+
+            # Planned levels below the copy. Where the first groups lie far
+            # apart, a buffer next to the copy drives them, because the gate's
+            # output is weak. A copy of memories alone needs none, since each
+            # memory's route starts at a buffer beside the copy.
+            set group_flops {}
+            set star 0.0
+            foreach sink $group {
+                if {[clock_trunks::is_memory $sink]} {
+                    set star [expr {$star + abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}]
+                } else {
+                    lappend group_flops $sink
+                }
+            }
+            foreach part [clock_trunks::bisect $group_flops [expr {int(ceil([llength $group_flops] / double($::env(CAL_LEAF_SINKS))))}]] {
+                if {![llength $part]} continue
+                lassign [clock_trunks::centroid $part] px py
+                set star [expr {$star + abs($px - $x) + abs($py - $y)}]
+            }
+            if {[llength $group_flops] && $star > $::env(CAL_GATE_LOAD)} {
+                set net [clock_trunks::buffer $trunk_cell clock_${region}_${index}_driver [expr {$x + 5}] $y $net]
+            }
+            foreach leaf [clock_trunks::levels clock_${region}_$index $net $group $x $y] { lappend leaves [list $port {*}$leaf] }
+            incr index
+        }
+
+        # Each copy is wired from the trunk point nearest to it, with buffers
+        # only on a long route, and padded alone, so that all copies of a gate
+        # arrive together. A memory's own copy stands on the trunk net that
+        # was chosen for it.
+        foreach entry $cells {
+            lassign $entry cell x y feed
+            set name [string map {u_gate_ "" .u_cell ""} [$cell getName]]
+            if {$feed ne ""} {
+                set reach $feed
+            } else {
+                lassign [clock_trunks::nearest $port $x $y] tx ty trunk_net distance direction
+                set reach [clock_trunks::lay_route clock_${name}_route [list $tx $ty $direction] [list $x $y] $trunk_net 0]
+            }
+            set pin [$cell findITerm CLK]
+            $pin connect $reach
+            lappend taps [dict create name $name tree $port x $x y $y pin [clock_trunks::pin_name $pin] pads {} \
+                measure [list [$cell getName]/CLK] target [dict get $::env(CAL_GATE_ARRIVAL) $region] \
+                window $::env(CAL_GATE_WINDOW)]
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# The divider and the test clock mux
+# ------------------------------------------------------------------------------
 
 # The divider takes its clock from the trunk beside the root. The register
 # bus sinks get planned levels below the test clock mux, and the mux's
@@ -843,14 +975,14 @@ foreach inst [$block getInsts] {
 puts "clock_trunks: $paired synchronizers on one leaf each ($moved second stages moved), first stage nets kept from repair"
 lappend report_lines [format "synchronizers %d, second stages moved to the first stage's leaf %d" $paired $moved]
 
-# Every leaf is padded to its tree's time, an SRAM clock pin by the tree
-# builder's leaf stage less.
+# Every leaf is padded to its tree's time, a leaf that drives its sinks
+# itself by the tree builder's part less.
 set count 0
 foreach leaf [concat $leaves [lmap leaf $axil_leaves {list core_clk {*}$leaf}]] {
-    lassign $leaf port pin net macro
+    lassign $leaf port pin net direct
     set box [[$pin getInst] getBBox]
     set target [dict get $::env(CAL_LEAF_ARRIVAL) $port]
-    if {$macro} {
+    if {$direct} {
         set target [expr {$target + $::env(CAL_SRAM_LEAD)}]
     } else {
         lappend tap_nets [$net getName]
@@ -866,8 +998,12 @@ foreach leaf [concat $leaves [lmap leaf $axil_leaves {list core_clk {*}$leaf}]] 
 
 # Each tap is padded until its measured pin reaches the tap's target, with
 # the trunk and routes placed but not yet legal.
+# Gates and taps settle first, so that a leaf does not pad against an
+# arrival that its own gate is still changing.
 set_propagated_clock [all_clocks]
-set clock_trunks::taps [clock_trunks::pad_taps $taps]
+set upper_taps [lsearch -all -inline -not -glob -index 1 $taps leaf_*]
+set leaf_taps [lsearch -all -inline -glob -index 1 $taps leaf_*]
+set clock_trunks::taps [clock_trunks::pad_taps [concat [clock_trunks::pad_taps $upper_taps] $leaf_taps]]
 
 # ------------------------------------------------------------------------------
 # Legalization and report
@@ -915,4 +1051,14 @@ unset_propagated_clock [all_clocks]
 set ::env(CTS_ARGS) [list -clk_nets [join $tap_nets] -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -buf_list $::env(CTS_BUF_LIST)]
+
+# With every leaf driving its sinks itself, the builder has no net to take,
+# and given an empty list it would build every clock tree again from the
+# root. The stage's call is then skipped.
+if {![llength $tap_nets] && [info commands ::cal_stock_clock_tree_synthesis] eq ""} {
+    rename ::clock_tree_synthesis ::cal_stock_clock_tree_synthesis
+    proc ::clock_tree_synthesis {args} {
+        puts "clock_trunks: no net for the tree builder, clock_tree_synthesis skipped"
+    }
+}
 puts "clock_trunks: [llength $clock_trunks::taps] taps, [llength $tap_nets] nets for the tree builder"
