@@ -17,7 +17,8 @@ and tap_data[0] to tap_data[63] start at the corner on its south inner edge,
 4 um apart.
 The sample stream enters on the west edge, the tone link leaves on the north
 edge of the west leg toward the front-end controller, and the register bus,
-both clock pins, the resets and the test pins are on the south edge.
+the bus clock phase, both clock pins, the resets and the test pins are on the
+south edge.
 
 Signals inside the block route on met1 to met4. The power grid uses met4 and
 met5, and the chip's met5 straps join the block's met5 straps over its whole
@@ -30,13 +31,14 @@ block.
 core_clk (83.3 MHz) and ddc_clk (61.44 MHz) are asynchronous and enter on
 the south edge. The register bus runs on axil_clk, which the block divides
 from core_clk at the root of its core tree. The bus master's clock must be
-axil_clk in phase: after a power-on release of core_rst_n and axil_rst_n
-that is synchronous to core_clk, axil_clk first rises on the first rising
-edge of core_clk after the earlier release, and the master's clock must rise
-on the same edge. A release of both resets while the master keeps running
-can restart axil_clk out of phase with the master. The block does not
-detect this, so the chip must not release both resets while the bus master
-is running.
+divided by two from core_clk as well, and the chip drives axil_phase from
+the master's divider: high in the core_clk cycle before each rising edge of
+the master's clock, which is the divider's next state. The block aligns
+axil_clk to it, so both resets may be released while the master runs. The
+earlier of the two releases ends the clear of the block's divider and must
+be synchronous to core_clk. The Calibration Engine Interface document
+(section 1.6) gives the rule and its budget, and the specification (section
+7.1) gives the cycles after which the alignment holds.
 
 In shift mode (test_mode = 1, scan_en = 1) both clock pins carry the 25 MHz
 scan clock, and axil_clk follows core_clk.
@@ -75,6 +77,7 @@ Sample stream        ddc_clk    6.5 ns           16.276 ns
 Tone link            core_clk   6.6 ns           12.0 ns
 Tap link             core_clk   4.8 ns           12.0 ns
 Register bus         axil_clk   12.0 ns          24.0 ns
+Bus clock phase      core_clk   9.0 ns           12.0 ns
 ===================  =========  ===============  ====================
 
 6. Hand-off views

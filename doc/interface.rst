@@ -68,8 +68,8 @@ s_axil_awvalid, s_axil_awready, s_axil_wdata[31:0], s_axil_wstrb[3:0],
 s_axil_wvalid, s_axil_wready, s_axil_bresp[1:0], s_axil_bvalid,
 s_axil_bready, s_axil_araddr[11:0], s_axil_arvalid, s_axil_arready,
 s_axil_rdata[31:0], s_axil_rresp[1:0], s_axil_rvalid and s_axil_rready. The
-ports are timed on axil_clk at the boundary, which the bus master must
-generate in phase with the engine's divider (section 4).
+ports are timed on axil_clk at the boundary, which the engine keeps in phase
+with the bus master's clock through axil_phase (section 1.6).
 
 Every response is OKAY. Reads of unmapped addresses and of write-only
 registers return 0, and writes to them are ignored. The slave takes one
@@ -95,6 +95,63 @@ scan_en      1      in         0 in functional operation
 scan_in      8      in         scan chain inputs
 scan_out     8      out        scan chain outputs
 ===========  =====  =========  ===============================================
+
+1.6 Bus clock phase (core_clk, south edge)
+------------------------------------------
+
+The engine divides core_clk by two to make axil_clk, and the bus master's
+clock is divided from core_clk elsewhere on the chip. The port below gives
+the engine the phase of the master's clock, so that both clocks rise at the
+same core_clk edge.
+
+==========  =====  =========  ================================================
+Port        Width  Direction  Function
+==========  =====  =========  ================================================
+axil_phase  1      in         high in the core_clk cycle before each rising
+                              edge of the bus master's clock
+==========  =====  =========  ================================================
+
+axil_phase must be high in the core_clk cycle that precedes each rising edge
+of the master's clock and low in the cycle that precedes each falling edge.
+It is therefore the next state of the master's divide-by-two flop (the
+inverse of its output), and it alternates at every rising edge of core_clk.
+It must follow this rule whenever the master's clock runs, during resets
+too. The engine samples it at every rising edge of core_clk.
+
+The chip's divider launches axil_phase at a rising edge of core_clk, and the
+engine samples it at the next one, so the pin has one core_clk period
+(12.0 ns) and not the bus clock's 24 ns. Inside the engine the pin feeds one
+register on ungated core_clk through its input buffer. The table divides the
+period. The engine keeps the first three shares, and the rest is the
+external budget, which holds the chip divider's clock-to-output delay, the
+inverter that forms the next state, the route to the south edge and the
+difference between the chip's clock at its divider and the engine's mean
+core_clk arrival. Like every port budget it counts from the mean core_clk
+arrival at the engine's registers.
+
+=============================================================  =======
+Share of the core_clk period                                   ns
+=============================================================  =======
+Setup uncertainty (3% of 12.0 ns)                              0.36
+Port register clock before the mean arrival, at most           0.50
+Input buffer, wire from the pin and register setup at ss       2.14
+External budget (input delay maximum)                          9.00
+=============================================================  =======
+
+The input delay minimum is 0 ns, so axil_phase must not change before the
+engine's mean core_clk arrival.
+
+A phase error is any core_clk cycle in which axil_phase breaks the rule,
+for example when it is held low, held high or pulses at another rate. The
+engine aligns axil_clk only while its last four samples alternate, and
+otherwise its divider toggles at every rising edge of core_clk and keeps the
+phase that it has. axil_clk therefore never stops and never glitches, and no
+phase of it is shorter than one core_clk period (12 ns). A realignment
+lengthens one phase to two core_clk periods (24 ns), and no two phases in a
+row are lengthened. A master that was in phase and whose clock keeps its
+phase through a phase error stays in phase, and its transfers go on. The
+Calibration Engine specification (section 7.1) gives the rule of the divider
+and the cycles after which the alignment holds.
 
 2. Registers
 ============
@@ -173,10 +230,12 @@ The sample stream must keep running during a dwell and for at least 36
 instants after the dwell request, because a window closes only on the next
 group-0 beat.
 
-The bus master's clock is axil_clk. After a power-on release of core_rst_n
-and axil_rst_n that is synchronous to core_clk, the engine's axil_clk first
-rises on the first rising edge of core_clk after the earlier release, and the
-master's clock must rise on the same edge.
+The bus master's clock must be divided by two from core_clk, with its edges
+on rising edges of core_clk, and axil_phase must follow the rule of section
+1.6. The resets may then be released while the master runs. The earlier of
+the releases of core_rst_n and axil_rst_n ends the clear of the engine's
+divider flop, whose output is axil_clk, so that release must be synchronous
+to core_clk.
 
 Each reset must be held asserted for at least 48 core_clk periods with the
 clocks running.

@@ -322,7 +322,8 @@ u_solver            Cholesky, reciprocal square root, substitution,       core_c
                     tap rounding
 u_coef_out          bank select, bank swap, tap link                      core_clk               coef
 u_regs              AXI4-Lite slave, configuration and status             axil_clk               none
-u_clock_div         axil_clk divider and test clock mux                   core_clk               none
+u_clock_div         axil_clk divider aligned to axil_phase, test clock    core_clk               none
+                    mux
 ==================  ====================================================  =====================  ===============
 
 The wrappers are cal_sram_512x32 (u_xfer0 to u_xfer3), cal_sram_256x32
@@ -506,12 +507,48 @@ ddc_clk     port ddc_clk                                    16.276 ns  func
 scan_clk    ports core_clk and ddc_clk                      40.0 ns    shift
 ==========  ==============================================  =========  ======
 
-The divider flop toggles on every rising edge of core_clk. It is cleared
-only while core_rst_n and axil_rst_n are both asserted, so that a reset of
-one domain never stops axil_clk. After a release of both resets that is
-synchronous to core_clk, axil_clk first rises on the first rising edge of
-core_clk after the earlier release. In shift mode test_mode selects core_clk
-in place of the divider output.
+axil_clk is the output of one divider flop, which changes only at rising
+edges of core_clk and drives the test clock mux with no logic between them.
+The flop is cleared only while core_rst_n and axil_rst_n are both asserted,
+so that a reset of one domain never stops axil_clk. In shift mode test_mode
+selects core_clk in place of the divider output.
+
+The divider follows the bus clock phase input axil_phase (Calibration Engine
+Interface, section 1.6). The pin is registered on ungated core_clk and passes
+three more flops, so the divider sees the last four samples. When they
+alternate (0101 or 1010), the divider's next state is the inverse of the
+latest sample, which is the next state of the master's clock. Otherwise the
+divider toggles. An aligned divider equals the latest sample, so with a
+correct input it toggles at every edge. A divider in antiphase keeps its
+state for one edge, which lengthens that phase of axil_clk to 24 ns and
+brings it into phase. A hold at the next edge as well would need the two
+latest samples to be equal, and such samples end the alignment, so no two
+phases in a row are lengthened, whatever axil_phase does.
+
+The four sample flops have no reset. A reset of either domain leaves them
+sampling, and every reset lasts at least 48 core_clk periods with the clocks
+running, so they hold four real samples when a joint reset ends.
+
+The table gives the rising edge of core_clk from which axil_clk changes at
+the same edges as the master's clock. A correct cycle is a core_clk cycle in
+which axil_phase follows its rule.
+
+==============================================  ===================================================
+Event                                           axil_clk in phase from
+==============================================  ===================================================
+Release of a joint core and axil reset, with    the first rising edge after the release, or the
+at least four correct cycles before it          second if the divider takes the release one edge
+                                                late
+End of a phase error                            the rising edge that ends the fifth cycle, counted
+                                                from the first of four correct cycles in a row
+Release of a joint reset during a phase error   as for the end of a phase error. Until then the
+                                                divider toggles at every edge from the first one
+                                                after the release
+core_rst_n or axil_rst_n alone                  unchanged, the divider keeps running
+==============================================  ===================================================
+
+Note that the engine judges axil_phase only by its samples, so an input that
+alternates in antiphase to the master's clock aligns axil_clk to itself.
 
 7.2 Crossings
 -------------
@@ -533,8 +570,9 @@ a two-flop synchronizer in its own domain.
 =============  ===================================================================
 Reset          Clears
 =============  ===================================================================
-core_rst_n     every core_clk register, the core side of both crossings at once,
-               and the ddc side of both crossings through a ddc_clk synchronizer
+core_rst_n     every core_clk register but the divider's (section 7.1), the core
+               side of both crossings at once, and the ddc side of both crossings
+               through a ddc_clk synchronizer
 ddc_rst_n      every ddc_clk register, the ddc side of both crossings at once,
                and the core side of both crossings through a core_clk
                synchronizer
