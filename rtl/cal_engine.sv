@@ -37,6 +37,8 @@ module cal_engine #(
     output logic        s_axil_rvalid,
     input  logic        s_axil_rready,
 
+    input  logic        axil_phase,
+
     input  logic        core_clk,
     input  logic        ddc_clk,
     // Each raw reset is also sampled as data by a foreign-reset synchronizer
@@ -75,6 +77,7 @@ module cal_engine #(
         .core_clk   (core_clk),
         .core_rst_n (core_rst_n),
         .axil_rst_n (axil_rst_n),
+        .axil_phase (axil_phase),
         .test_mode  (test_mode),
         .axil_clk   (axil_clk)
     );

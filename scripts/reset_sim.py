@@ -95,6 +95,7 @@ module reset_tb;
     .s_axil_rresp   (s_axil_rresp),
     .s_axil_rvalid  (s_axil_rvalid),
     .s_axil_rready  (1'b0),
+    .axil_phase     (1'b0),
     .core_clk       (core_clk),
     .ddc_clk        (ddc_clk),
     .core_rst_n     (core_rst_n),

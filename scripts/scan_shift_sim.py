@@ -68,6 +68,7 @@ module scan_tb;
     .s_axil_rresp   (),
     .s_axil_rvalid  (),
     .s_axil_rready  (noise[165]),
+    .axil_phase     (noise[166]),
     .core_clk       (scan_clk),
     .ddc_clk        (scan_clk),
     .core_rst_n     (1'b1),
