@@ -61,3 +61,13 @@ set_false_path -hold -from [get_clocks axil_clk] -to [get_clocks core_clk]
 # at ff in run F04's sign-off. The flow times those inputs' hold 0.40 ns
 # earlier, so that repair covers both modes. The sign-off SDCs keep 0.
 set_input_delay {*}$axil_io -min -0.400 $axil_in
+
+# ------------------------------------------------------------------------------
+# Bus clock phase, hold in shift mode
+# ------------------------------------------------------------------------------
+
+# axil_phase also counts from scan_clk's mean arrival in shift mode, which
+# takes in the earlier ddc_clk sinks and so lies before core_clk's. Its hold
+# is timed 0.40 ns earlier, as for the register bus inputs, so that repair
+# covers both modes. The sign-off SDCs keep 0.
+set_input_delay {*}$core_io -min -0.400 $phase_in

@@ -107,6 +107,18 @@ set_output_delay {*}$axil_io -max 12.000 $axil_out
 set_output_delay {*}$axil_io -min  0.000 $axil_out
 
 # ------------------------------------------------------------------------------
+# Bus clock phase, core_clk
+# ------------------------------------------------------------------------------
+
+set phase_in [get_ports axil_phase]
+
+# The chip's divider launches the phase one core_clk period before the sample,
+# so the budget is 9.0 ns of core_clk, derived in the Calibration Engine
+# Interface, section 1.6, and not a share of the bus clock.
+set_input_delay {*}$core_io -max 9.000 $phase_in
+set_input_delay {*}$core_io -min 0.000 $phase_in
+
+# ------------------------------------------------------------------------------
 # Scan ports
 # ------------------------------------------------------------------------------
 

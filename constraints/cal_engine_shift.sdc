@@ -65,7 +65,7 @@ set_output_delay {*}$scan_io -min  0.000 [get_ports {scan_out[*]}]
 set function_in  [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tvalid tone_ready tap_ready
                              s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*]
                              s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid
-                             s_axil_rready}]
+                             s_axil_rready axil_phase}]
 set function_out [get_ports {s_axis_tready tone_data[*] tone_valid tap_data[*] tap_addr[*]
                              tap_valid s_axil_awready s_axil_wready s_axil_bresp[*]
                              s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*]
