@@ -5,9 +5,10 @@
 # West edge: the sample stream, beside the logic band where the lanes sit.
 # North edge of the west leg: the tone link, toward the notch. The notch's two
 # inner edges: the tap link, from its corner outward. South edge: the register
-# bus, core_clk and the core and register-bus test pins in the street west of
-# the solver store; ddc_clk with its reset and chains at the south-west
-# corner, where the ddc_clk trunk starts up the west channel.
+# bus with the bus clock phase, core_clk and the core and register-bus test
+# pins in the street west of the solver store; ddc_clk with its reset and
+# chains at the south-west corner, where the ddc_clk trunk starts up the west
+# channel.
 
 source $::env(CAL_FLOW_SCRIPTS)/arrangement.tcl
 
@@ -82,7 +83,7 @@ place_row $tap_data notch_south [expr {$die_nx + 10}] [expr {$die_nx + 10 + 4 * 
 set street [port_list {core_clk core_rst_n axil_rst_n test_mode scan_en
                        scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[7]
                        scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[7]
-                       s_axil_*}]
+                       axil_phase s_axil_*}]
 place_row $street south [expr {$street_x0 + 10}] [expr {$street_x1 - 10}]
 
 # South edge, south-west corner: the ddc_clk side
