@@ -63,6 +63,15 @@ output_pct = [0.0, 30.0]
 driver     = "sky130_fd_sc_hd__buf_4"
 load_ff    = 10
 
+# Bus clock phase, core_clk: launched by the chip's divider one core_clk
+# period before the sample, so 9.0 ns of the 12 ns period are outside, as the
+# interface document derives (Calibration Engine Interface, section 1.6)
+[[timing.port]]
+name     = "axil_phase"
+modes    = ["func"]
+input_ns = [0.0, 9.0]
+driver   = "sky130_fd_sc_hd__buf_4"
+
 # Shift mode times every data port on scan_clk with 30% of its period outside
 [[timing.port]]
 name      = "*"
@@ -154,4 +163,4 @@ reason = "asserted asynchronously, released through a two-flop synchronizer in e
 scheme = "other"
 from   = ["core_rst_n", "axil_rst_n"]
 to     = ["u_clock_div.divider"]
-reason = "the divider is cleared only while both resets are asserted; the integration notes require a release synchronous to core_clk, which fixes the first axil_clk edge"
+reason = "the divider is cleared only while both resets are asserted; the integration notes require the release that ends the clear to be synchronous to core_clk, and axil_phase sets the divider's phase after it"
