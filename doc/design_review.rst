@@ -109,10 +109,10 @@ A second reading of the plan gave the cases below.
      - Rows H(k) exp(-j w_k n), both accumulator sets with exp(+j w_k d), R[m][n] = r[m - n].
      - Model test (a one-instant delay gives c[1] = 1) and bench run delay, passing.
    * - C3
-     - A release of both resets while the bus master keeps running can restart axil_clk out of phase with the master.
+     - A release of both resets while the bus master keeps running, or a power-on release near a core_clk edge, can restart axil_clk in antiphase to the master, so writes are captured 12 ns after launch.
      - serious
-     - None yet. The specification fixes the first edge after a power-on release only, and the integration notes forbid a release of both resets while the master runs.
-     - Not covered (open, signoff/pending axil_phase).
+     - Input axil_phase (south edge, core_clk, 9.0 ns budget) carries the master's clock phase. While its last four samples alternate the divider takes the master's next state, and otherwise it toggles, so a realignment lengthens one phase of axil_clk and the clock never stops (specification, section 7.1).
+     - To be run by the bench (open, signoff/pending axil_phase): a joint core and axil reset released while the master runs, at both phases of its clock; a power-on release at each phase; a phase error in mid-traffic (axil_phase held low, held high and pulsing at another rate). In each run every transfer completes exactly once and axil_clk follows the master within the cycles that the specification gives.
    * - C4
      - The asynchronous assertion of one reset can clear a strobe and its address at different edges.
      - serious
