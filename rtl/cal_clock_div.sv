@@ -11,10 +11,34 @@ module cal_clock_div (
     output logic axil_clk
 );
 
+    logic       core_rst_seen_n;
+    logic       axil_rst_seen_n;
+    logic       joint_reset;
     logic [3:0] phase_samples;
     logic       phase_steady;
-    logic       divider_clear_n;
     logic       divider;
+
+    // Joint reset
+    // The divider is cleared only while both resets are asserted, so that a
+    // reset of one domain never stops axil_clk. Each reset is synchronized
+    // first, so that the clear starts and ends at a core_clk edge and never
+    // cuts a phase of axil_clk short. The synchronizers have no reset of
+    // their own because they watch the resets.
+    cal_sync u_joint_core_sync (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (core_rst_n),
+        .q     (core_rst_seen_n)
+    );
+
+    cal_sync u_joint_axil_sync (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (axil_rst_n),
+        .q     (axil_rst_seen_n)
+    );
+
+    assign joint_reset = ~core_rst_seen_n & ~axil_rst_seen_n;
 
     // Bus clock phase samples
     // The samples have no reset, so that a reset of either domain leaves the
@@ -25,16 +49,12 @@ module cal_clock_div (
 
     assign phase_steady = (phase_samples == 4'b0101) | (phase_samples == 4'b1010);
 
-    // The divider clears only while both resets are asserted, so that a reset
-    // of one domain never stops the register bus clock. This OR gate is the
-    // only cell on the clear path and is bounded as an asynchronous path.
-    assign divider_clear_n = core_rst_n | axil_rst_n;
-
+    // Divider
     // While the samples alternate, the divider takes the master's next state,
     // which holds a divider in antiphase for one edge. Otherwise it toggles,
     // so that no input can stop it.
-    always_ff @(posedge core_clk or negedge divider_clear_n) begin
-        if (!divider_clear_n) begin
+    always_ff @(posedge core_clk) begin
+        if (joint_reset) begin
             divider <= 1'b0;
         end else if (phase_steady) begin
             divider <= ~phase_samples[0];

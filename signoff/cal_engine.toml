@@ -150,17 +150,14 @@ reason = "asserted asynchronously, released through a two-flop synchronizer in e
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_core_rst_sync.sync_stage1", "u_core_rst_sync.sync_stage2", "u_core_rst_ddc_sync.sync_stage1"]
-reason = "asserted asynchronously, released through a two-flop synchronizer in each domain that it resets"
+to     = ["u_core_rst_sync.sync_stage1", "u_core_rst_sync.sync_stage2", "u_core_rst_ddc_sync.sync_stage1",
+          "u_clock_div.u_joint_core_sync.sync_stage1"]
+reason = "asserted asynchronously, released through a two-flop synchronizer in each domain that it resets; the divider's clear samples it through a synchronizer of its own"
 
 [[crossing]]
 scheme = "reset"
 from   = ["axil_rst_n"]
-to     = ["u_axil_rst_sync.sync_stage1", "u_axil_rst_sync.sync_stage2", "u_axil_rst_core_sync.sync_stage1"]
-reason = "asserted asynchronously, released through a two-flop synchronizer in each domain that it resets"
+to     = ["u_axil_rst_sync.sync_stage1", "u_axil_rst_sync.sync_stage2", "u_axil_rst_core_sync.sync_stage1",
+          "u_clock_div.u_joint_axil_sync.sync_stage1"]
+reason = "asserted asynchronously, released through a two-flop synchronizer in each domain that it resets; the divider's clear samples it through a synchronizer of its own"
 
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "axil_rst_n"]
-to     = ["u_clock_div.divider"]
-reason = "the divider is cleared only while both resets are asserted; the integration notes require the release that ends the clear to be synchronous to core_clk, and axil_phase sets the divider's phase after it"
