@@ -162,6 +162,15 @@ set_max_delay 12.000 -ignore_clock_latency -from $resets
 # Reset ports: asynchronous assertion, no hold relation to any clock.
 set_false_path -hold -from $resets
 
+# The divider's lock joins axil_rst_n ahead of the register bus reset
+# synchronizer, which takes its release at any time through two flops. The
+# path is bounded as the pin is, and its removal check is dropped.
+set bus_lock       [get_pins u_clock_div.phase_locked*/CLK]
+set bus_reset_sync [get_pins u_axil_rst_sync.sync_stage*/RESET_B]
+set_max_delay 12.000 -ignore_clock_latency -from $bus_lock -to $bus_reset_sync
+# Lock into the bus reset synchronizer: released through two flops, no hold relation.
+set_false_path -hold -from $bus_lock -to $bus_reset_sync
+
 # ------------------------------------------------------------------------------
 # ddc_clk and core_clk crossings
 # ------------------------------------------------------------------------------

@@ -8,7 +8,8 @@ module cal_clock_div (
     input  logic axil_rst_n,
     input  logic axil_phase,
     input  logic test_mode,
-    output logic axil_clk
+    output logic axil_clk,
+    output logic phase_locked
 );
 
     logic       core_rst_seen_n;
@@ -16,6 +17,7 @@ module cal_clock_div (
     logic       joint_reset;
     logic [3:0] phase_samples;
     logic       phase_steady;
+    logic [3:0] steady_count;
     logic       divider;
 
     // Joint reset
@@ -61,6 +63,24 @@ module cal_clock_div (
         end else begin
             divider <= ~divider;
         end
+    end
+
+    // Lock
+    // Set once the divider has taken the master's next state at 16 edges in
+    // a row and cleared at the first edge at which it does not, so that a
+    // phase error must alternate for a long run to release the register bus.
+    // It is taken from the samples and not from the divider, whose clock
+    // comes from the trunk beside the root and would race into a leaf flop.
+    always_ff @(posedge core_clk) begin
+        if (joint_reset | ~phase_steady) begin
+            steady_count <= 4'd0;
+        end else if (steady_count != 4'd15) begin
+            steady_count <= steady_count + 4'd1;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        phase_locked <= phase_steady & ~joint_reset & (steady_count == 4'd15);
     end
 
     cal_clock_mux u_mux (

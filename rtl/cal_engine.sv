@@ -63,6 +63,8 @@ module cal_engine #(
     // ========================================================================
 
     logic axil_clk;
+    logic phase_locked;
+    logic axil_bus_rst_n;
     logic core_reset_n;
     logic axil_reset_n;
     logic ddc_reset_n;
@@ -74,12 +76,13 @@ module cal_engine #(
     logic ddc_rst_n_x;
 
     cal_clock_div u_clock_div (
-        .core_clk   (core_clk),
-        .core_rst_n (core_rst_n),
-        .axil_rst_n (axil_rst_n),
-        .axil_phase (axil_phase),
-        .test_mode  (test_mode),
-        .axil_clk   (axil_clk)
+        .core_clk     (core_clk),
+        .core_rst_n   (core_rst_n),
+        .axil_rst_n   (axil_rst_n),
+        .axil_phase   (axil_phase),
+        .test_mode    (test_mode),
+        .axil_clk     (axil_clk),
+        .phase_locked (phase_locked)
     );
 
     cal_reset_sync u_core_rst_sync (
@@ -89,9 +92,15 @@ module cal_engine #(
         .rst_n_out (core_reset_n)
     );
 
+    // The register bus is held in reset until axil_clk is locked to the bus
+    // master's clock, so that no phase that a realignment lengthens reaches a
+    // transfer. Shift mode passes the raw pin, so that no scan flop drives
+    // the reset.
+    assign axil_bus_rst_n = axil_rst_n & (phase_locked | test_mode);
+
     cal_reset_sync u_axil_rst_sync (
         .clk       (axil_clk),
-        .rst_n_in  (axil_rst_n),
+        .rst_n_in  (axil_bus_rst_n),
         .test_mode (test_mode),
         .rst_n_out (axil_reset_n)
     );

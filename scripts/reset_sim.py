@@ -65,6 +65,11 @@ module reset_tb;
     forever #(DDC_PERIOD / 2) ddc_clk = ~ddc_clk;
   end
 
+  // The bus master's clock runs from the start, and axil_phase is its next
+  // state, so that the register bus leaves reset once the divider is locked.
+  logic bus_clk = 1'b0;
+  always @(posedge core_clk) bus_clk <= ~bus_clk;
+
   // Idle inputs
   cal_engine dut (
     .s_axis_tdata   (96'd0),
@@ -95,7 +100,7 @@ module reset_tb;
     .s_axil_rresp   (s_axil_rresp),
     .s_axil_rvalid  (s_axil_rvalid),
     .s_axil_rready  (1'b0),
-    .axil_phase     (1'b0),
+    .axil_phase     (~bus_clk),
     .core_clk       (core_clk),
     .ddc_clk        (ddc_clk),
     .core_rst_n     (core_rst_n),
