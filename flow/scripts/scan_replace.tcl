@@ -7,14 +7,14 @@
 # created anew under its own name and its nets are moved across. SCE joins
 # scan_en; SCD loops back to the flop's own Q until the chains are stitched
 # after global placement. The divider flop is left plain because its output
-# is the register bus clock. The bus clock phase samples beside it are left
-# plain too: their only load is the divider, so a chain through them would
-# observe none of the logic that they drive.
+# is the register bus clock. The bus clock phase samples, the lock and the
+# joint reset synchronizers beside it are scanned, since the lock flop
+# observes the sample logic.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
-set excluded {u_clock_div.*}
+set excluded {u_clock_div.divider*}
 
 set replaced 0
 set kept {}
