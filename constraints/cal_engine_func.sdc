@@ -113,9 +113,10 @@ set_output_delay {*}$axil_io -min  0.000 $axil_out
 set phase_in [get_ports axil_phase]
 
 # The chip's divider launches the phase one core_clk period before the sample,
-# so the budget is 9.0 ns of core_clk, derived in the Calibration Engine
-# Interface, section 1.6, and not a share of the bus clock.
-set_input_delay {*}$core_io -max 9.000 $phase_in
+# so the budget is a share of core_clk and not of the bus clock. The maximum
+# leaves room inside for the hold delay that the minimum needs at ff, as the
+# Calibration Engine Interface derives (section 1.6).
+set_input_delay {*}$core_io -max 7.000 $phase_in
 set_input_delay {*}$core_io -min 0.000 $phase_in
 
 # ------------------------------------------------------------------------------

@@ -64,12 +64,13 @@ driver     = "sky130_fd_sc_hd__buf_4"
 load_ff    = 10
 
 # Bus clock phase, core_clk: launched by the chip's divider one core_clk
-# period before the sample, so 9.0 ns of the 12 ns period are outside, as the
-# interface document derives (Calibration Engine Interface, section 1.6)
+# period before the sample, so 7.0 ns of the 12 ns period are outside and the
+# hold delay for the 0 ns minimum is inside (Calibration Engine Interface,
+# section 1.6)
 [[timing.port]]
 name     = "axil_phase"
 modes    = ["func"]
-input_ns = [0.0, 9.0]
+input_ns = [0.0, 7.0]
 driver   = "sky130_fd_sc_hd__buf_4"
 
 # Shift mode times every data port on scan_clk with 30% of its period outside
