@@ -34,14 +34,23 @@ from core_clk at the root of its core tree. The bus master's clock must be
 divided by two from core_clk as well, and the chip drives axil_phase from
 the master's divider: high in the core_clk cycle before each rising edge of
 the master's clock, which is the divider's next state. The block aligns
-axil_clk to it, so both resets may be released while the master runs. The
-earlier of the two releases ends the clear of the block's divider and must
-be synchronous to core_clk. The Calibration Engine Interface document
-(section 1.6) gives the rule and its budget, and the specification (section
-7.1) gives the cycles after which the alignment holds.
+axil_clk to it and holds the register bus in reset until the alignment holds,
+so both resets may be released at any time, while the master runs or before
+its clock starts.
+
+The master's divider runs ahead of the master's registers by their clock
+insertion, so axil_phase reaches the block before its mean core_clk arrival
+and must be delayed on the chip to meet its minimum input delay (section 5).
+The master must have no transfer in progress across a stop, a start or a
+slip of its clock, and a phase change or a phase error of axil_phase resets
+the register file. The Calibration Engine Interface document (section 1.6)
+gives the rule, the master's idle span and the budget, and the specification
+(section 7.1) gives the cycles after which the register bus accepts requests.
 
 In shift mode (test_mode = 1, scan_en = 1) both clock pins carry the 25 MHz
-scan clock, and axil_clk follows core_clk.
+scan clock, and axil_clk follows core_clk. test_mode changes only during a
+joint reset of core_rst_n and axil_rst_n, while core_clk is low (Calibration
+Engine Interface, section 1.5).
 
 3. Resets
 =========
@@ -66,19 +75,25 @@ while ddc_rst_n is asserted otherwise.
 ===============
 
 The table gives the external share of each interface's clock period that
-the block's timing assumes, counted from the mean clock arrival at the
-block's port registers. The chip must deliver inputs and take outputs
-within these shares.
+the block's timing assumes (the input or output delay maximum) and the
+minimum delay, both counted from the mean clock arrival at the block's port
+registers. The chip must deliver inputs and take outputs within these
+limits.
 
-===================  =========  ===============  ====================
-Interface            Clock      External budget  Period
-===================  =========  ===============  ====================
-Sample stream        ddc_clk    6.5 ns           16.276 ns
-Tone link            core_clk   6.6 ns           12.0 ns
-Tap link             core_clk   4.8 ns           12.0 ns
-Register bus         axil_clk   12.0 ns          24.0 ns
-Bus clock phase      core_clk   9.0 ns           12.0 ns
-===================  =========  ===============  ====================
+===================  =========  ===============  =======  ====================
+Interface            Clock      External budget  Minimum  Period
+===================  =========  ===============  =======  ====================
+Sample stream        ddc_clk    6.5 ns           0.0 ns   16.276 ns
+Tone link            core_clk   6.6 ns           0.0 ns   12.0 ns
+Tap link             core_clk   4.8 ns           0.0 ns   12.0 ns
+Register bus         axil_clk   12.0 ns          0.0 ns   24.0 ns
+Bus clock phase      core_clk   7.0 ns           0.0 ns   12.0 ns
+===================  =========  ===============  =======  ====================
+
+The bus clock phase leaves the master's divider about the master's clock
+insertion before the block's mean core_clk arrival, so the chip must delay
+it by about that insertion at ff to meet its minimum. The Calibration Engine
+Interface document (section 1.6) derives both limits.
 
 6. Hand-off views
 =================

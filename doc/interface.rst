@@ -77,7 +77,9 @@ write and one read at a time. AW and W may arrive in either order, and the
 write takes effect when both have been accepted. A CONTROL write that issues
 a command is answered only after the core has taken the command, so that a
 STATUS read issued after the response already shows its effect. While the
-core is in reset, that response waits until the reset has ended.
+core is in reset, that response waits until the reset has ended. The register
+bus is also held in reset while axil_clk is not locked to the master's clock
+(section 1.6).
 
 1.5 Clocks, resets and test (south edge)
 ----------------------------------------
@@ -96,6 +98,12 @@ scan_in      8      in         scan chain inputs
 scan_out     8      out        scan chain outputs
 ===========  =====  =========  ===============================================
 
+test_mode must change only during a joint reset of core_rst_n and axil_rst_n,
+from the fourth rising edge of core_clk after both are asserted, and only
+while core_clk is low. Both inputs of the test clock mux are then low, so
+axil_clk switches without a sliver. The resets are held for their minimum
+length after the change (section 4).
+
 1.6 Bus clock phase (core_clk, south edge)
 ------------------------------------------
 
@@ -113,45 +121,119 @@ axil_phase  1      in         high in the core_clk cycle before each rising
 
 axil_phase must be high in the core_clk cycle that precedes each rising edge
 of the master's clock and low in the cycle that precedes each falling edge.
-It is therefore the next state of the master's divide-by-two flop (the
-inverse of its output), and it alternates at every rising edge of core_clk.
-It must follow this rule whenever the master's clock runs, during resets
-too. The engine samples it at every rising edge of core_clk.
+It is therefore the next state of the master's divide-by-two flop, and it
+alternates at every rising edge of core_clk while the master's clock runs
+and stays constant while that clock is stopped. It must follow this rule at
+all times, during resets too. The engine samples it at every rising edge of
+core_clk.
+
+1.6.1 Alignment and lock
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine aligns axil_clk to the samples of axil_phase and holds the
+register bus in reset until the alignment is proven. The register bus leaves
+reset only after axil_phase has alternated for 19 samples in a row, and it
+is reset again one core_clk edge after the first two equal samples. While it
+is out of reset, axil_clk and the master's clock rise at the same core_clk
+edges. A realignment lengthens one phase of axil_clk to two core_clk periods
+(24 ns). It happens only while the register bus is in reset, so no handshake
+is seen twice. Outside a joint reset no phase of axil_clk is shorter than
+12 ns, and no two phases in a row are lengthened, whatever axil_phase does.
+
+While the lock holds the register bus in reset, the bus behaves as in an
+axil reset. It accepts no request, gives no response, and the register file
+returns to its reset values. The Calibration Engine specification (section
+7.1) gives the rule of the divider and its lock, and the core_clk edges after
+which a waiting request is accepted.
+
+1.6.2 Phase changes and phase errors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A phase change of the master's clock is a core_clk edge at which that clock
+does not toggle, as when it stops or slips. axil_phase shows it as two equal
+samples. The engine takes the second of them at the edge of the change and
+resets the register bus just after the next edge, so for up to two core_clk
+edges the register bus runs out of step with the master. A transfer in
+progress across a phase change can therefore be lost. It can take effect or
+not, and its response can be missing or repeated. The engine gives no other
+report of it, and the register file is at its reset values afterwards.
+
+The master must have no transfer in progress from the last rising edge of
+its clock before a phase change to the second rising edge after it. A
+transfer counts as in progress from the edge at which the master raises its
+request until the handshake of its response. A transfer that the master
+starts from that second rising edge on waits while the register bus is in
+reset, and it completes exactly once.
+
+A phase error is any core_clk cycle in which axil_phase breaks its rule, for
+example when it is held low or high while the master's clock runs, pulses at
+another rate or alternates in antiphase. The engine cannot tell a phase
+error from a phase change. A transfer in progress at the first cycle of the
+error is lost as above, and the register bus stays in reset until axil_phase
+has alternated for 19 samples again. During the error the divider keeps
+toggling, but it takes the phase of any four alternating samples, so a
+pattern at another rate (0, 1, 0, 1, 0 repeated) can leave axil_clk in
+antiphase for a few cycles while the register bus is in reset. Only a phase
+error that alternates in antiphase to the master's clock for 19 samples or
+more can release the register bus out of step with it, because the engine
+takes such a run for the master's phase.
+
+1.6.3 Timing budget
+~~~~~~~~~~~~~~~~~~~
 
 The chip's divider launches axil_phase at a rising edge of core_clk, and the
 engine samples it at the next one, so the pin has one core_clk period
 (12.0 ns) and not the bus clock's 24 ns. Inside the engine the pin feeds one
-register on ungated core_clk through its input buffer. The table divides the
-period. The engine keeps the first three shares, and the rest is the
-external budget, which holds the chip divider's clock-to-output delay, the
-inverter that forms the next state, the route to the south edge and the
-difference between the chip's clock at its divider and the engine's mean
-core_clk arrival. Like every port budget it counts from the mean core_clk
-arrival at the engine's registers.
-
-=============================================================  =======
-Share of the core_clk period                                   ns
-=============================================================  =======
-Setup uncertainty (3% of 12.0 ns)                              0.36
-Port register clock before the mean arrival, at most           0.50
-Input buffer, wire from the pin and register setup at ss       2.14
-External budget (input delay maximum)                          9.00
-=============================================================  =======
+scan flop on ungated core_clk through its input buffer. Like every port
+budget, the input delay counts from the mean core_clk arrival at the
+engine's registers, and the clock of the port register lies within 0.50 ns
+of that mean.
 
 The input delay minimum is 0 ns, so axil_phase must not change before the
-engine's mean core_clk arrival.
+engine's mean core_clk arrival. The engine meets hold against it with a delay
+on the pin, which repair sizes at ff. The flow times this hold 0.40 ns
+earlier, as it does for the register bus, because in shift mode the pin
+counts from the earlier mean arrival of scan_clk. The table gives the delay
+that hold needs at ff.
 
-A phase error is any core_clk cycle in which axil_phase breaks the rule,
-for example when it is held low, held high or pulses at another rate. The
-engine aligns axil_clk only while its last four samples alternate, and
-otherwise its divider toggles at every rising edge of core_clk and keeps the
-phase that it has. axil_clk therefore never stops and never glitches, and no
-phase of it is shorter than one core_clk period (12 ns). A realignment
-lengthens one phase to two core_clk periods (24 ns), and no two phases in a
-row are lengthened. A master that was in phase and whose clock keeps its
-phase through a phase error stays in phase, and its transfers go on. The
-Calibration Engine specification (section 7.1) gives the rule of the divider
-and the cycles after which the alignment holds.
+====================================================  =======
+Term of the hold check at ff                          ns
+====================================================  =======
+Port register clock after the mean arrival, at most   0.50
+Hold uncertainty                                      0.05
+Scan flop hold time                                   -0.04
+Earlier hold timed by the flow for shift mode         0.40
+Input buffer                                          -0.08
+Delay on the pin, at least                            0.83
+====================================================  =======
+
+The buffers and delay cells that repair inserts are 3.1 to 3.4 times slower
+at ss than at ff with the derates, so the same delay takes about 2.8 ns at
+ss. The table divides the period at ss, and the rest is the external budget.
+It holds the chip divider's clock-to-output delay, the inverter that forms
+the next state, the route to the south edge and any delay that the chip adds.
+
+====================================================  =======
+Share of the core_clk period at ss                    ns
+====================================================  =======
+Setup uncertainty (3% of 12.0 ns)                     0.36
+Port register clock before the mean arrival, at most  0.50
+Input buffer and wire from the pin                    0.54
+Scan flop setup time                                  0.46
+Delay on the pin for hold                             2.82
+Margin                                                0.32
+External budget (input delay maximum)                 7.00
+====================================================  =======
+
+The chip's divider must run ahead of the master's registers by the master's
+clock insertion, so that the master's clock reaches them together with
+axil_clk. axil_phase then reaches the pin about that insertion before the
+engine's mean core_clk arrival, which is below the minimum. The chip must
+therefore delay the pin by about the master's clock insertion at ff, less
+the divider's clock-to-output delay and the route. At ss that delay grows
+about 3.4 times and the insertion about 2.8 times, so axil_phase arrives at
+most about 0.6 times the master's insertion at ff after the mean arrival,
+well within the maximum.
 
 2. Registers
 ============
@@ -232,10 +314,8 @@ group-0 beat.
 
 The bus master's clock must be divided by two from core_clk, with its edges
 on rising edges of core_clk, and axil_phase must follow the rule of section
-1.6. The resets may then be released while the master runs. The earlier of
-the releases of core_rst_n and axil_rst_n ends the clear of the engine's
-divider flop, whose output is axil_clk, so that release must be synchronous
-to core_clk.
+1.6. The resets may then be released at any time, while the master's clock
+runs or before it starts.
 
 Each reset must be held asserted for at least 48 core_clk periods with the
 clocks running.
