@@ -509,9 +509,15 @@ scan_clk    ports core_clk and ddc_clk                      40.0 ns    shift
 
 axil_clk is the output of one divider flop, which changes only at rising
 edges of core_clk and drives the test clock mux with no logic between them.
-The flop is cleared only while core_rst_n and axil_rst_n are both asserted,
-so that a reset of one domain never stops axil_clk. In shift mode test_mode
-selects core_clk in place of the divider output.
+In shift mode test_mode selects core_clk in place of the divider output.
+
+The divider is cleared only during a joint reset, while core_rst_n and
+axil_rst_n are both asserted, so that a reset of one domain never stops
+axil_clk. Each reset reaches the clear through a two-flop synchronizer on
+core_clk, so the clear takes effect at the third rising edge of core_clk
+after the later assertion and ends at the third after the earlier release,
+or one edge later for a change close to an edge. A joint reset therefore
+holds axil_clk low and never shortens a phase of it.
 
 The divider follows the bus clock phase input axil_phase (Calibration Engine
 Interface, section 1.6). The pin is registered on ungated core_clk and passes
@@ -525,30 +531,49 @@ brings it into phase. A hold at the next edge as well would need the two
 latest samples to be equal, and such samples end the alignment, so no two
 phases in a row are lengthened, whatever axil_phase does.
 
-The four sample flops have no reset. A reset of either domain leaves them
-sampling, and every reset lasts at least 48 core_clk periods with the clocks
-running, so they hold four real samples when a joint reset ends.
+A lock flag holds the register bus in reset until the alignment is proven.
+It is set at the edge at which the divider takes the master's next state for
+the 16th time in a row, which needs 19 alternating samples. It is cleared at
+the first edge at which the divider does not take it, which is the edge
+after the first two equal samples, and during a joint reset. The flag joins
+axil_rst_n ahead of the register bus reset synchronizer (section 7.3). Its
+fall resets the register file at once, and its rise releases the register
+file through the two flops of the synchronizer. A realignment comes at least
+four edges after two equal samples, so it always falls while the flag is
+clear and the register bus is in reset. The flag is taken from the samples
+and not from the divider, because the divider takes its clock from the
+trunk beside the root (section 7.5) and would race into a leaf flop.
 
-The table gives the rising edge of core_clk from which axil_clk changes at
-the same edges as the master's clock. A correct cycle is a core_clk cycle in
-which axil_phase follows its rule.
+The sample flops, the lock flag with its counter and the two joint reset
+synchronizers have no reset. A reset of either domain leaves them sampling,
+and every reset lasts at least 48 core_clk periods with the clocks running,
+so they hold real samples when a joint reset ends.
 
-==============================================  ===================================================
-Event                                           axil_clk in phase from
-==============================================  ===================================================
-Release of a joint core and axil reset, with    the first rising edge after the release, or the
-at least four correct cycles before it          second if the divider takes the release one edge
-                                                late
-End of a phase error                            the rising edge that ends the fifth cycle, counted
-                                                from the first of four correct cycles in a row
-Release of a joint reset during a phase error   as for the end of a phase error. Until then the
-                                                divider toggles at every edge from the first one
-                                                after the release
-core_rst_n or axil_rst_n alone                  unchanged, the divider keeps running
-==============================================  ===================================================
+The table gives the rising edges of core_clk after which axil_clk is in
+phase with the master's clock, the lock flag is set and a request that waits
+for the register bus is accepted. After a joint reset, edge 1 is the first
+rising edge after the earlier release, and the first row holds when
+axil_phase has followed its rule for at least four cycles before it.
+Otherwise edge 1 is the edge that takes the first sample of a run of
+alternating samples, as after a phase change of the master's clock, a start
+of that clock or a phase error, and after a joint reset released during one
+of them. The range of the last column comes from the phase of axil_clk at
+the lock and from the reset synchronizer, which can take the release one
+axil_clk edge late. A release of a joint reset close to an edge can add one
+edge to every column.
 
-Note that the engine judges axil_phase only by its samples, so an input that
-alternates in antiphase to the master's clock aligns axil_clk to itself.
+===============================  ==========  ==========  ========================
+Event                            In phase    Lock set    Request accepted
+===============================  ==========  ==========  ========================
+Joint reset released             3           18          24 to 26
+Run of alternating samples       5           20          26 to 28
+core_rst_n or axil_rst_n alone   unchanged   unchanged   as after that reset alone
+===============================  ==========  ==========  ========================
+
+When axil_rst_n is released after the lock, the register bus leaves reset as
+after an axil reset alone. Note that the engine judges axil_phase only by its
+samples, so an input that alternates in antiphase to the master's clock
+aligns axil_clk to itself.
 
 7.2 Crossings
 -------------
@@ -570,14 +595,20 @@ a two-flop synchronizer in its own domain.
 =============  ===================================================================
 Reset          Clears
 =============  ===================================================================
-core_rst_n     every core_clk register but the divider's (section 7.1), the core
-               side of both crossings at once, and the ddc side of both crossings
-               through a ddc_clk synchronizer
+core_rst_n     every core_clk register but those of the divider (section 7.1),
+               the core side of both crossings at once, and the ddc side of both
+               crossings through a ddc_clk synchronizer
 ddc_rst_n      every ddc_clk register, the ddc side of both crossings at once,
                and the core side of both crossings through a core_clk
                synchronizer
-axil_rst_n     every axil_clk register (the register file)
+axil_rst_n     every axil_clk register (the register file), and together with
+               core_rst_n the divider flop and its lock flag (section 7.1)
 =============  ===================================================================
+
+The register bus reset synchronizer also takes the lock flag of the divider
+(section 7.1). A fall of the flag acts on the register file as an assertion
+of axil_rst_n does. The core's synchronized copy of axil_rst_n does not follow
+the flag, and the rule below keeps a command whole or dropped all the same.
 
 A foreign reset reaches a domain only through a synchronizer, so that it
 asserts on a clock edge of the receiving domain and no live logic sees a
@@ -592,9 +623,9 @@ settings were copied at its start.
 Commands and target-table writes from the register file are held until the
 core acknowledges them, and the core takes one only when it has been
 present at two consecutive core_clk edges, with its data captured at the
-first. A command cleared by axil_rst_n in mid-flight is therefore taken
-whole or dropped. The core takes nothing while its synchronized copy of
-axil_rst_n is asserted.
+first. A command cleared by axil_rst_n or by the lock flag in mid-flight is
+therefore taken whole or dropped. The core takes nothing while its
+synchronized copy of axil_rst_n is asserted.
 
 Each reset must be held asserted for at least 48 core_clk periods (576 ns),
 with the clocks running. That covers the two synchronizer stages of every
@@ -602,16 +633,28 @@ clock the reset reaches (ddc_clk and axil_clk included) and the clearing of
 the dwell handshake. No port accepts a transfer while the logic behind it is
 in reset: s_axis_tready is low during ddc reset, tone_valid and tap_valid
 are low during core reset, and the register bus accepts nothing during axil
-reset.
+reset or while the lock flag is clear.
 
 7.4 Modes
 ---------
 
 The functional mode has test_mode = 0 and scan_en = 0. The shift mode has
-test_mode = 1 and scan_en = 1. In shift mode test_mode bypasses the divider
-and the reset synchronizers, and scan_en opens every clock gate. Full scan
-uses 8 chains, none crossing a clock domain and none ending on a
-synchronizer's first stage. Capture is not a timed mode.
+test_mode = 1 and scan_en = 1. In shift mode test_mode bypasses the divider,
+the lock flag and the reset synchronizers, and scan_en opens every clock
+gate. test_mode changes only during a joint reset, as the Calibration Engine
+Interface states (section 1.5). Full scan uses 8 chains, none crossing a
+clock domain and none ending on a synchronizer's first stage. Capture is not
+a timed mode.
+
+Every flop is on a chain but the divider flop, whose output is the register
+bus clock. The bus clock phase samples, the lock flag with its counter and
+the joint reset synchronizers are scanned, and the lock flag observes the
+sample logic. The scan test misses the divider flop, its two next-state
+gates, the divided input of the test clock mux and the gate that joins the
+lock flag to axil_rst_n, which test_mode holds open in shift mode. That is
+one flop and about three cells. A fault there shows in functional test as a
+register bus that never leaves reset, or as an axil_clk that does not follow
+axil_phase.
 
 7.5 Clock trees
 ---------------
