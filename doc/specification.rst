@@ -544,10 +544,11 @@ clear and the register bus is in reset. The flag is taken from the samples
 and not from the divider, because the divider takes its clock from the
 trunk beside the root (section 7.5) and would race into a leaf flop.
 
-The sample flops, the lock flag with its counter and the two joint reset
-synchronizers have no reset. A reset of either domain leaves them sampling,
-and every reset lasts at least 48 core_clk periods with the clocks running,
-so they hold real samples when a joint reset ends.
+The sample flops and the two joint reset synchronizers have no reset, and
+the lock flag with its counter is cleared only by the joint reset. A reset of
+either domain leaves them running, and every reset lasts at least 48 core_clk
+periods with the clocks running, so the samples are real when a joint reset
+ends.
 
 The table gives the rising edges of core_clk after which axil_clk is in
 phase with the master's clock, the lock flag is set and a request that waits
