@@ -107,6 +107,19 @@ set_output_delay {*}$axil_io -max 12.000 $axil_out
 set_output_delay {*}$axil_io -min  0.000 $axil_out
 
 # ------------------------------------------------------------------------------
+# Bus clock phase, core_clk
+# ------------------------------------------------------------------------------
+
+set phase_in [get_ports axil_phase]
+
+# The chip's divider launches the phase one core_clk period before the sample,
+# so the budget is a share of core_clk and not of the bus clock. The maximum
+# leaves room inside for the hold delay that the minimum needs at ff, as the
+# Calibration Engine Interface derives (section 1.6).
+set_input_delay {*}$core_io -max 7.000 $phase_in
+set_input_delay {*}$core_io -min 0.000 $phase_in
+
+# ------------------------------------------------------------------------------
 # Scan ports
 # ------------------------------------------------------------------------------
 
@@ -149,6 +162,15 @@ set_input_delay 0.000 -clock ddc_clk  [get_ports ddc_rst_n]
 set_max_delay 12.000 -ignore_clock_latency -from $resets
 # Reset ports: asynchronous assertion, no hold relation to any clock.
 set_false_path -hold -from $resets
+
+# The divider's lock joins axil_rst_n ahead of the register bus reset
+# synchronizer, which takes its release at any time through two flops. The
+# path is bounded as the pin is, and its removal check is dropped.
+set bus_lock       [get_pins u_clock_div.phase_locked*/CLK]
+set bus_reset_sync [get_pins u_axil_rst_sync.sync_stage*/RESET_B]
+set_max_delay 12.000 -ignore_clock_latency -from $bus_lock -to $bus_reset_sync
+# Lock into the bus reset synchronizer: released through two flops, no hold relation.
+set_false_path -hold -from $bus_lock -to $bus_reset_sync
 
 # ------------------------------------------------------------------------------
 # ddc_clk and core_clk crossings

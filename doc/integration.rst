@@ -17,7 +17,8 @@ and tap_data[0] to tap_data[63] start at the corner on its south inner edge,
 4 um apart.
 The sample stream enters on the west edge, the tone link leaves on the north
 edge of the west leg toward the front-end controller, and the register bus,
-both clock pins, the resets and the test pins are on the south edge.
+the bus clock phase, both clock pins, the resets and the test pins are on the
+south edge.
 
 1.1 Outline and keep-out
 ------------------------
@@ -82,16 +83,26 @@ tt_025C_1v80, of which 48.5 mW is in the SRAMs.
 core_clk (83.3 MHz) and ddc_clk (61.44 MHz) are asynchronous and enter on
 the south edge. The register bus runs on axil_clk, which the block divides
 from core_clk at the root of its core tree. The bus master's clock must be
-axil_clk in phase: after a power-on release of core_rst_n and axil_rst_n
-that is synchronous to core_clk, axil_clk first rises on the first rising
-edge of core_clk after the earlier release, and the master's clock must rise
-on the same edge. A release of both resets while the master keeps running
-can restart axil_clk out of phase with the master. The block does not
-detect this, so the chip must not release both resets while the bus master
-is running.
+divided by two from core_clk as well, and the chip drives axil_phase from
+the master's divider: high in the core_clk cycle before each rising edge of
+the master's clock, which is the divider's next state. The block aligns
+axil_clk to it and holds the register bus in reset until the alignment holds,
+so both resets may be released at any time, while the master runs or before
+its clock starts.
+
+The master's divider runs ahead of the master's registers by their clock
+insertion, so axil_phase reaches the block before its mean core_clk arrival
+and must be delayed on the chip to meet its minimum input delay (section 5).
+The master must have no transfer in progress across a stop, a start or a
+slip of its clock, and a phase change or a phase error of axil_phase resets
+the register file. The Calibration Engine Interface document (section 1.6)
+gives the rule, the master's idle span and the budget, and the specification
+(section 7.1) gives the cycles after which the register bus accepts requests.
 
 In shift mode (test_mode = 1, scan_en = 1) both clock pins carry the 25 MHz
-scan clock, and axil_clk follows core_clk.
+scan clock, and axil_clk follows core_clk. test_mode changes only during a
+joint reset of core_rst_n and axil_rst_n, while core_clk is low (Calibration
+Engine Interface, section 1.5).
 
 The core_clk pin sits in the street between xfer1 and the solver store, and
 the ddc_clk pin at the south-west corner, where the ddc_clk trunk starts.
@@ -160,18 +171,25 @@ while ddc_rst_n is asserted otherwise.
 ===============
 
 The table gives the external share of each interface's clock period that
-the block's timing assumes, counted from the mean clock arrival at the
-block's port registers. The chip must deliver inputs and take outputs
-within these shares.
+the block's timing assumes (the input or output delay maximum) and the
+minimum delay, both counted from the mean clock arrival at the block's port
+registers. The chip must deliver inputs and take outputs within these
+limits.
 
-===================  =========  ===============  ====================
-Interface            Clock      External budget  Period
-===================  =========  ===============  ====================
-Sample stream        ddc_clk    6.5 ns           16.276 ns
-Tone link            core_clk   6.6 ns           12.0 ns
-Tap link             core_clk   4.8 ns           12.0 ns
-Register bus         axil_clk   12.0 ns          24.0 ns
-===================  =========  ===============  ====================
+===================  =========  ===============  =======  ====================
+Interface            Clock      External budget  Minimum  Period
+===================  =========  ===============  =======  ====================
+Sample stream        ddc_clk    6.5 ns           0.0 ns   16.276 ns
+Tone link            core_clk   6.6 ns           0.0 ns   12.0 ns
+Tap link             core_clk   4.8 ns           0.0 ns   12.0 ns
+Register bus         axil_clk   12.0 ns          0.0 ns   24.0 ns
+Bus clock phase      core_clk   7.0 ns           0.0 ns   12.0 ns
+===================  =========  ===============  =======  ====================
+
+The bus clock phase leaves the master's divider about the master's clock
+insertion before the block's mean core_clk arrival, so the chip must delay
+it by about that insertion at ff to meet its minimum. The Calibration Engine
+Interface document (section 1.6) derives both limits.
 
 Every port has a minimum delay of 0 ns, so the block assumes that the
 chip's inputs change no earlier than the clock edge at its port registers

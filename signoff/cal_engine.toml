@@ -63,6 +63,16 @@ output_pct = [0.0, 30.0]
 driver     = "sky130_fd_sc_hd__buf_4"
 load_ff    = 10
 
+# Bus clock phase, core_clk: launched by the chip's divider one core_clk
+# period before the sample, so 7.0 ns of the 12 ns period are outside and the
+# hold delay for the 0 ns minimum is inside (Calibration Engine Interface,
+# section 1.6)
+[[timing.port]]
+name     = "axil_phase"
+modes    = ["func"]
+input_ns = [0.0, 7.0]
+driver   = "sky130_fd_sc_hd__buf_4"
+
 # Shift mode times every data port on scan_clk with 30% of its period outside
 [[timing.port]]
 name      = "*"
@@ -141,17 +151,14 @@ reason = "asserted asynchronously, released through a two-flop synchronizer in e
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_core_rst_sync.sync_stage1", "u_core_rst_sync.sync_stage2", "u_core_rst_ddc_sync.sync_stage1"]
-reason = "asserted asynchronously, released through a two-flop synchronizer in each domain that it resets"
+to     = ["u_core_rst_sync.sync_stage1", "u_core_rst_sync.sync_stage2", "u_core_rst_ddc_sync.sync_stage1",
+          "u_clock_div.u_joint_core_sync.sync_stage1"]
+reason = "asserted asynchronously, released through a two-flop synchronizer in each domain that it resets; the divider's clear samples it through a synchronizer of its own"
 
 [[crossing]]
 scheme = "reset"
 from   = ["axil_rst_n"]
-to     = ["u_axil_rst_sync.sync_stage1", "u_axil_rst_sync.sync_stage2", "u_axil_rst_core_sync.sync_stage1"]
-reason = "asserted asynchronously, released through a two-flop synchronizer in each domain that it resets"
+to     = ["u_axil_rst_sync.sync_stage1", "u_axil_rst_sync.sync_stage2", "u_axil_rst_core_sync.sync_stage1",
+          "u_clock_div.u_joint_axil_sync.sync_stage1"]
+reason = "asserted asynchronously, released through a two-flop synchronizer in each domain that it resets; the divider's clear samples it through a synchronizer of its own"
 
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "axil_rst_n"]
-to     = ["u_clock_div.divider"]
-reason = "the divider is cleared only while both resets are asserted; the integration notes require a release synchronous to core_clk, which fixes the first axil_clk edge"
