@@ -76,8 +76,8 @@
       "+test=bus",
       "+test=delay",
       "+test=fit_only",
-      "+test=tapswap",
-      "+test=fine"
+      "+test=phase_reset",
+      "+test=phase_error"
     ]
   },
   "spec": "doc/specification.rst",

@@ -30,6 +30,14 @@ module cal_engine_tb;
   localparam int  SPAN_128_LATER   = 3073;
   localparam int  SPAN_64          = 2052;
 
+  // Lock of the bus clock, in core_clk edges after edge 1 of a joint release
+  // or of a run of alternating samples, and from the lock to the acceptance
+  // of a waiting request
+  localparam int  LOCK_AFTER_JOINT = 17;
+  localparam int  LOCK_AFTER_RUN   = 19;
+  localparam int  LOCK_TO_REQUEST  = 6;
+  localparam int  REQUEST_SPREAD   = 2;
+
   localparam logic [11:0] ADDRESS_ID       = 12'h000;
   localparam logic [11:0] ADDRESS_CONTROL  = 12'h004;
   localparam logic [11:0] ADDRESS_STATUS   = 12'h008;
@@ -61,6 +69,7 @@ module cal_engine_tb;
   logic        ddc_rst_n;
   logic        test_mode;
   logic        scan_en;
+  logic        axil_phase;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
@@ -133,7 +142,8 @@ module cal_engine_tb;
     .s_axil_rdata   (s_axil_rdata),
     .s_axil_rresp   (s_axil_rresp),
     .s_axil_rvalid  (s_axil_rvalid),
-    .s_axil_rready  (s_axil_rready)
+    .s_axil_rready  (s_axil_rready),
+    .axil_phase     (axil_phase)
   );
 
   // ==========================================================================
@@ -192,6 +202,13 @@ module cal_engine_tb;
     return low + int'(random_next() % (high - low + 1));
   endfunction
 
+  function automatic string level_text(input bit level);
+    if (level) begin
+      return "high";
+    end
+    return "low";
+  endfunction
+
   function automatic int signed_part(input logic [15:0] value);
     return int'($signed(value));
   endfunction
@@ -200,19 +217,80 @@ module cal_engine_tb;
   // Clocks
   // ==========================================================================
 
-  // The bus master's clock follows the engine's divider rule: cleared while
-  // both core_rst_n and axil_rst_n are asserted, toggled on every core_clk
-  // rising edge otherwise.
+  // The bus master's clock is a divide-by-two flop of the master's own that
+  // runs through every reset, and axil_phase is its next state. Holding the
+  // flop is a phase change of the master's clock, and forcing axil_phase
+  // away from the next state is a phase error.
   logic bus_clk;
-  wire  bus_clock_run = core_rst_n | axil_rst_n;
+  logic bus_next;
+  bit   bus_hold;
+  bit   phase_force;
+  logic phase_force_value;
+  int   core_edge;
+  int   bus_rise_edge;
 
-  always @(posedge core_clk or negedge bus_clock_run) begin
-    if (!bus_clock_run) begin
-      bus_clk <= 1'b0;
+  always @(negedge core_clk) begin
+    bus_next = bus_hold ? bus_clk : ~bus_clk;
+    axil_phase = phase_force ? phase_force_value : bus_next;
+  end
+
+  // Expected lock
+  // The model follows the rule of the lock from the samples that the
+  // engine takes, and gives the first edge at which the register bus may
+  // accept a request (bus_open_edge) and the first edge of the reset that
+  // the lock holds it in (bus_block_edge).
+  logic phase_previous;
+  bit   phase_started;
+  bit   phase_run_right;
+  int   phase_run_edge;
+  bit   joint_active;
+  int   joint_edge;
+  int   bus_block_edge;
+  int   bus_open_edge;
+
+  function automatic int lock_open_edge();
+    int lock;
+    lock = phase_run_edge + LOCK_AFTER_RUN;
+    if (joint_edge + LOCK_AFTER_JOINT > lock) begin
+      lock = joint_edge + LOCK_AFTER_JOINT;
+    end
+    return lock + LOCK_TO_REQUEST;
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_edge = core_edge + 1;
+
+    // Two equal samples end the run and clear the lock at the next edge
+    if (!phase_started || axil_phase == phase_previous) begin
+      phase_run_edge = core_edge;
+      phase_run_right = (axil_phase == bus_next);
+      if (bus_open_edge <= core_edge + 1) begin
+        bus_block_edge = core_edge + 2;
+      end
+      bus_open_edge = lock_open_edge();
     end
     else begin
-      bus_clk <= ~bus_clk;
+      phase_run_right = phase_run_right && (axil_phase == bus_next);
     end
+    phase_started = 1'b1;
+    phase_previous = axil_phase;
+
+    // Joint reset, whose edge 1 is the first edge after the earlier release
+    if (!core_rst_n && !axil_rst_n) begin
+      joint_active = 1'b1;
+    end
+    else if (joint_active) begin
+      joint_active = 1'b0;
+      joint_edge = core_edge;
+      bus_block_edge = core_edge;
+      bus_open_edge = lock_open_edge();
+    end
+
+    bus_clk <= bus_next;
+  end
+
+  always @(posedge bus_clk) begin
+    bus_rise_edge = core_edge;
   end
 
   task automatic core_cycles(input int count);
@@ -639,8 +717,59 @@ module cal_engine_tb;
   bit          bus_edge_reset;
   int          bus_release_edges;
 
+  // Phase event window, in core_clk edges. A transfer raised before
+  // risk_high and still in progress after risk_low may be lost or repeated.
+  // At risk_cut the register bus is in reset, the counts start again and
+  // the master gives up every such transfer.
+  int          risk_low;
+  int          risk_high;
+  int          risk_cut;
+  int          phase_cut_count;
+  int          risk_transfers;
+  int          risk_lost;
+  bit          write_in_progress;
+  bit          read_in_progress;
+  int          write_epoch;
+  int          read_epoch;
+
+  function automatic int bus_epoch();
+    return axil_reset_count + phase_cut_count;
+  endfunction
+
+  function automatic bit at_risk(input int raised, input int done);
+    return raised < risk_high && done > risk_low;
+  endfunction
+
   always @(negedge axil_rst_n) begin
     axil_reset_count = axil_reset_count + 1;
+  end
+
+  // Handshakes as the master's flops take them, from the values just before
+  // each rising edge of its clock, which the monitor samples, with the count
+  // of register bus resets at that edge. A reset of the register bus can
+  // change them between the drive point and the edge.
+  bit          edge_aw;
+  bit          edge_w;
+  bit          edge_b;
+  bit          edge_ar;
+  bit          edge_r;
+  logic [31:0] edge_rdata;
+  int          edge_epoch;
+  bit          before_aw;
+  bit          before_w;
+  bit          before_b;
+  bit          before_ar;
+  bit          before_r;
+  logic [31:0] before_rdata;
+
+  always @(posedge bus_clk) begin
+    edge_aw = before_aw;
+    edge_w = before_w;
+    edge_b = before_b;
+    edge_ar = before_ar;
+    edge_r = before_r;
+    edge_rdata = before_rdata;
+    edge_epoch = bus_epoch();
   end
 
   always @(posedge bus_clk) begin
@@ -660,12 +789,13 @@ module cal_engine_tb;
   // axil reset cuts it short, unless it is to be held through the reset.
   task automatic write_transaction(input logic [11:0] address, input logic [31:0] data,
                                    input logic [3:0] strobe, input bit through_reset,
-                                   output bit completed);
+                                   output bit completed, output int raised, output int done);
     int cycle;
     int aw_wait;
     int w_wait;
     int b_wait;
     int resets;
+    int cuts;
     bit aw_done;
     bit w_done;
     bit aw_accept;
@@ -687,27 +817,31 @@ module cal_engine_tb;
     end
     completed = 1'b0;
     resets = axil_reset_count;
+    cuts = phase_cut_count;
     aw_done = 1'b0;
     w_done = 1'b0;
     cycle = 0;
 
     // Address and data
     bus_tick();
+    raised = core_edge;
+    done = core_edge;
+    write_in_progress = 1'b1;
     s_axil_awaddr = address;
     s_axil_wdata = data;
     s_axil_wstrb = strobe;
     while (!(aw_done && w_done)) begin
       s_axil_awvalid = !aw_done && cycle >= aw_wait;
       s_axil_wvalid = !w_done && cycle >= w_wait;
-      #0.1;
-      aw_accept = s_axil_awvalid && s_axil_awready;
-      w_accept = s_axil_wvalid && s_axil_wready;
       bus_tick();
-      if (!through_reset && axil_reset_count != resets) begin
+      aw_accept = edge_aw;
+      w_accept = edge_w;
+      if ((!through_reset && axil_reset_count != resets) || (phase_cut_count != cuts && raised < risk_high)) begin
         s_axil_awvalid = 1'b0;
         s_axil_wvalid = 1'b0;
         return;
       end
+      cuts = phase_cut_count;
       aw_done = aw_done || (aw_accept && !bus_edge_reset);
       w_done = w_done || (w_accept && !bus_edge_reset);
       cycle = cycle + 1;
@@ -725,13 +859,13 @@ module cal_engine_tb;
     cycle = 0;
     forever begin
       s_axil_bready = cycle >= b_wait;
-      #0.1;
-      b_accept = s_axil_bvalid && s_axil_bready;
       bus_tick();
-      if (!through_reset && axil_reset_count != resets) begin
+      b_accept = edge_b;
+      if ((!through_reset && axil_reset_count != resets) || (phase_cut_count != cuts && raised < risk_high)) begin
         s_axil_bready = 1'b0;
         return;
       end
+      cuts = phase_cut_count;
       if (b_accept && !bus_edge_reset) begin
         break;
       end
@@ -743,15 +877,19 @@ module cal_engine_tb;
       end
     end
     s_axil_bready = 1'b0;
+    done = core_edge;
+    write_epoch = edge_epoch;
     completed = 1'b1;
   endtask
 
   task automatic read_transaction(input logic [11:0] address, input bit through_reset,
-                                  output logic [31:0] data, output bit completed);
+                                  output logic [31:0] data, output bit completed, output int raised,
+                                  output int done);
     int cycle;
     int ar_wait;
     int r_wait;
     int resets;
+    int cuts;
     bit ar_accept;
     bit r_accept;
     logic [31:0] sampled;
@@ -764,20 +902,24 @@ module cal_engine_tb;
     completed = 1'b0;
     data = '0;
     resets = axil_reset_count;
+    cuts = phase_cut_count;
     cycle = 0;
 
     // Address
     bus_tick();
+    raised = core_edge;
+    done = core_edge;
+    read_in_progress = 1'b1;
     s_axil_araddr = address;
     forever begin
       s_axil_arvalid = cycle >= ar_wait;
-      #0.1;
-      ar_accept = s_axil_arvalid && s_axil_arready;
       bus_tick();
-      if (!through_reset && axil_reset_count != resets) begin
+      ar_accept = edge_ar;
+      if ((!through_reset && axil_reset_count != resets) || (phase_cut_count != cuts && raised < risk_high)) begin
         s_axil_arvalid = 1'b0;
         return;
       end
+      cuts = phase_cut_count;
       if (ar_accept && !bus_edge_reset) begin
         break;
       end
@@ -794,14 +936,14 @@ module cal_engine_tb;
     cycle = 0;
     forever begin
       s_axil_rready = cycle >= r_wait;
-      #0.1;
-      r_accept = s_axil_rvalid && s_axil_rready;
-      sampled = s_axil_rdata;
       bus_tick();
-      if (!through_reset && axil_reset_count != resets) begin
+      r_accept = edge_r;
+      sampled = edge_rdata;
+      if ((!through_reset && axil_reset_count != resets) || (phase_cut_count != cuts && raised < risk_high)) begin
         s_axil_rready = 1'b0;
         return;
       end
+      cuts = phase_cut_count;
       if (r_accept && !bus_edge_reset) begin
         break;
       end
@@ -814,38 +956,83 @@ module cal_engine_tb;
     end
     s_axil_rready = 1'b0;
     data = sampled;
+    done = core_edge;
+    read_epoch = edge_epoch;
     completed = 1'b1;
   endtask
 
   // Each channel has one driver process, and the tasks below hand requests
   // to it. Verilator inlines every task call, so the transactions stay in
-  // one place to keep the model small.
+  // one place to keep the model small. Each driver checks that a transfer
+  // that completes saw exactly one handshake of each of its channels at
+  // the port, unless a phase event put it at risk.
   logic [11:0] write_address;
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
   bit          write_through_reset;
   bit          write_request;
   bit          write_completed;
+  bit          write_risk;
   logic [11:0] read_address;
   bit          read_through_reset;
   bit          read_request;
   bit          read_completed;
+  bit          read_risk;
   logic [31:0] read_data;
+  int          aw_total;
+  int          w_total;
+  int          b_total;
+  int          ar_total;
+  int          r_total;
 
   initial begin : write_driver
+    int raised;
+    int done;
+    int aw_before;
+    int w_before;
+    int b_before;
     write_request = 1'b0;
     forever begin
       wait (write_request);
-      write_transaction(write_address, write_data, write_strobe, write_through_reset, write_completed);
+      aw_before = aw_total;
+      w_before = w_total;
+      b_before = b_total;
+      write_transaction(write_address, write_data, write_strobe, write_through_reset, write_completed,
+                        raised, done);
+      #0.3;
+      write_in_progress = 1'b0;
+      write_risk = at_risk(raised, write_completed ? done : 32'h7FFF_FFFF);
+      risk_transfers = risk_transfers + int'(write_risk);
+      risk_lost = risk_lost + int'(write_risk && !write_completed);
+      if (write_completed && !write_risk &&
+          (aw_total - aw_before != 1 || w_total - w_before != 1 || b_total - b_before != 1)) begin
+        fail($sformatf("write to %03h completed with %0d AW, %0d W and %0d B handshakes at the port",
+                       write_address, aw_total - aw_before, w_total - w_before, b_total - b_before));
+      end
       write_request = 1'b0;
     end
   end
 
   initial begin : read_driver
+    int raised;
+    int done;
+    int ar_before;
+    int r_before;
     read_request = 1'b0;
     forever begin
       wait (read_request);
-      read_transaction(read_address, read_through_reset, read_data, read_completed);
+      ar_before = ar_total;
+      r_before = r_total;
+      read_transaction(read_address, read_through_reset, read_data, read_completed, raised, done);
+      #0.3;
+      read_in_progress = 1'b0;
+      read_risk = at_risk(raised, read_completed ? done : 32'h7FFF_FFFF);
+      risk_transfers = risk_transfers + int'(read_risk);
+      risk_lost = risk_lost + int'(read_risk && !read_completed);
+      if (read_completed && !read_risk && (ar_total - ar_before != 1 || r_total - r_before != 1)) begin
+        fail($sformatf("read of %03h completed with %0d AR and %0d R handshakes at the port", read_address,
+                       ar_total - ar_before, r_total - r_before));
+      end
       read_request = 1'b0;
     end
   end
@@ -907,67 +1094,106 @@ module cal_engine_tb;
   int          b_count;
   int          ar_count;
   int          r_count;
-  bit          monitor_aw;
-  bit          monitor_w;
-  bit          monitor_b;
-  bit          monitor_ar;
-  bit          monitor_r;
   bit          monitor_b_wait;
   bit          monitor_r_wait;
   logic [31:0] monitor_rdata;
   logic [36:0] phase_sample;
   bit          phase_sample_valid;
   int          phase_axil_resets;
+  int          antiphase_changes;
+  int          first_request_edge;
+
+  task automatic monitor_restart();
+    monitor_b_wait = 1'b0;
+    monitor_r_wait = 1'b0;
+    aw_count = 0;
+    w_count = 0;
+    b_count = 0;
+    ar_count = 0;
+    r_count = 0;
+    first_request_edge = -1;
+  endtask
 
   initial begin : bus_monitor
     logic [36:0] outputs;
+    bit          judged;
+    bit          risk;
+    bit          rose;
+    bit          engine_edge;
     @(reset_asserted);
     forever begin
       @(negedge core_clk);
       #0.2;
+      before_aw = s_axil_awvalid && s_axil_awready;
+      before_w = s_axil_wvalid && s_axil_wready;
+      before_b = s_axil_bvalid && s_axil_bready;
+      before_ar = s_axil_arvalid && s_axil_arready;
+      before_r = s_axil_rvalid && s_axil_rready;
+      before_rdata = s_axil_rdata;
 
-      // Outputs may change only at rising edges of the bus clock
+      // Outputs change only at the edges of axil_clk, which are the rising
+      // edges of the master's clock once the lock is set, or its falling
+      // edges after a run of samples in antiphase to it
       outputs = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid,
                  s_axil_rvalid ? s_axil_rdata : 32'h0};
-      if (phase_sample_valid && !bus_clk && axil_rst_n && bus_clock_run &&
-          phase_axil_resets == axil_reset_count && outputs != phase_sample) begin
-        fail($sformatf("register bus outputs changed at a falling edge of the bus clock (%010h to %010h)",
-                       phase_sample, outputs));
+      rose = (bus_rise_edge == core_edge);
+      judged = axil_rst_n && core_edge >= bus_open_edge - LOCK_TO_REQUEST;
+      if (phase_sample_valid && judged && phase_axil_resets == axil_reset_count && outputs != phase_sample) begin
+        if (phase_run_right && !rose) begin
+          fail($sformatf("register bus outputs changed at a falling edge of the bus clock (%010h to %010h)",
+                         phase_sample, outputs));
+        end
+        if (!phase_run_right && rose) begin
+          fail($sformatf("register bus outputs changed at a rising edge of the bus clock while axil_phase is in antiphase (%010h to %010h)",
+                         phase_sample, outputs));
+        end
+        if (!phase_run_right) begin
+          antiphase_changes = antiphase_changes + 1;
+        end
       end
       phase_sample = outputs;
-      phase_sample_valid = axil_rst_n;
+      phase_sample_valid = judged;
       phase_axil_resets = axil_reset_count;
 
-      // A joint reset stops the bus clock, so nothing sampled before it may
-      // count at the first edge after it.
-      if (!axil_rst_n) begin
-        monitor_aw = 1'b0;
-        monitor_w = 1'b0;
-        monitor_b = 1'b0;
-        monitor_ar = 1'b0;
-        monitor_r = 1'b0;
-        monitor_b_wait = 1'b0;
-        monitor_r_wait = 1'b0;
-        aw_count = 0;
-        w_count = 0;
-        b_count = 0;
-        ar_count = 0;
-        r_count = 0;
+      // Register file held in reset by the lock, for the next edge of axil_clk
+      engine_edge = phase_run_right ? (!bus_clk && bus_next) : (bus_clk && !bus_next);
+      if (core_edge + 1 >= bus_block_edge && core_edge + 1 < bus_open_edge &&
+          ((engine_edge && ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready) ||
+                            (s_axil_arvalid && s_axil_arready))) ||
+           s_axil_bvalid || s_axil_rvalid)) begin
+        fail($sformatf("register bus handshake or response %0d core_clk edges before the lock allows one",
+                       bus_open_edge - core_edge - 1));
       end
 
-      if (bus_clk) begin
+      // An axil reset clears the register file, and the counts start again
+      if (!axil_rst_n) begin
+        monitor_restart();
+      end
+
+      // Nothing counts from the start of a phase event to its cut
+      risk = core_edge > risk_low && core_edge <= risk_cut;
+
+      if (rose && !risk) begin
         // Handshakes of the edge just passed. The register file leaves reset
         // two bus clock edges after axil_rst_n rises.
-        if (axil_rst_n && bus_release_edges <= 2 && (monitor_aw || monitor_w || monitor_ar)) begin
+        if (axil_rst_n && bus_release_edges <= 2 && (edge_aw || edge_w || edge_ar)) begin
           fail($sformatf("register bus handshake %0d bus clock edges after axil_rst_n rose",
                          bus_release_edges));
         end
         if (!bus_edge_reset) begin
-          aw_count = aw_count + int'(monitor_aw);
-          w_count = w_count + int'(monitor_w);
-          b_count = b_count + int'(monitor_b);
-          ar_count = ar_count + int'(monitor_ar);
-          r_count = r_count + int'(monitor_r);
+          aw_count = aw_count + int'(edge_aw);
+          w_count = w_count + int'(edge_w);
+          b_count = b_count + int'(edge_b);
+          ar_count = ar_count + int'(edge_ar);
+          r_count = r_count + int'(edge_r);
+          aw_total = aw_total + int'(edge_aw);
+          w_total = w_total + int'(edge_w);
+          b_total = b_total + int'(edge_b);
+          ar_total = ar_total + int'(edge_ar);
+          r_total = r_total + int'(edge_r);
+          if (first_request_edge < 0 && (edge_aw || edge_w || edge_ar)) begin
+            first_request_edge = core_edge;
+          end
         end
         if (!axil_rst_n) begin
           if ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready) ||
@@ -1004,11 +1230,11 @@ module cal_engine_tb;
           monitor_r_wait = s_axil_rvalid && !s_axil_rready;
           monitor_rdata = s_axil_rdata;
         end
-        monitor_aw = s_axil_awvalid && s_axil_awready;
-        monitor_w = s_axil_wvalid && s_axil_wready;
-        monitor_b = s_axil_bvalid && s_axil_bready;
-        monitor_ar = s_axil_arvalid && s_axil_arready;
-        monitor_r = s_axil_rvalid && s_axil_rready;
+      end
+      // Cut of a phase event
+      if (core_edge == risk_cut) begin
+        monitor_restart();
+        phase_cut_count = phase_cut_count + 1;
       end
     end
   end
@@ -1064,7 +1290,35 @@ module cal_engine_tb;
     core_rst_n = 1'b1;
     ddc_rst_n = 1'b1;
     axil_rst_n = 1'b1;
-    bus_cycles(4);
+    $display("%s power-on reset released with the bus clock %s", now_text(), level_text(bus_clk));
+  endtask
+
+  // The first request after a joint reset or a phase event is accepted
+  // within the edges that the lock allows. A joint release close to a
+  // core_clk edge may add one.
+  task automatic check_lock_latency(input string what, input int late = 0);
+    int    accepted;
+    int    origin_edge;
+    string origin;
+    accepted = first_request_edge;
+    origin_edge = phase_run_edge;
+    origin = "the first alternating sample";
+    if (joint_edge + LOCK_AFTER_JOINT >= phase_run_edge + LOCK_AFTER_RUN) begin
+      origin_edge = joint_edge;
+      origin = "the joint release";
+    end
+    if (accepted < 0) begin
+      fail($sformatf("%s: no request accepted after the lock", what));
+    end
+    else begin
+      $display("%s %s: first request accepted at edge %0d after %s", now_text(), what,
+               accepted - origin_edge + 1, origin);
+      if (accepted < bus_open_edge || accepted > bus_open_edge + REQUEST_SPREAD + late) begin
+        fail($sformatf("%s: first request accepted at edge %0d after %s, expected %0d to %0d", what,
+                       accepted - origin_edge + 1, origin, bus_open_edge - origin_edge + 1,
+                       bus_open_edge - origin_edge + 1 + REQUEST_SPREAD + late));
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -1284,6 +1538,7 @@ module cal_engine_tb;
   // ==========================================================================
 
   task automatic run_stalls();
+    logic [31:0] status;
     bus_stall = 1'b1;
     program_case(CASE_SHORT);
     stream_gap_percent = 30;
@@ -1292,6 +1547,54 @@ module cal_engine_tb;
     sweep_and_check(CASE_SHORT, CASE_SHORT, "sweep with stalls");
     fit_and_check(CASE_SHORT, CASE_SHORT, "fit with stalls");
     check_sets(2, "stalls");
+    bus_stall = 1'b0;
+    stream_gap_percent = 0;
+    tone_ready_percent = 100;
+    tap_ready_percent = 100;
+
+    // Tap set held after 12 beats
+    tap_hold_at = 12;
+    issue_command(CONTROL_SWEEP, CASE_SHORT, 16);
+    wait_tones(16, 400.0);
+    while (!tap_hold) begin
+      core_cycles(10);
+    end
+    read_status(status);
+    if (status[STATUS_BUSY] || !status[STATUS_DONE] || !status[STATUS_SENDING]) begin
+      fail($sformatf("STATUS %02h with a set held, expected DONE and SENDING", status[5:0]));
+    end
+    last_bank = int'(status[STATUS_BANK]);
+
+    // Second fit completes while the link is held
+    for (int w = 0; w < 128; w++) begin
+      bus_write(ADDRESS_TARGET + 12'(4 * w), 32'h0);
+    end
+    issue_command(CONTROL_FIT, CASE_SHORT, 0);
+    wait_idle(3000.0, status);
+    if (!status[STATUS_DONE] || !status[STATUS_SENDING] || int'(status[STATUS_BANK]) != last_bank) begin
+      fail($sformatf("STATUS %02h with a swap pending, expected DONE, SENDING and BANK %0d",
+                     status[5:0], last_bank));
+    end
+
+    // Third command while the swap is pending
+    for (int w = 0; w < 128; w++) begin
+      bus_write(ADDRESS_TARGET + 12'(4 * w), case_target(CASE_SHORT, w));
+    end
+    issue_command(CONTROL_FIT, CASE_SHORT, 0);
+    core_cycles(4000);
+    if (sets_received != 2 || beats_seen != 12) begin
+      fail($sformatf("%0d sets and %0d beats while the link was held", sets_received - 2, beats_seen));
+    end
+
+    // Release
+    tap_hold = 1'b0;
+    wait_sets(5, 3000.0);
+    compare_set(2, CASE_SHORT, 64, "set held across a swap");
+    compare_set(3, CASE_ZERO, 64, "set of the fit that waited for the swap");
+    compare_set(4, CASE_SHORT, 64, "set of the fit started with a swap pending");
+    last_bank = -1;
+    check_finished("fit after a pending swap", 0, 1'b0);
+    check_sets(5, "stalls");
   endtask
 
   // ==========================================================================
@@ -1624,10 +1927,10 @@ module cal_engine_tb;
     last_bank = -1;
   endtask
 
-  // After all three resets: a SETTLE read and a TONES write in the first bus
-  // cycle, then the reset values and an idle engine. TONES is left at two
-  // tones.
-  task automatic check_joint_reset(input string what);
+  // After all three resets: a SETTLE read and a TONES write presented in the
+  // first bus cycle and accepted once the lock allows, then the reset values
+  // and an idle engine. TONES is left at two tones.
+  task automatic check_joint_reset(input string what, input int late = 0);
     logic [31:0] value;
     logic [31:0] status;
     int          tones_before;
@@ -1636,6 +1939,7 @@ module cal_engine_tb;
       bus_read(ADDRESS_SETTLE, value);
       bus_write(ADDRESS_TONES, 32'h0000_0001);
     join
+    check_lock_latency(what, late);
     if (value != 32'h0000_0100) begin
       fail($sformatf("%s: SETTLE read in the first bus cycle gives %08h, expected 00000100", what, value));
     end
@@ -2164,6 +2468,14 @@ module cal_engine_tb;
     check_delay_taps(2, 32767);
     check_finished("delay sweep, RESULT_SHIFT raised by 3", case_tones(CASE_DELAY), 1'b0);
     check_sets(3, "delay");
+
+    // Odd tone words on the fine grid take the NCO through every table
+    // entry, and the peak case puts one response at exactly 32767
+    program_case(CASE_FINE);
+    sweep_and_check(CASE_FINE, CASE_FINE, "sweep on the fine grid");
+    program_case(CASE_PEAK);
+    sweep_and_check(CASE_PEAK, CASE_PEAK, "single tone at zero frequency");
+    check_sets(5, "delay");
   endtask
 
   // ==========================================================================
@@ -2189,72 +2501,474 @@ module cal_engine_tb;
   endtask
 
   // ==========================================================================
-  // Run: tapswap
+  // Register bus traffic
   // ==========================================================================
 
-  task automatic run_tapswap();
-    logic [31:0] status;
-    program_case(CASE_SHORT);
+  // Back-to-back steps, each a write of SETTLE or DWELL beside a read of the
+  // other. A read expects the value of the last completed write, or the
+  // reset value once the register bus has been reset since.
+  bit          traffic_on;
+  bit          traffic_hold;
+  bit          traffic_idle;
+  int          traffic_steps;
+  logic [31:0] traffic_value [2];
+  int          traffic_epoch [2];
 
-    // First set held after 12 beats
-    tap_hold_at = 12;
-    issue_command(CONTROL_SWEEP, CASE_SHORT, 16);
-    wait_tones(16, 400.0);
-    while (!tap_hold) begin
-      core_cycles(10);
+  function automatic logic [31:0] traffic_expected(input int index, input int epoch);
+    if (traffic_epoch[index] == epoch) begin
+      return traffic_value[index];
     end
-    read_status(status);
-    if (status[STATUS_BUSY] || !status[STATUS_DONE] || !status[STATUS_SENDING]) begin
-      fail($sformatf("STATUS %02h with a set held, expected DONE and SENDING", status[5:0]));
-    end
-    last_bank = int'(status[STATUS_BANK]);
+    return (index == 0) ? 32'h0000_0100 : 32'h0000_007F;
+  endfunction
 
-    // Second fit completes while the link is held
-    for (int w = 0; w < 128; w++) begin
-      bus_write(ADDRESS_TARGET + 12'(4 * w), 32'h0);
+  initial begin : traffic
+    logic [11:0] address [2];
+    logic [31:0] mask [2];
+    logic [31:0] value;
+    logic [31:0] data;
+    bit          written;
+    bit          read_done;
+    int          target;
+    address = '{ADDRESS_SETTLE, ADDRESS_DWELL};
+    mask = '{32'h0000_FFFF, 32'h0000_3FFF};
+    traffic_epoch = '{-1, -1};
+    traffic_value = '{32'h0, 32'h0};
+    traffic_steps = 0;
+    target = 0;
+    traffic_idle = 1'b1;
+    @(reset_asserted);
+    forever begin
+      traffic_idle = 1'b1;
+      wait (traffic_on && !traffic_hold);
+      traffic_idle = 1'b0;
+      value = random_next() & mask[target];
+      fork
+        bus_write_full(address[target], value, 4'hF, 1'b0, written);
+        bus_read_full(address[1 - target], 1'b0, data, read_done);
+      join
+      if (written && !write_risk) begin
+        traffic_value[target] = value;
+        traffic_epoch[target] = write_epoch;
+      end
+      if (read_done && !read_risk && data != traffic_expected(1 - target, read_epoch)) begin
+        fail($sformatf("traffic read of %03h gives %08h, expected %08h", address[1 - target], data,
+                       traffic_expected(1 - target, read_epoch)));
+      end
+      target = 1 - target;
+      traffic_steps = traffic_steps + 1;
     end
-    issue_command(CONTROL_FIT, CASE_SHORT, 0);
-    wait_idle(3000.0, status);
-    if (!status[STATUS_DONE] || !status[STATUS_SENDING] || int'(status[STATUS_BANK]) != last_bank) begin
-      fail($sformatf("STATUS %02h with a swap pending, expected DONE, SENDING and BANK %0d",
-                     status[5:0], last_bank));
-    end
+  end
 
-    // Third command while the swap is pending
-    for (int w = 0; w < 128; w++) begin
-      bus_write(ADDRESS_TARGET + 12'(4 * w), case_target(CASE_SHORT, w));
-    end
-    issue_command(CONTROL_FIT, CASE_SHORT, 0);
-    core_cycles(4000);
-    if (sets_received != 0 || beats_seen != 12) begin
-      fail($sformatf("%0d sets and %0d beats while the link was held", sets_received, beats_seen));
-    end
-
-    // Release
-    tap_hold = 1'b0;
-    wait_sets(3, 3000.0);
-    compare_set(0, CASE_SHORT, 64, "set held across a swap");
-    compare_set(1, CASE_ZERO, 64, "set of the fit that waited for the swap");
-    compare_set(2, CASE_SHORT, 64, "set of the fit started with a swap pending");
-    last_bank = -1;
-    check_finished("fit after a pending swap", 0, 1'b0);
-    check_sets(3, "tapswap");
+  task automatic traffic_pause();
+    traffic_hold = 1'b1;
+    wait (traffic_idle);
   endtask
 
+  // ==========================================================================
+  // Phase events
+  // ==========================================================================
+
+  localparam int ERROR_LOW       = 0;
+  localparam int ERROR_HIGH      = 1;
+  localparam int ERROR_RATE      = 2;
+  localparam int ERROR_PULSES    = 3;
+  localparam int ERROR_RANDOM    = 4;
+  localparam int ERROR_ANTIPHASE = 5;
+
+  // Both return 0.5 ns after a rising edge of core_clk, where the controls of
+  // the master's clock and of axil_phase are set for the next falling edge
+  task automatic wait_edge(input int number);
+    while (core_edge < number) begin
+      @(posedge core_clk);
+      #0.5;
+    end
+  endtask
+
+  task automatic wait_bus_level(input bit level);
+    do begin
+      @(posedge core_clk);
+      #0.5;
+    end while (bus_clk != level);
+  endtask
+
+  // After a joint reset or a phase event in traffic: the first request is
+  // accepted within the lock's edges, then the traffic runs on and every
+  // handshake since the event is balanced.
+  task automatic settle_traffic(input string what);
+    // The model takes a reset release at the next edge
+    wait_edge(core_edge + 1);
+    wait_edge(bus_open_edge + REQUEST_SPREAD + 2);
+    check_lock_latency(what);
+    core_cycles(random_range(60, 200));
+    traffic_pause();
+    check_bus_balance(what);
+    traffic_hold = 1'b0;
+  endtask
+
+  // A hold of the master's clock for some edges, planned 0.5 ns after an
+  // edge at which the clock took level, with lead of its periods between
+  int hold_change;
+  int hold_last_rise;
+  int hold_first_rise;
+
+  task automatic plan_hold(input bit level, input int lead, input int edges);
+    hold_change = core_edge + 2 * lead + 1;
+    hold_last_rise = level ? hold_change - 1 : hold_change - 2;
+    hold_first_rise = level ? hold_change + edges + 1 : hold_change + edges;
+    risk_low = hold_last_rise;
+    risk_high = hold_first_rise + 2;
+    risk_cut = hold_change + 2;
+  endtask
+
+  task automatic run_hold(input int edges);
+    wait_edge(hold_change - 1);
+    bus_hold = 1'b1;
+    wait_edge(hold_change + edges - 1);
+    bus_hold = 1'b0;
+  endtask
+
+  // Phase change in traffic. The master keeps no transfer in progress from
+  // its last rising edge before the change to its second after it, and
+  // starts one at that edge.
+  task automatic bus_clock_hold(input bit level, input int edges, input string what);
+    traffic_pause();
+    wait_bus_level(level);
+    plan_hold(level, 0, edges);
+    $display("%s %s: bus clock held %s at edges %0d to %0d", now_text(), what, level_text(level),
+             hold_change, hold_change + edges - 1);
+    run_hold(edges);
+    wait_edge(hold_first_rise);
+    traffic_hold = 1'b0;
+    settle_traffic(what);
+  endtask
+
+  // One read raised at each rising edge of the master's clock from five
+  // before a slip to the second after it. A read in progress inside the idle
+  // span may be lost or repeated, and every other read completes exactly
+  // once. A write raised at the second edge after the slip times the lock.
+  task automatic slip_offsets(input bit level);
+    logic [31:0] value;
+    bit          read_done;
+    bit          written;
+    int          raised;
+    string       what;
+    string       outcome;
+    for (int offset = -5; offset <= 2; offset++) begin
+      wait_bus_level(level);
+      plan_hold(level, 6, 1);
+      raised = (offset <= 0) ? hold_last_rise + 2 * offset : hold_first_rise + 2 * (offset - 1);
+      what = $sformatf("read raised at edge %0d of a slip %s at edge %0d", raised, level_text(level),
+                       hold_change);
+      fork
+        run_hold(1);
+        begin
+          wait_edge(raised - 1);
+          bus_read_full(ADDRESS_ID, 1'b0, value, read_done);
+          if (!read_risk && (!read_done || value[31:8] != 24'h43414C)) begin
+            fail($sformatf("%s: completed %0d with %08h outside the idle span", what, read_done, value));
+          end
+          outcome = "completed";
+          if (read_risk) begin
+            outcome = read_done ? "completed in the idle span" : "given up in the idle span";
+          end
+          $display("%s %s: %s", now_text(), what, outcome);
+        end
+        begin
+          wait_edge(hold_first_rise);
+          bus_write_full(ADDRESS_SETTLE, 32'h0000_0300 | 32'(offset + 5), 4'hF, 1'b0, written);
+          if (!written) begin
+            fail($sformatf("%s: write raised at the second edge after the slip not completed", what));
+          end
+        end
+      join
+      check_lock_latency(what);
+      check_bus_balance(what);
+    end
+  endtask
+
+  // Phase error in traffic: axil_phase breaks its rule for length cycles
+  // while the master's clock runs on, from a cycle in which the first value
+  // is wrong. Only a run in antiphase long enough to lock releases the
+  // register bus out of step, so there the whole error is at risk.
+  task automatic phase_error(input int kind, input int length, input int period, input string what);
+    bit values [256];
+    bit level;
+    int first;
+    int run;
+    int longest;
+    bit long_antiphase;
+    int changes;
+    int transfers;
+
+    // Start where a transfer is in progress that does not end at this edge
+    core_cycles(random_range(3, 40));
+    do begin
+      if (kind == ERROR_HIGH) begin
+        wait_bus_level(1'b1);
+      end
+      else if (kind == ERROR_RANDOM || kind == ERROR_ANTIPHASE) begin
+        @(posedge core_clk);
+        #0.5;
+      end
+      else begin
+        wait_bus_level(1'b0);
+      end
+    end while (!((read_in_progress && !(bus_clk && edge_r)) || (write_in_progress && !(bus_clk && edge_b))));
+
+    // Values, with the master's next state ~level, level, ~level, ...
+    level = bus_clk;
+    do begin
+      longest = 0;
+      run = 1;
+      for (int i = 0; i < length; i++) begin
+        case (kind)
+          ERROR_LOW:       values[i] = 1'b0;
+          ERROR_HIGH:      values[i] = 1'b1;
+          ERROR_RATE:      values[i] = (i % (2 * period)) >= period;
+          ERROR_PULSES:    values[i] = (i % 5) % 2 == 1;
+          ERROR_RANDOM:    values[i] = (i == 0) ? level : random_next() % 2 == 1;
+          default:         values[i] = (i % 2 == 0) ? level : ~level;
+        endcase
+        if (i > 0) begin
+          run = (values[i] != values[i - 1]) ? run + 1 : 1;
+        end
+        if (run > longest) begin
+          longest = run;
+        end
+      end
+    end while (kind == ERROR_RANDOM && longest >= LOCK_AFTER_RUN - 3);
+
+    // Window and values
+    first = core_edge + 1;
+    long_antiphase = kind == ERROR_ANTIPHASE && length >= LOCK_AFTER_RUN;
+    risk_low = first - 1;
+    risk_high = long_antiphase ? first + length + 2 : first;
+    risk_cut = long_antiphase ? first + length + 2 : first + 2;
+    changes = antiphase_changes;
+    transfers = risk_transfers;
+    $display("%s %s: axil_phase forced at edges %0d to %0d", now_text(), what, first, first + length - 1);
+    for (int i = 0; i < length; i++) begin
+      phase_force_value = values[i];
+      phase_force = 1'b1;
+      wait_edge(first + i);
+    end
+    phase_force = 1'b0;
+    settle_traffic(what);
+    if (risk_transfers == transfers) begin
+      fail($sformatf("%s: no transfer in progress at the first cycle of the error", what));
+    end
+
+    // A run in antiphase that locks takes axil_clk with it
+    if (kind == ERROR_ANTIPHASE && length >= 30 && antiphase_changes == changes) begin
+      fail($sformatf("%s: no register bus output changed at a falling edge of the bus clock", what));
+    end
+  endtask
 
   // ==========================================================================
-  // Run: fine
+  // Run: phase_reset
   // ==========================================================================
 
-  // Odd tone words on the fine grid take the NCO through every table entry.
-  // The peak case puts one response at exactly 32767.
-  task automatic run_fine();
-    program_case(CASE_FINE);
-    sweep_and_check(CASE_FINE, CASE_FINE, "sweep on the fine grid");
+  // Joint reset of core_rst_n and axil_rst_n asserted and released at
+  // offsets from a rising edge of core_clk at which the master's clock took
+  // level. With stagger, the second pin follows the first by that many
+  // core_clk periods.
+  task automatic joint_reset_at(input bit level, input real assert_ns, input real release_ns,
+                                input int stagger, input bit axil_first, input string what);
+    int late;
+    $display("%s %s", now_text(), what);
+    wait_bus_level(level);
+    #(assert_ns - 0.5);
+    core_rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    repeat (RESET_CYCLES + 1) @(posedge core_clk);
+    wait_bus_level(level);
+    #(release_ns - 0.5);
+    if (stagger == 0 || !axil_first) begin
+      core_rst_n = 1'b1;
+    end
+    if (stagger == 0 || axil_first) begin
+      axil_rst_n = 1'b1;
+    end
+    if (stagger != 0) begin
+      repeat (stagger) @(posedge core_clk);
+      #(release_ns);
+      core_rst_n = 1'b1;
+      axil_rst_n = 1'b1;
+    end
+    late = (release_ns < 1.0 || release_ns > 11.0) ? 1 : 0;
+    check_joint_reset(what, late);
+  endtask
+
+  // The master's clock stopped at level through a reset of all three, and
+  // started delay edges after the release, with a read raised at its first
+  // rising edge
+  task automatic clock_start_after_reset(input bit level, input int delay, input string what);
+    logic [31:0] value;
+    bit          completed;
+    $display("%s %s", now_text(), what);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    ddc_rst_n = 1'b0;
+    wait_bus_level(level);
+    bus_hold = 1'b1;
+    repeat (RESET_CYCLES) @(posedge core_clk);
+    #0.5;
+    if (delay == 0) begin
+      bus_hold = 1'b0;
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    ddc_rst_n = 1'b1;
+    fork
+      begin
+        repeat (delay) begin
+          @(posedge core_clk);
+          #0.5;
+        end
+        bus_hold = 1'b0;
+      end
+      begin
+        bus_read_full(ADDRESS_SETTLE, 1'b0, value, completed);
+        if (!completed || value != 32'h0000_0100) begin
+          fail($sformatf("%s: SETTLE read at the first bus clock edge gives %08h (completed %0d)", what,
+                         value, completed));
+        end
+      end
+    join
+    check_lock_latency(what);
+    check_bus_balance(what);
+  endtask
+
+  // test_mode set and cleared in a joint reset, from the fourth rising edge
+  // after the assertion and only while core_clk is low
+  task automatic test_mode_in_reset(input bit level, input string what);
+    $display("%s %s", now_text(), what);
+    wait_bus_level(level);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    ddc_rst_n = 1'b0;
+    repeat (4) @(posedge core_clk);
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    core_cycles(random_range(2, 20));
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    core_cycles(RESET_CYCLES);
+    core_rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    ddc_rst_n = 1'b1;
+    check_joint_reset(what);
+  endtask
+
+  task automatic run_phase_reset();
+    // Joint reset in traffic, in each half of the master's clock
+    traffic_on = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      for (int level = 0; level < 2; level++) begin
+        core_cycles(random_range(20, 200));
+        wait_bus_level(level[0]);
+        reset_pulse(1'b1, 1'b0, 1'b1);
+        settle_traffic($sformatf("joint reset in traffic with the bus clock %s", level_text(level[0])));
+      end
+    end
+    traffic_pause();
+    traffic_on = 1'b0;
+    traffic_hold = 1'b0;
+    $display("%0d traffic steps", traffic_steps);
+
+    // Every offset in a core_clk period, in each half of the master's clock
+    for (int level = 0; level < 2; level++) begin
+      for (int step = 0; step < 12; step++) begin
+        joint_reset_at(level[0], 0.5 + ((5 * step + 3 * level) % 12), 0.5 + step, 0, 1'b0,
+                       $sformatf("joint reset asserted %0.1f ns and released %0.1f ns after an edge, bus clock %s",
+                                 0.5 + ((5 * step + 3 * level) % 12), 0.5 + step, level_text(level[0])));
+      end
+    end
+
+    // One pin released before the other
+    for (int stagger = 1; stagger <= 3; stagger++) begin
+      joint_reset_at(stagger[0], 3.5, 6.0 + stagger, stagger, 1'b0,
+                     $sformatf("joint reset, axil_rst_n released %0d cycles after core_rst_n", stagger));
+      joint_reset_at(~stagger[0], 8.5, 2.0 + stagger, stagger, 1'b1,
+                     $sformatf("joint reset, core_rst_n released %0d cycles after axil_rst_n", stagger));
+    end
+
+    // Master's clock starting after the release
+    for (int level = 0; level < 2; level++) begin
+      for (int delay = 0; delay <= 6; delay++) begin
+        clock_start_after_reset(level[0], delay,
+                                $sformatf("bus clock stopped %s through a reset, starting %0d edges after the release",
+                                          level_text(level[0]), delay));
+      end
+    end
+
+    // test_mode in a joint reset
+    for (int level = 0; level < 2; level++) begin
+      test_mode_in_reset(level[0], $sformatf("test_mode set and cleared in a joint reset, bus clock %s",
+                                             level_text(level[0])));
+    end
+
     program_case(CASE_PEAK);
-    sweep_and_check(CASE_PEAK, CASE_PEAK, "single tone at zero frequency");
-    check_sets(2, "fine");
+    sweep_and_check(CASE_PEAK, CASE_PEAK, "sweep after the joint resets");
+    check_sets(1, "phase_reset");
   endtask
+
+  // ==========================================================================
+  // Run: phase_error
+  // ==========================================================================
+
+  task automatic run_phase_error();
+    int lengths [7];
+    traffic_on = 1'b1;
+    bus_stall = 1'b1;
+    core_cycles(100);
+
+    for (int round = 0; round < 2; round++) begin
+      // Phase changes of the master's clock
+      for (int level = 0; level < 2; level++) begin
+        bus_clock_hold(level[0], 1, $sformatf("slip %s", level_text(level[0])));
+        bus_clock_hold(level[0], 5, $sformatf("stop %s for 5 edges", level_text(level[0])));
+        bus_clock_hold(level[0], 40, $sformatf("stop %s for 40 edges", level_text(level[0])));
+      end
+
+      // Phase errors
+      phase_error(ERROR_LOW, 3, 0, "axil_phase held low for 3 cycles");
+      phase_error(ERROR_LOW, 9, 0, "axil_phase held low for 9 cycles");
+      phase_error(ERROR_LOW, 40, 0, "axil_phase held low for 40 cycles");
+      phase_error(ERROR_HIGH, 3, 0, "axil_phase held high for 3 cycles");
+      phase_error(ERROR_HIGH, 9, 0, "axil_phase held high for 9 cycles");
+      phase_error(ERROR_HIGH, 40, 0, "axil_phase held high for 40 cycles");
+      phase_error(ERROR_RATE, 40, 2, "axil_phase at half the rate");
+      phase_error(ERROR_RATE, 42, 3, "axil_phase at a third of the rate");
+      phase_error(ERROR_RATE, 40, 4, "axil_phase at a quarter of the rate");
+      phase_error(ERROR_PULSES, 40, 0, "axil_phase pulsing 0, 1, 0, 1, 0");
+      phase_error(ERROR_RANDOM, 40, 0, "axil_phase random for 40 cycles");
+      phase_error(ERROR_RANDOM, 200, 0, "axil_phase random for 200 cycles");
+      lengths = '{4, 10, 18, 19, 24, 30, 40};
+      foreach (lengths[i]) begin
+        phase_error(ERROR_ANTIPHASE, lengths[i], 0, $sformatf("axil_phase in antiphase for %0d cycles", lengths[i]));
+      end
+    end
+    traffic_pause();
+    traffic_on = 1'b0;
+    traffic_hold = 1'b0;
+    bus_stall = 1'b0;
+    $display("%0d traffic steps, %0d transfers in progress across a phase error, %0d of them given up",
+             traffic_steps, risk_transfers, risk_lost);
+
+    // One read at each offset from a slip
+    slip_offsets(1'b0);
+    slip_offsets(1'b1);
+
+    program_case(CASE_PEAK);
+    sweep_and_check(CASE_PEAK, CASE_PEAK, "sweep after the phase errors");
+    check_sets(1, "phase_error");
+  endtask
+
 
   // ==========================================================================
   // Run processes
@@ -2345,18 +3059,18 @@ module cal_engine_tb;
     end
   end
 
-  initial begin : tapswap_process
+  initial begin : phase_reset_process
     @(run_start);
-    if (test_name == "tapswap") begin
-      run_tapswap();
+    if (test_name == "phase_reset") begin
+      run_phase_reset();
       run_complete = 1'b1;
     end
   end
 
-  initial begin : fine_process
+  initial begin : phase_error_process
     @(run_start);
-    if (test_name == "fine") begin
-      run_fine();
+    if (test_name == "phase_error") begin
+      run_phase_error();
       run_complete = 1'b1;
     end
   end
@@ -2399,7 +3113,22 @@ module cal_engine_tb;
     // Inputs
     core_clk = 1'b0;
     ddc_clk = 1'b0;
-    bus_clk = 1'b0;
+    bus_clk = seed[0];
+    bus_next = ~bus_clk;
+    axil_phase = bus_next;
+    bus_hold = 1'b0;
+    phase_force = 1'b0;
+    phase_force_value = 1'b0;
+    core_edge = 0;
+    bus_rise_edge = -1;
+    phase_started = 1'b0;
+    phase_previous = 1'b0;
+    phase_run_right = 1'b1;
+    phase_run_edge = 0;
+    joint_active = 1'b0;
+    joint_edge = -1000;
+    bus_block_edge = 0;
+    bus_open_edge = 0;
     core_rst_n = 1'b1;
     ddc_rst_n = 1'b1;
     axil_rst_n = 1'b1;
@@ -2427,16 +3156,28 @@ module cal_engine_tb;
     bus_stall = 1'b0;
     axil_reset_count = 0;
     bus_edge_reset = 1'b0;
+    risk_low = -1;
+    risk_high = -1;
+    risk_cut = -1;
+    phase_cut_count = 0;
+    risk_transfers = 0;
+    risk_lost = 0;
+    write_in_progress = 1'b0;
+    read_in_progress = 1'b0;
+    aw_total = 0;
+    w_total = 0;
+    b_total = 0;
+    ar_total = 0;
+    r_total = 0;
+    antiphase_changes = 0;
+    first_request_edge = -1;
+    traffic_on = 1'b0;
+    traffic_hold = 1'b0;
     aw_count = 0;
     w_count = 0;
     b_count = 0;
     ar_count = 0;
     r_count = 0;
-    monitor_aw = 1'b0;
-    monitor_w = 1'b0;
-    monitor_b = 1'b0;
-    monitor_ar = 1'b0;
-    monitor_r = 1'b0;
     monitor_b_wait = 1'b0;
     monitor_r_wait = 1'b0;
     phase_sample_valid = 1'b0;
@@ -2472,12 +3213,13 @@ module cal_engine_tb;
 
     power_on();
     check_register(ADDRESS_ID, {24'h43414C, 4'h0, 4'(expected_lanes)}, "ID");
+    check_lock_latency("power-on reset");
 
     // Each run has a process of its own, so that Verilator compiles it as a
     // coroutine of its own rather than as part of one very large one.
     if (!(test_name inside {"workload", "stalls", "reset_core", "reset_ddc", "reset_axil",
-                            "reset_length", "reset_steps", "bus", "delay", "fit_only", "tapswap",
-                            "fine"})) begin
+                            "reset_length", "reset_steps", "bus", "delay", "fit_only", "phase_reset",
+                            "phase_error"})) begin
       fail($sformatf("unknown run %s", test_name));
       finish_run();
     end
