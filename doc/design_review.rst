@@ -112,7 +112,7 @@ A second reading of the plan gave the cases below.
      - A release of both resets while the bus master keeps running, or a power-on release near a core_clk edge, can restart axil_clk in antiphase to the master, so writes are captured 12 ns after launch.
      - serious
      - Input axil_phase (south edge, core_clk, 7.0 ns budget) carries the master's clock phase. While its last four samples alternate the divider takes the master's next state, and otherwise it toggles, so a realignment lengthens one phase of axil_clk and the clock never stops. The register bus stays in reset until the divider is locked (case P1, specification, section 7.1).
-     - To be run by the bench (open): a joint core and axil reset released while the master runs, at both phases of its clock; a power-on release at each phase; a phase error in mid-traffic (axil_phase held low, held high and pulsing at another rate). In each run every transfer that the interface says completes (Calibration Engine Interface, section 1.6.2) completes exactly once, and axil_clk and the register bus follow the master within the edges that the specification gives.
+     - Bench runs phase_reset and phase_error, passing, with the joint resets at random points of reset_length and reset_steps and the power-on reset of every run (seven released with the bus clock high, five low). Every transfer outside the windows of the Calibration Engine Interface (section 1.6.2) completes exactly once, and the register bus takes its first request within the edges of the specification (section 7.1), with its outputs changing only at the master's rising edges. The alignment edges and the axil_clk phases are not visible at the ports (Calibration Engine Verification, section 7).
    * - C4
      - The asynchronous assertion of one reset can clear a strobe and its address at different edges.
      - serious
@@ -139,32 +139,32 @@ the fix and the test or run that covers it.
      - After a joint reset released before the master's clock starts, or after a phase change of that clock in mid-traffic, the divider holds one phase while the register bus runs. The master then sees one engine cycle at two of its edges, and a ready or valid gives it a handshake that the engine never counted (a read lost with the bus hung, or three R beats for one read).
      - serious
      - The register bus stays in reset until the divider has taken the master's next state at 16 edges in a row (19 alternating samples), and it is reset again at the first edge at which it does not, so every realignment falls in reset. A transfer in progress across a phase change of the master's clock can be lost or repeated, so the master has none in progress from its last rising edge before the change to its second after it (Calibration Engine Interface, section 1.6.2).
-     - To be run by the bench (open): a joint reset released 0 to 6 edges before the master's clock starts, with a read from its first edges; a slip and a stop of the master's clock in mid-traffic with back-to-back reads and writes; one read raised at each offset from a slip. Every read raised outside the idle span completes exactly once, and no edge with the register bus out of reset finds axil_clk and the master's clock apart, except the two edges after a slip. Reset simulation passes with axil_phase driven from a running master clock.
+     - Bench runs phase_reset (reset released 0 to 6 edges before the master's clock starts, stopped low and high, with a read at its first rising edge) and phase_error (slips and stops of 5 and 40 edges in back-to-back reads and writes, and one read raised at each of eight rising edges around a slip), passing. The reads outside the idle span complete once, the three inside it are given up, and no register bus output changes off the master's rising edges while the lock is set. Reset simulation with axil_phase from a running master clock passes on the RTL.
    * - P2
      - Pulses at another rate on axil_phase (0, 1, 0, 1, 0 repeated) drive the divider into antiphase three times while the master's clock keeps its phase, against the claim that such a master stays in phase.
      - moderate
      - The claim is withdrawn. The register bus is in reset from the first cycle of a phase error until axil_phase has alternated for 19 samples, so the divider's phase during the error reaches no transfer. Only an error that alternates in antiphase for 19 samples or more can release the bus out of step (Calibration Engine Interface, section 1.6.2). The specification's latency table gives the edges of alignment, lock and first accepted request (section 7.1).
-     - To be run by the bench (open): axil_phase held low, held high, at a quarter and a third of the rate, the 0, 1, 0, 1, 0 pattern, random and in antiphase for 4 to 40 cycles, each in mid-traffic. No handshake is seen twice, and the bus is in phase again within the edges of the table.
+     - Bench run phase_error, passing: axil_phase held low and high, at a half, a third and a quarter of the rate, 0, 1, 0, 1, 0 repeated, random and in antiphase for 4 to 40 cycles, each in mid-traffic. No handshake is seen twice, and the first request after each error is accepted 26 to 28 edges after the first alternating sample. Runs of 30 and 40 cycles in antiphase release the register bus on the master's falling edges, as the interface states.
    * - P3
      - The asynchronous clear of the divider truncates a high phase of axil_clk when the second reset is asserted, and a release inside the divider's recovery window can give a runt.
      - minor
      - The divider is cleared at core_clk edges from two-flop synchronizers of core_rst_n and axil_rst_n of its own, so the clear starts and ends at an edge, and the release no longer needs to be synchronous to core_clk (specification, section 7.1).
-     - Crossings check on the next layout, which lists the two synchronizers (open). To be run by the bench (open): a joint reset asserted and released at every offset within a core_clk period, with no axil_clk phase under 12 ns.
+     - Bench run phase_reset, passing: a joint reset asserted and released at 12 offsets within a core_clk period in each half of the bus clock, and with one pin released after the other, with the first request accepted 24 to 26 edges after the earlier release. The length of the axil_clk phases is not visible at the ports and is not checked. Crossings check on the next layout, which lists the two synchronizers (open).
    * - P4
      - test_mode switches a plain mux, so a change in mid-phase gives slivers on axil_clk.
      - minor
      - test_mode changes only during a joint reset, from the fourth rising edge of core_clk after both resets are asserted, while core_clk is low, when both inputs of the mux are low (Calibration Engine Interface, section 1.5).
-     - To be run by the bench (open): test_mode set and cleared by that rule, with no axil_clk phase under 6 ns.
+     - Bench run phase_reset, passing: test_mode and scan_en set and cleared by the rule in a joint reset, after which the register bus locks and reads its reset values. That no axil_clk phase is under 6 ns is not visible at the ports and is not checked (open).
    * - P5
      - The hold side of the axil_phase budget is not derived. The sample flop is an ordinary leaf (about 3 ns of clock insertion at ss, 1.4 to 2 ns at ff) while the chip's divider launches axil_phase near its clock root, so a minimum input delay of 0 ns likely fails hold.
      - moderate
      - Both limits are derived (Calibration Engine Interface, section 1.6.3). The minimum stays 0 ns, for which repair puts at least 0.83 ns of delay on the pin at ff. That delay takes about 2.8 ns at ss, so the maximum falls from 9.0 to 7.0 ns in the SDC and the sign-off port budget. The chip delays the pin by about its master's clock insertion at ff (integration notes, port budgets).
-     - Sign-off timing of the next routed layout, hold at ff and setup at ss on axil_phase (open). The chip's part is for the chip's timing.
+     - Sign-off timing of the next routed layout, hold at ff and setup at ss on axil_phase (open). Zero-delay simulation cannot show the budget, so no bench run covers it. The chip's part is for the chip's timing.
    * - P6
      - The bench does not drive axil_phase.
      - not rated
-     - The bench is to drive axil_phase as the next state of its bus clock and to add the runs of cases C3 and P1 to P4. Until it drives the pin, the register bus never leaves reset and every bench run fails.
-     - To be run by the bench (open).
+     - The bench drives axil_phase as the next state of its bus clock and runs the cases of C3 and P1 to P4.
+     - Every bench run drives axil_phase, and all twelve runs pass.
    * - P7
      - The scan exclusion of the sample flops and the divider costs coverage and is not stated.
      - minor

@@ -2642,7 +2642,7 @@ module cal_engine_tb;
     settle_traffic(what);
   endtask
 
-  // One read raised at each rising edge of the master's clock from five
+  // One read raised at each rising edge of the master's clock from the sixth
   // before a slip to the second after it. A read in progress inside the idle
   // span may be lost or repeated, and every other read completes exactly
   // once. A write raised at the second edge after the slip times the lock.
