@@ -404,9 +404,12 @@ handshake signals in a separate build, because the testbench may not reach
 inside the design. Every cycle was hit for each reset that reaches the
 transfer: 10 core_clk and 8 ddc_clk cycles of the dwell handshake, 71
 core_clk and 53 ddc_clk cycles of the last result push from its first FIFO
-write to its last read, and every cycle of the command handshake and of
-both edges of the lanes enable. The count is not repeated by the run, so a
-change of the clock periods, the stream or the seed needs it again.
+write to its last read, and every cycle of the command handshake and of both
+edges of the lanes enable. The count is not repeated by the run, so a change
+of the clock periods, the stream or the seed needs it again. It was made
+before the bus clock phase input was added and has not been repeated since.
+Each step is still anchored as above, but a joint reset now waits for the
+lock before the next command.
 
 The stepped sweeps have one or two tones, for which the model has no
 vectors, so each step checks the status, the links and the register file
