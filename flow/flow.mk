@@ -85,10 +85,10 @@ route: grt
 
 # Timing repair on the routed database writes the final stage's input in
 # place of the density fill, which only copies the database with fill off.
-# The stage's detailed route stops on DRT-1010 on the layout of run F05
-# (signoff/pending, eco_stage), so it runs only with ECO = 1; without it the
-# final stage reads the route stage's database, as in runs F04 and F05.
-ECO ?= 0
+# The stage reads parasitics that a session of its own extracts (record
+# E01). ECO = 0 leaves it out, and the final stage then reads the route
+# stage's database.
+ECO ?= 1
 
 eco: route
 	@if [ "$(ECO)" != 1 ]; then \

@@ -81,4 +81,13 @@ P07    memory read registers moved beside     setup after the trees -0.460 to   
        their dout pins, all seven memories    +0.079 ns (all) and 0.000 ns (upper
        and the upper west-leg row             row), but global route overflow 773
                                               and 627 edges against 78
+C04    trunk branches, memory gate copies     SRAM leaves 3.62 to 2.95 ns; leaves     C04_memory_copies_and_direct_leaves.rst
+       and leaves that drive their flops,     driving their flops take 0.36 to 0.44
+       six tree stages of F05's placement     ns below the leaf (builder 0.8 to 1.2)
+G06    memory input buffers, repair margins   diodes 6,706 to 2,629 with a 600 um     G06_memory_input_buffers.rst
+       and a wire limit at global route       wire limit, whose 503 buffers cost as
+                                              much area; limit off
+E01    ECO stage with parasitics from a       no DRT-1010; 443 nets rerouted to 0     E01_eco_parasitics.rst
+       session of its own, on F05's route     violations; antenna round needs the
+                                              guides handed on unmarked
 =====  =====================================  ======================================  ==========================
