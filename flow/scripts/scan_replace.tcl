@@ -16,6 +16,13 @@ set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set excluded {u_clock_div.divider*}
 
+# An exception that starts at a flop's clock pin loses it with the plain
+# flop, and write_sdc then gives it an empty -from, which stops the next
+# stage (STA-0560). The lock's exceptions are taken out before the swap and
+# come back with the flow SDC below.
+set lock_pins [get_pins -quiet u_clock_div.phase_locked*/CLK]
+if {[llength $lock_pins]} { unset_path_exceptions -setup -hold -from $lock_pins }
+
 set replaced 0
 set kept {}
 foreach inst [$block getInsts] {
