@@ -85,10 +85,12 @@ route: grt
 
 # Timing repair on the routed database writes the final stage's input in
 # place of the density fill, which only copies the database with fill off.
-# The stage reads parasitics that a session of its own extracts (record
-# E01). ECO = 0 leaves it out, and the final stage then reads the route
-# stage's database.
-ECO ?= 1
+# The stage reads parasitics that a session of its own extracts. On F05's
+# layout it routed clean and halved the slew misses, but left setup at
+# -1.944 ns (from -0.637), on a tone_ready input buffer that repair turned
+# into a delay cell (record E01), so it runs only with ECO = 1; without it
+# the final stage reads the route stage's database.
+ECO ?= 0
 
 eco: route
 	@if [ "$(ECO)" != 1 ]; then \
