@@ -26,7 +26,9 @@ register file in shift at ss, and its cell count leaves out 6,171 antenna
 diodes, whose area is in the area column. F05's figures are sign-off's on
 its routed layout, its hold figure is the worst of both modes at ff, its
 overflow is the first global route's (one gcell by one track was left
-after repair), and its cell count leaves out 7,626 antenna diodes.
+after repair), and its cell count leaves out 7,626 antenna diodes. F06's
+figures are sign-off's on its routed layout in the same way, and its cell
+count leaves out 4,989 antenna diodes.
 
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 Run    Stage reached               WNS ns       TNS ns      Hold ns     Overflow  DRC count   Cells  Area um2     Record
@@ -41,6 +43,7 @@ F02    route stopped, 45% outline  -0.086       -0.1        -0.414      98      
 F03    final, detailed route cut   -2.240       -27.07      -0.681      76        15,914      61044  512,492      F03_third_full_pass.rst
 F04    final, detailed route cut   -0.668       -7.89       -0.018      0         1,224       60287  517,651      F04_fourth_full_pass.rst
 F05    final, full route           -0.637       -11.68      +0.042      78        0           60469  524,384      F05_fifth_full_pass.rst
+F06    final, full route           -0.411       -0.91       +0.017      0         0           60990  516,057      F06_sixth_full_pass.rst
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 
 The function runs and the studies are recorded beside them.
