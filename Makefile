@@ -10,7 +10,7 @@ CONFIG       := signoff/cal_engine.toml
 BUILD        := build
 PLACED_ODB    = build/flow/results/sky130hd/cal_engine/base/3_place.odb
 
-.PHONY: all ci model-test vectors tables unit lanes signoff-quick early \
+.PHONY: all ci model-test vectors tables unit lanes reset-count signoff-quick early \
         placed-checks signoff clean
 
 all: ci
@@ -40,6 +40,9 @@ unit:
 
 lanes:
 	bash scripts/run_lanes.sh
+
+reset-count:
+	$(PYTHON) tests/reset_count/run_reset_count.py
 
 # ----------------------------------------------------------------------------
 # Flow and own checks

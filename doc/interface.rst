@@ -263,7 +263,8 @@ set in one write, START_SWEEP is taken.
 
 STATUS fields: BUSY is set from a command's acceptance to the end of its fit.
 DONE is set when a fit completes and cleared at the next command. DDC_ERROR
-is set when a ddc reset ends a sweep. SENDING is set while a tap set is
+is set when a ddc reset ends a sweep during its tones. A ddc reset during
+the fit or the tap set sets none. SENDING is set while a tap set is
 being sent or a swap is pending. BANK is the bank whose set was last sent
 or is being sent. TARGET_DROPPED is set when a target-window write arrives
 while BUSY is set. DONE, DDC_ERROR and TARGET_DROPPED are cleared when a

@@ -82,7 +82,8 @@ A sweep runs as follows.
    dwell is started by a request to ddc_clk and ends when all of its result
    words have been written to the transfer tables.
 5. After the last tone the lanes enable is cleared and the fit runs on
-   channels 0 to 15 (section 4).
+   channels 0 to 15 (section 4). From this step on a ddc reset no longer
+   ends the command (section 7.3).
 6. When the taps of channel 15 are written, the sequencer requests the bank
    swap, clears BUSY and sets DONE.
 
@@ -672,8 +673,17 @@ the flag, and the rule below keeps a command whole or dropped all the same.
 
 A foreign reset reaches a domain only through a synchronizer, so that it
 asserts on a clock edge of the receiving domain and no live logic sees a
-register clear at an arbitrary time. A ddc reset during a sweep ends the
-sweep with DDC_ERROR set and BUSY cleared. A core reset ends any sweep or
+register clear at an arbitrary time. A ddc reset during the tones of a
+sweep (steps 1 to 4 of section 2.3) ends the sweep with DDC_ERROR set and
+BUSY cleared, and no fit follows. The tones end at the core_clk edge at
+which the last result word of the last dwell has been written and the lanes
+enable is cleared. From that edge on the command needs nothing from
+ddc_clk, so a ddc reset leaves the fit and the tap set running, sets no
+DDC_ERROR, and DONE is set when the fit ends, as after a sweep without a
+reset. The same holds for a ddc reset during a START_FIT. The ddc reset
+reaches the sequencer through a two-flop core_clk synchronizer, and that
+edge is not visible at the ports, so a ddc reset near the end of the last
+dwell can give either outcome. A core reset ends any sweep or
 fit and clears the lanes enable, and every core gate closes on the first
 cycle after it ends (section 5.3). The register file
 keeps its contents through a core or ddc reset. An axil reset restores the

@@ -267,9 +267,9 @@ reset_length   short case at two tones: core_rst_n alone at a  BUSY clear and no
                point of its sweep                              exactly
 reset_steps    from random register and memory contents:       per reset as in section 4.1; the peak case's    R4, R5, R9, C4; spec
                core_rst_n, ddc_rst_n and all three together    set exactly after a core and after a ddc reset  7.2, 7.3
-               in each cycle of the dwell handshake and of     in mid-push, and the short case's set after
-               the last result push with the lanes enable      all the steps
-               falling; ddc_rst_n across the lanes enable
+               in each cycle of the dwell handshake and of     in mid-push; a fit left running by a ddc reset
+               the last result push with the lanes enable      with the set of a one-tone sweep without one;
+               falling; ddc_rst_n across the lanes enable      the short case's set after all the steps
                falling; core_rst_n, axil_rst_n, ddc_rst_n and
                all three in each cycle of a CONTROL write
                with the lanes enable rising; all three in
@@ -378,9 +378,10 @@ dwell handshake           reset_steps    core_rst_n and the joint reset in each 
 result push, lanes off    reset_steps    core_rst_n and the joint reset in each        as for the dwell handshake; across the lanes
                                          core_clk cycle from before the last dwell's   enable falling the ddc reset either ends the sweep
                                          first result word until after the lanes       (DDC_ERROR) or, once the last word is written,
-                                         enable has fallen at the ddc side; ddc_rst_n  leaves the fit running (BUSY, no DDC_ERROR); the
-                                         in each ddc_clk cycle of the push before      peak case exactly after a core and a ddc reset in
-                                         tone 1, and across the lanes enable falling   mid-push
+                                         enable has fallen at the ddc side; ddc_rst_n  leaves the fit running (BUSY, no DDC_ERROR), and
+                                         in each ddc_clk cycle of the push before      the first such fit ends with DONE and the set of
+                                         tone 1, and across the lanes enable falling   a one-tone sweep without a reset; the peak case
+                                                                                       exactly after a core and a ddc reset in mid-push
 command, lanes on         reset_steps    core_rst_n, axil_rst_n and the joint reset    a command taken after a core or axil reset runs as
                                          in each of 16 core_clk cycles, ddc_rst_n in   a sweep with the plan's tone 0, otherwise BUSY is
                                          each of 13 ddc_clk cycles, from the start of  clear and no tone follows; ddc: DDC_ERROR; joint:
@@ -398,30 +399,64 @@ stepped one cycle at a time from that edge would land on varying cycles of
 the transfer. reset_steps therefore starts every stepped command at a
 core_clk falling edge 4.0 to 4.5 ns after a ddc_clk rising edge, with the
 same stream group next and, for a CONTROL write, the same bus clock phase.
-Each step then moves the reset by one cycle of its own clock. For the
-sign-off seed the cycles hit were counted once against the internal
-handshake signals in a separate build, because the testbench may not reach
-inside the design. Every cycle was hit for each reset that reaches the
-transfer: 10 core_clk and 8 ddc_clk cycles of the dwell handshake, 71
-core_clk and 53 ddc_clk cycles of the last result push from its first FIFO
-write to its last read, and every cycle of the command handshake and of both
-edges of the lanes enable. The count is not repeated by the run, so a change
-of the clock periods, the stream or the seed needs it again. It was made
-before the bus clock phase input was added and has not been repeated since.
-Each step is still anchored as above, but a joint reset now waits for the
-lock before the next command.
+Each step then moves the reset by one cycle of its own clock. A joint reset
+waits for the lock before the next command, which does not move the anchor.
+
+The testbench may not reach inside the design, so the cycles that the steps
+hit are counted in a separate build (make reset-count). It inserts a probe
+of the internal handshakes into a copy of the testbench and runs
+reset_steps, reset_axil and bus with the sign-off seed. A transfer needs
+every cycle of the reset's own clock whose falling edge, where the reset is
+asserted, lies less than one period before the transfer starts or after it
+ends, so that one step falls on each side of it. The transfers are bounded
+as follows:
+
+* dwell handshake, from dwell_req rising to the fall of the core's
+  synchronized dwell_ack;
+* result push, from the first result FIFO write of the dwell to the read of
+  its last word;
+* lanes enable, from lanes_on at the core to the output of its ddc_clk
+  synchronizer;
+* CONTROL or target write, from AWVALID rising to the fall of the core's
+  acknowledge, after which the response is given.
+
+The table gives the count on the present design, in which every cycle is
+hit. The count is not part of the sign-off runs, so a change of the clock
+periods, the stream or the seed needs it again.
+
+=========================  =======================  ========  ======  ===
+Transfer                   Reset                    Clock     Cycles  Hit
+=========================  =======================  ========  ======  ===
+dwell handshake            core_rst_n, joint reset  core_clk  12      12
+dwell handshake            ddc_rst_n                ddc_clk   9       9
+last result push           core_rst_n, joint reset  core_clk  64      64
+result push before tone 1  ddc_rst_n                ddc_clk   48      48
+lanes enable falling       core_rst_n, joint reset  core_clk  4       4
+lanes enable falling       ddc_rst_n                ddc_clk   3       3
+CONTROL write              core_rst_n, axil_rst_n,  core_clk  8       8
+                           joint reset
+CONTROL write              ddc_rst_n                ddc_clk   7       7
+lanes enable rising        core_rst_n, axil_rst_n,  core_clk  4       4
+                           joint reset
+lanes enable rising        ddc_rst_n                ddc_clk   3       3
+target write               core_rst_n, axil_rst_n,  core_clk  8       8
+                           joint reset
+=========================  =======================  ========  ======  ===
 
 The stepped sweeps have one or two tones, for which the model has no
-vectors, so each step checks the status, the links and the register file
-only. A stale result word left by a reset shows only in the exact sweeps
-that follow a reset in mid-push and at the end of the run.
+vectors, so nearly every step checks only the status, the links and the
+register file. A stale result word left by a reset shows only in the exact
+sweeps that follow a reset in mid-push and at the end of the run.
 
-The specification says that a ddc reset during a sweep ends it with
-DDC_ERROR, and section 2.3 counts the fit as the last step of a sweep. The
-design ends only the tones: a ddc reset after the last result word is
-written leaves the fit running and sets no DDC_ERROR (13 of the 24 steps
-across the lanes enable falling). The testbench accepts both outcomes
-there, and the specification does not yet decide between them.
+A ddc reset ends a sweep only during its tones (specification, section
+7.3). After the last result word is written it leaves the fit running and
+sets no DDC_ERROR (14 of the 25 steps across the lanes enable falling), and
+the edge at which the tones end is not visible at the ports, so the
+testbench accepts either outcome there, with two checks. As the reset moves later, the outcome must change once, from
+DDC_ERROR to a running fit. The first fit left running must end with DONE
+set, DDC_ERROR clear and the same tap set as a one-tone sweep without a
+reset, which the run sends first. The peak case's tone lies at zero
+frequency, so every such sweep gives one set.
 
 4.2 Bus clock phase cases
 -------------------------
@@ -523,6 +558,7 @@ The testbench is built with Verilator and run from the project root.
      $M/sky130_sram_1kbyte_1rw1r_32x256_8.v $C/primitives.v $C/sky130_fd_sc_hd.v
    build/tb/obj/sim +test=workload +period_ns=12
    scripts/run_lanes.sh
+   make reset-count
 
 The reset_steps run is listed with +verilator+rand+reset+2, the Verilator
 option that gives every register and memory a random start value. The
@@ -632,16 +668,16 @@ enables and the missing reset of bit 3 of the result FIFO's write pointer
 synchronizer, which survived the previous draw. One mutant of control logic
 was proved equivalent. The eight mutants below survive.
 
-With each of them switched on in turn, every run of the bench as it stood
-before the bus clock phase input (twelve runs, among them fine and tapswap
-as runs of their own) gave the same value at every output port,
-at every rising edge of core_clk and ddc_clk after the power-on reset, as
-the unmutated design. That was compared with a hash of the port values in
-a separate build of the testbench, and the comparison has not been
-repeated with the present runs. Seven of them change no port under any
-sequence that the specification allows, and acc_b needs solver values that
-no vector case produces. The reason given for each is reasoning from the
-RTL, not a proof.
+With each of them switched on in turn, each of the twelve present runs,
+phase_reset and phase_error among them, gave the same value at every output
+port at every rising edge of core_clk and ddc_clk after the power-on reset
+as the unmutated design. The runs were made from a start state of all ones,
+as in the mutant check, and again from zeros. The values were compared by a
+hash of the port values in a separate build of the testbench on the mutant
+netlist of the mutant check. Seven of the survivors change no port under
+any sequence that the specification allows, and acc_b needs solver values
+that no vector case produces. The reason given for each is reasoning from
+the RTL, not a proof.
 
 The solver's hazard compare, inverted, survived the earlier draw because
 it only lengthens FIT_SPAN (3,199 cycles in the workload run against

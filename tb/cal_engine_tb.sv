@@ -1440,6 +1440,28 @@ module cal_engine_tb;
     end
   endtask
 
+  // Compare two received sets beat by beat
+  task automatic compare_received(input int set_index, input int reference_index, input string what);
+    int mismatches;
+    mismatches = 0;
+    if (set_index >= MAX_SETS || reference_index >= MAX_SETS) begin
+      fail($sformatf("%s: set %0d beyond the bench's store", what, set_index));
+      return;
+    end
+    for (int beat = 0; beat < 64; beat++) begin
+      if (set_data[set_index][beat] != set_data[reference_index][beat]) begin
+        mismatches = mismatches + 1;
+        if (mismatches <= 4) begin
+          fail($sformatf("%s: beat %0d is %016h, expected %016h as in set %0d", what, beat,
+                         set_data[set_index][beat], set_data[reference_index][beat], reference_index));
+        end
+      end
+    end
+    if (mismatches == 0) begin
+      $display("%s: 64 beats match set %0d at %s", what, reference_index, now_text());
+    end
+  endtask
+
   // Status after a complete set: idle, done, nothing pending, bank toggled.
   task automatic check_finished(input string what, input int tones, input bit dropped);
     logic [31:0] status;
@@ -2140,6 +2162,7 @@ module cal_engine_tb;
     int          first;
     int          last;
     int          fits;
+    int          reference_set;
     logic [31:0] status;
     program_target(CASE_PEAK, 1'b0);
 
@@ -2171,9 +2194,14 @@ module cal_engine_tb;
                 "ddc reset in a result push");
 
     // ddc reset as the lanes enable falls. After the last result word is
-    // written the sweep's tones are over and the fit runs on, and a core reset
-    // then ends it.
+    // written the sweep's tones are over and the fit runs on. The first fit
+    // left running must end as an undisturbed one-tone sweep does, and a core
+    // reset ends every later one.
     step_settings(0);
+    reference_set = sets_received;
+    start_at_tone(1);
+    wait_sets(reference_set + 1, 1000.0);
+    check_finished("one-tone sweep without a reset", 1, 1'b0);
     first = int'($floor((tone_period - 250.0) / DDC_PERIOD)) - 1;
     last = int'($ceil((tone_period + 100.0) / DDC_PERIOD));
     fits = 0;
@@ -2187,6 +2215,10 @@ module cal_engine_tb;
         if (status[STATUS_BUSY] || status[STATUS_DONE]) begin
           fail($sformatf("ddc reset %0d cycles after tone 0: STATUS %02h", cycles, status[5:0]));
         end
+        if (fits > 0) begin
+          fail($sformatf("ddc reset %0d cycles after tone 0 ends the sweep, but an earlier one left the fit running",
+                         cycles));
+        end
         expect_idle($sformatf("ddc reset %0d cycles after tone 0 of a one-tone sweep", cycles));
       end
       else begin
@@ -2195,8 +2227,16 @@ module cal_engine_tb;
                          cycles, status[5:0]));
         end
         fits = fits + 1;
-        reset_pulse(1'b1, 1'b0, 1'b0);
-        expect_idle($sformatf("core reset in the fit after a ddc reset %0d cycles after tone 0", cycles));
+        if (fits == 1) begin
+          wait_sets(sets_received + 1, 1000.0);
+          check_finished($sformatf("fit after a ddc reset %0d cycles after tone 0", cycles), 1, 1'b0);
+          compare_received(sets_received - 1, reference_set,
+                           $sformatf("fit after a ddc reset %0d cycles after tone 0", cycles));
+        end
+        else begin
+          reset_pulse(1'b1, 1'b0, 1'b0);
+          expect_idle($sformatf("core reset in the fit after a ddc reset %0d cycles after tone 0", cycles));
+        end
       end
     end
     $display("ddc reset as the lanes enable falls: %0d of %0d left the fit running", fits, last - first + 1);
