@@ -171,11 +171,11 @@ response at the tone's angular step w_k = 2 pi step_k / 2^24 is
 
    E(k) = sum over n = 0..7 of c[n] * exp(-j w_k n).
 
-The fit minimizes the sum over k of |H(k) E(k) - T(k)|^2. Row k of the
+The fit minimizes the sum over k of ``|H(k) E(k) - T(k)|^2``. Row k of the
 regression matrix is H(k) exp(-j w_k n), n = 0..7, so the normal equations
 R c = b are
 
-   R[m][n] = r[m - n],  r[d] = sum_k |H(k)|^2 exp(+j w_k d),  r[-d] = conj(r[d])
+   R[m][n] = r[m - n],  r[d] = sum_k \|H(k)\|^2 exp(+j w_k d),  r[-d] = conj(r[d])
    b[m]    = sum_k conj(H(k)) T(k) exp(+j w_k m)
 
 and R is Hermitian Toeplitz. A pure delay of one instant (T(k) = H(k)
@@ -199,8 +199,8 @@ index i_d = ((d * step_k) mod 2^24) >> 14:
 
 and the accumulators take
 
-   r[d] += (floor(p' * Pc / 2^15), floor(p' * Ps / 2^15))
-   b[d] += (floor((qI'*Pc - qQ'*Ps) / 2^15), floor((qI'*Ps + qQ'*Pc) / 2^15))
+   r[d] += (floor(p' \* Pc / 2^15), floor(p' \* Ps / 2^15))
+   b[d] += (floor((qI'\*Pc - qQ'\*Ps) / 2^15), floor((qI'\*Ps + qQ'\*Pc) / 2^15))
 
 while r[0] += (p', 0) and b[0] += (qI', qQ'). That is 16 multiplier
 operations a tone (p, q and seven of each kind), 2,048 a channel at 128
@@ -242,7 +242,7 @@ Diagonal loading:
 
 Cholesky factorization, for j = 0 to 7:
 
-1. acc = R'[j][j] << 30, minus |L[j][k]|^2 for k < j (each term
+1. acc = R'[j][j] << 30, minus \|L[j][k]\|^2 for k < j (each term
    L.re^2 + L.im^2).
 2. dj = max(reduce(acc), 1).
 3. Normalize: if dj >= 2^30 then f = dj >> 2 and kj = -1; otherwise kj is the
@@ -762,7 +762,9 @@ while the trees are built and checked at ss_100C_1v60. The slow-corner
 limit follows from the ratio of output transition at ss to that at tt of
 the cells that drive the clock nets (the tree buffers clkbuf_4, clkbuf_8
 and clkbuf_16, and the gate sdlclkp_4), at the same input transition and
-load. The kit's NLDM tables are interpolated bilinearly, each corner on its
+load. The trunk's clkinv_8 and clkinv_16 repeaters drive no register clock
+pin, so they do not enter the ratio, and their pins are held to the same
+slow-corner limit. The kit's NLDM tables are interpolated bilinearly, each corner on its
 own indices. The table gives the ratio over input transitions of 0.05 to
 0.3 ns and loads of 20 to 200 fF, and at the load where the worse edge
 reaches 150 ps at tt.
@@ -784,9 +786,10 @@ transition limit at ss is 0.220 ns in every mode. The largest ratio at
 reaches about 160 ps at tt. The table and the limit are printed by
 scripts/liberty_slew_ratio.py.
 
-The ratio is that of the driver alone. The wire's resistance and
-capacitance are the same at both corners, because the extraction rules hold
-one process corner, so on a long leaf net, whose slew the wire sets in part,
+The ratio is that of the driver alone. The flow's placement and global
+route estimates use one set of wire parasitics at every corner, while the
+extractions of the ECO stage and the hand-off views take the kit's rules of
+each RC corner, so on a long leaf net, whose slew the wire sets in part,
 the ratio is lower and the limit less safe.
 
 8. Size and floorplan
@@ -880,52 +883,65 @@ placement keeps the band's logic out of them.
 --------------------------
 
 The core_clk pin sits on the south edge in the street, and the ddc_clk pin
-at the south-west corner. Three buffers on the core_clk port start the
-trunks. The stem runs north through the street to the notch's south edge,
-where the east branch runs into the east leg and the north branch wraps the
-notch corner and runs north along the notch's west edge. The band branch
-runs up the street and west along the middle of the logic band, and a leg
-branch leaves it up the channel between the west leg's two columns to the
-north edge channel. The south-west branch runs along the south edge channel
-and up the west edge channel to the top of the band, past the transfer
-tables' west faces. The ddc_clk trunk runs up the west edge channel to the
-lanes at the west end of the band. Trunk buffers (clkbuf_16) stand at most
-800 um apart.
+on the south edge below the channel between the first two south-row
+memories. Four buffers (clkbuf_16) on the core_clk port start the trunks.
+The stem runs north through the street to the notch's south edge, where
+the east branch runs into the east leg and the north branch wraps the notch
+corner and runs north along the notch's west edge. The band branch runs up
+the street and west along the middle of the logic band, and a leg branch
+leaves it up the channel between the west leg's two columns to the north
+edge channel. The south-west branch runs along the south edge channel and
+up the west edge channel to the top of the band, past the transfer tables'
+west faces, and the south-east branch runs along the south edge channel
+below the solver store and up the east edge channel. The ddc_clk trunk
+runs north up its channel to the band, where two buffers start lines west
+and east along the band, 20 um north of the core_clk band line.
 
-Each regional gate is split into copies of about 300 flops at the
-centroids of their sinks, on the same enable, each wired from the nearest
-trunk point and padded into the gate window. A memory clock pin farther
-than 400 um from its copy gets a copy of its own, on the trunk point
-nearest to it among those that the clock reaches by the gate's target time
-(1.46 ns). Below each copy, planned levels cut the sinks into leaves of at
-most 20 flops within 150 um (half perimeter), and each leaf drives its
-flops itself, so the tree builder gets no net. Middle buffers drive up to
-six leaves each. The trunks, taps, copies and levels are placed by
-clock_trunks.tcl before the tree stage.
+Trunk and route repeaters are pairs of a clkinv_8 and a clkinv_16. A pair
+drives 550 um of met3 and the next pair (about 140 fF) at about 0.30 ns and
+0.16 ns of slew at ss, where a clkbuf_16 takes 0.33 ns over 400 um, so the
+first repeater of a line stands 350 um from the clkbuf_16 that starts it
+and the others 550 um apart. The inverters drive only trunk and route
+pieces, never a register clock pin.
+
+Each regional gate is split into copies, of about 300 flops on core_clk
+and 80 on ddc_clk, whose spots are the centroids of their sinks within a
+reach of 300 um. A copy stands on the trunk at the point nearest its spot
+whose piece the clock reaches by 1.57 ns, with at most six copies on one
+piece, and a buffer beside it drives a route to the spot. A route whose
+path off the trunk would cross a memory follows the trunk round it. A
+memory clock pin farther than 400 um from its copy's spot gets a copy of
+its own on the trunk. Below each spot, planned levels cut the sinks into
+leaves of at most 20 flops within 150 um (half perimeter), with middle
+buffers for up to four leaves, and each leaf drives its flops itself, so
+the tree builder gets no net. A ddc_clk copy of 80 flops has four leaves
+and no middle level. Every net below the trunk is split until each load
+pin's slew is at most 0.18 ns at ss with placement parasitics, 40 ps below
+the clock-path limit. The copies and the test clock mux's inputs are
+padded into the gate window, and after the tree stage every leaf is padded
+toward the latest leaf of its tree less 0.10 ns. The trunks, copies, levels
+and pads are placed by clock_trunks.tcl.
 
 The latency budget below splits the insertion limits into the parts of a
-path at ss_100C_1v60. The last column gives the same parts on the tree of
-run F06 (placement parasitics, before routing), read on the paths to the
-leaves of the solver's first copy, a lanes copy and a Gram copy.
+path at ss_100C_1v60 (placement parasitics).
 
-================================  ============  ============  ================
-Part of the path                  core_clk      ddc_clk       Run F06 tree
-================================  ============  ============  ================
-Port to root buffer output        0.55          0.66          0.52 to 0.69
-Trunk stage of 800 um             0.50          0.45          0.39 to 0.59
-Root to gate clock pin (late)     1.33 to 1.60  1.33 to 1.60  1.29 to 1.74
-Gate clock pin to its output      0.35          0.35          0.32 to 0.33
-Driver beside the gate            0.35          0.35          0.32 to 0.64
-Middle level                      0.40          0.40          0.32 to 0.72
-Leaf input to flop clock pin      0.40          0.40          0.36 to 0.44
-Leaf input to SRAM clock pin      0.21          --            0.21
-Insertion at the latest sink      3.5           3.0           3.92 and 3.19
-================================  ============  ============  ================
+================================  ============  ============
+Part of the path                  core_clk      ddc_clk
+================================  ============  ============
+Port to root buffer output        0.50          0.38
+Repeater pair over 550 um         0.30 to 0.35  0.30 to 0.35
+Root to gate clock pin (late)     1.33 to 1.60  1.33 to 1.60
+Gate clock pin to its output      0.30 to 0.40  0.30 to 0.40
+Driver beside the gate            0.30 to 0.35  0.30 to 0.35
+Middle level                      0.30          --
+Leaf input to flop clock pin      0.30 to 0.35  0.30 to 0.35
+Insertion at the latest sink      3.5           3.0
+================================  ============  ============
 
-With the gate at its target (1.46 ns for core_clk, 1.40 ns for ddc_clk) a
-path takes 2.96 and 2.90 ns, which leaves 0.54 and 0.10 ns for the padding
-spread and the routed wires. The driver and middle stages hold that budget
-only where the wires they drive stay within about 300 um. In run F06 the
-solver's first copy has sinks up to 1,103 um away, and its driver and
-middle stages take 0.64 and 0.72 ns; the east leg's copies hang on an east
-branch that the copies' load slows to 1.74 ns at their clock pins.
+A path from a gate at 1.46 ns through its driver, a middle level and a leaf
+takes about 2.8 ns on core_clk, and one from a lanes gate at 1.40 ns without
+a middle level about 2.4 ns on ddc_clk, which leaves room for a route from
+the copy to its spot and for the routed wires. The far memory clock pins
+set the latest core_clk leaf, because their copies stand at the last trunk
+point that the gate window allows and the rest of the way is a route behind
+the gate.

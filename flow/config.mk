@@ -74,7 +74,7 @@ export CAL_CORE_MARGIN     = 10
 # Cell area grows from synthesis to routing by scan, the clock trees and repair
 # (1.29 in run F03, which had about 650 needless hold buffers). Well taps take
 # their own share of the free area.
-export CAL_AREA_GROWTH     = 1.28
+export CAL_AREA_GROWTH     = 1.305
 export CAL_TAP_SHARE       = 0.016
 export CAL_DATA_CHANNEL    = 50
 export CAL_SIDE_CHANNEL    = 30
@@ -170,8 +170,11 @@ export CAL_GRT_ADJUST_MET4 = 0.00
 export CAL_MACRO_BUFFER    = sky130_fd_sc_hd__buf_4
 export CAL_MACRO_BUFFER_REACH = 50
 export CAL_MAX_WIRE_LENGTH = 0
-export CAL_GRT_SLEW_MARGIN = 25
-export CAL_GRT_CAP_MARGIN  = 20
+# At 25% and 20% (run F06) the routed layout still had 211 slew misses,
+# on nets of about 600 um behind buf_2 cells that the antenna repair had
+# given up to 18 diodes each, so the margins are 50% and 30%.
+export CAL_GRT_SLEW_MARGIN = 50
+export CAL_GRT_CAP_MARGIN  = 30
 # The placed fourth arrangement needs about 21 iterations to clear its last
 # overflow. Any overflow that is left goes on to the detailed router.
 export GLOBAL_ROUTE_ARGS   = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
@@ -216,21 +219,34 @@ export POST_CTS_TCL        = $(FLOW_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CAL_FLOW_SDC        = $(SDC_FILE)
 
-# Trunk buffers stand at most this far apart (um). A gate copy stands at its
-# sinks' centroid, moved toward their middle until no sink lies farther than
-# the reach where that is possible. A gate is split into copies of about the
-# copy count, and a copy is halved while a sink lies beyond the reach. Below
-# each copy and each ungated tap, planned levels cut the sinks down to
-# leaves of at most the leaf count, and a leaf of at most the direct count
-# drives its flops itself; a buffer drives the first level for a copy whose
-# first groups lie farther than the gate load (um, summed). A trunk stage
-# costs about 0.47 ns at ss whether it drives 600 or 800 um of trunk, so the
-# buffers stand 800 um apart. In study C04 a reach of 500 um split the gates
-# into 39 copies, whose load on the trunk delayed the east leg's copies to
-# 1.88 ns.
-export CAL_TRUNK_SPACING   = 800
-export CAL_GATE_REACH      = 1200
-export CAL_GATE_COPY_FLOPS = 300
+# Trunk and route repeaters are clkinv_8 and clkinv_16 pairs, the first at
+# the first distance (um) from a line's start, since a clkbuf_16 drives that
+# piece, and then at the spacing. A clkbuf_16 at ss reaches the 0.220 ns
+# clock-path limit at about 128 fF, and 350 um of met3 with a repeater's
+# input comes to about 95 fF; a pair's clkinv_16 drives 550 um and the next
+# pair (about 140 fF) at about 0.16 ns. At 800 um between clkbuf_16 (run
+# F06) the routed trunk pins reached up to 0.53 ns. A gate copy's spot is
+# its sinks' centroid, moved toward their middle until no sink lies farther
+# than the reach where that is possible. A gate is split into copies of
+# about the copy count, and a copy is halved while a sink lies beyond the
+# reach. The copy itself stands on the trunk, so its reach only bounds the
+# levels below its spot. Below each copy and each ungated tap, planned
+# levels cut the sinks down to leaves of at most the leaf count, and a leaf
+# of at most the direct count drives its flops itself.
+export CAL_TRUNK_SPACING   = 550
+export CAL_TRUNK_FIRST     = 350
+export CAL_GATE_REACH      = 300
+# Flops per gate copy, by region. With 80 on every gate the trunk pieces
+# carried up to six copies each and the core_clk copies arrived up to
+# 0.03 ns past the window; with 80 on the lanes alone, which then drive
+# their four leaves without a middle level, the ddc_clk leaves balanced
+# 0.12 ns earlier and the core_clk ones 0.14 ns later with six copies a
+# piece (study C05, run C05b), so run F07 keeps 300 everywhere.
+export CAL_GATE_COPY_FLOPS = table 300 gram 300 solver 300 coef 300 lanes 300
+# Gate copies that one trunk piece may carry, and the margin (ns) below the
+# window's late end that a piece's driver must meet for a copy to hang on it
+export CAL_PIECE_COPIES    = 5
+export CAL_COPY_MARGIN     = 0.03
 export CAL_LEAF_SINKS      = 20
 export CAL_LEAF_DIRECT     = 20
 export CAL_LEAF_EXTENT     = 800
@@ -240,11 +256,15 @@ export CAL_LEAF_EXTENT     = 800
 # leaves that spread over 580 by 680 um drove register clock pins at up to
 # 414 ps of slew at tt.
 export CAL_LEAF_SPAN       = 150
-export CAL_GATE_LOAD       = 500
+export CAL_LEVEL_FANOUT    = 4
+# Nets below the trunk are split until every load pin's slew at ss, from
+# placement parasitics, is at most the target (ns). It keeps 40 ps below
+# the clock-path limit for the routes' detours and the antenna diodes,
+# which placement parasitics do not see.
+export CAL_CLOCK_SLEW_TARGET = 0.18
 # A memory clock pin farther than this from its gate copy's spot (um) gets a
 # copy of its own on the trunk.
 export CAL_SRAM_REACH      = 400
-export CAL_LEVEL_FANOUT    = 6
 # Ungated sinks within the link distance (um) share a tap, up to the count.
 export CAL_TAP_LINK        = 250
 export CAL_TAP_SINKS       = 150
@@ -258,6 +278,10 @@ export CAL_GATE_ARRIVAL    = table 1.46 gram 1.46 solver 1.46 coef 1.46 lanes 1.
 export CAL_GATE_WINDOW     = 1.33 1.60
 export CAL_LEAF_ARRIVAL    = core_clk 2.15 ddc_clk 1.90
 export CAL_SRAM_LEAD       = 0.30
+# After the tree builder every leaf is padded toward the latest leaf of its
+# tree less this (ns). A pad takes about 0.2 ns, so a padded leaf can pass
+# the latest by about 0.1 ns; run F07's trees were balanced with none.
+export CAL_BALANCE_SLACK   = 0
 
 export CTS_BUF_LIST        = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE    = 20

@@ -12,7 +12,10 @@ namespace eval clock_trunks {
     variable dbu     [[ord::get_db_block] getDbUnitsPerMicron]
     variable macros  {}
     variable spacing $::env(CAL_TRUNK_SPACING)
+    variable first   $::env(CAL_TRUNK_FIRST)
     variable trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    variable small_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
+    variable large_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
     variable pad_master   [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
     variable leaf_master  [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
     # Trunk segments of each tree: {x0 y0 x1 y1 driving-net}
@@ -20,6 +23,10 @@ namespace eval clock_trunks {
     variable taps {}
     variable serial 0
     variable built 0
+    # Arrival at each trunk piece's driver output, timed once per tree, and
+    # the gate copies that hang on each piece
+    variable piece_arrivals [dict create]
+    variable piece_copies [dict create]
 }
 
 # ------------------------------------------------------------------------------
@@ -62,6 +69,27 @@ proc clock_trunks::buffer {master name x y net} {
     return $output
 }
 
+# A repeater at (x, y) fed from net: a clkinv_8 and beside it a clkinv_16
+# that drives the output net. At ss the pair takes about 0.30 ns over
+# 550 um of met3, where a clkbuf_16 takes 0.33 ns over 400 um, because the
+# buffer is two weak stages inside.
+proc clock_trunks::repeater {name x y net} {
+    variable block
+    variable small_inverter
+    variable large_inverter
+    set first [place_cell $small_inverter ${name}_pre $x $y]
+    [$first findITerm A] connect $net
+    set middle [odb::dbNet_create $block net_${name}_pre]
+    $middle setSigType CLOCK
+    [$first findITerm Y] connect $middle
+    set second [place_cell $large_inverter $name [expr {$x + 4}] $y]
+    [$second findITerm A] connect $middle
+    set output [odb::dbNet_create $block net_$name]
+    $output setSigType CLOCK
+    [$second findITerm Y] connect $output
+    return $output
+}
+
 # The point at a distance along a polyline in um
 proc clock_trunks::walk {points along} {
     lassign [lindex $points 0] x0 y0
@@ -91,8 +119,9 @@ proc clock_trunks::length {points} {
     return $total
 }
 
-# Buffers along a polyline in um, one at each multiple of the spacing and
-# one on the end point unless the line ends on a pin. Trunk lines record the
+# Repeaters along a polyline in um, the first at the first distance, since
+# a clkbuf_16 drives that piece, then one at each spacing after it, and one
+# on the end point unless the line ends on a pin. Trunk lines record the
 # net that drives each straight piece, for the taps to find. Returns the net
 # that reaches the end point.
 proc clock_trunks::lay_line {tree name points net {end_buffer 1}} {
@@ -100,7 +129,8 @@ proc clock_trunks::lay_line {tree name points net {end_buffer 1}} {
     variable segments
     set total [length $points]
     set stops {}
-    for {set along $spacing} {$along < $total - 1.0} {set along [expr {$along + $spacing}]} { lappend stops $along }
+    variable first
+    for {set along $first} {$along < $total - 1.0} {set along [expr {$along + $spacing}]} { lappend stops $along }
     if {$end_buffer} { lappend stops $total }
     set corners {}
     set along 0.0
@@ -119,7 +149,7 @@ proc clock_trunks::lay_line {tree name points net {end_buffer 1}} {
         set to [lindex $breaks $i+1]
         if {$tree ne ""} { dict lappend segments $tree [list {*}[walk $points $from] {*}[walk $points $to] $net] }
         if {[lsearch -real $stops $to] >= 0} {
-            set net [buffer $::clock_trunks::trunk_master ${name}_[incr count] {*}[walk $points $to] $net]
+            set net [repeater ${name}_[incr count] {*}[walk $points $to] $net]
         }
     }
     if {$tree ne ""} { dict lappend segments $tree [list {*}[walk $points $total] {*}[walk $points $total] $net] }
@@ -131,24 +161,76 @@ proc clock_trunks::is_memory {sink} {
 }
 
 # The trunk point nearest to (x, y) on a piece whose driver's output the
-# clock reaches by the time given, at the slow corner, as {x y net}
+# clock reaches by the time given, at the slow corner, as {x y net
+# direction}. The pieces are timed once, before any gate copy hangs on
+# them, because a copy's clock pin adds only a few femtofarads, and a piece
+# takes at most CAL_PIECE_COPIES copies, because nine copies on one piece
+# in study C05 slowed it past the gate window.
 proc clock_trunks::early_point {tree x y time} {
     variable segments
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
-    sta::delays_invalid
-    sta::arrivals_invalid
-    set best {}
+    variable piece_arrivals
+    variable piece_copies
+    if {![dict exists $piece_arrivals $tree]} {
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -placement
+        sta::delays_invalid
+        sta::arrivals_invalid
+        set times [dict create]
+        foreach segment [dict get $segments $tree] {
+            set net [lindex $segment 4]
+            if {![dict exists $times [$net getName]]} {
+                dict set times [$net getName] [arrival [pin_name [driver_of $net]]]
+            }
+        }
+        dict set piece_arrivals $tree $times
+    }
+    set candidates {}
     foreach segment [dict get $segments $tree] {
         lassign $segment x0 y0 x1 y1 net
-        if {[arrival [pin_name [driver_of $net]]] > $time} continue
+        if {[dict get $piece_arrivals $tree [$net getName]] > $time} continue
+        if {[dict exists $piece_copies [$net getName]] &&
+            [dict get $piece_copies [$net getName]] >= $::env(CAL_PIECE_COPIES)} continue
         set px [expr {min(max($x, min($x0, $x1)), max($x0, $x1))}]
         set py [expr {min(max($y, min($y0, $y1)), max($y0, $y1))}]
-        set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {![llength $best] || $distance < [lindex $best 3]} { set best [list $px $py $net $distance] }
+        set direction [expr {$x0 == $x1 ? "vertical" : "horizontal"}]
+        lappend candidates [list $px $py $net [expr {abs($px - $x) + abs($py - $y)}] $direction]
     }
-    if {![llength $best]} { error "clock_trunks: no trunk point of $tree reached by $time ns" }
-    return [lrange $best 0 2]
+    if {![llength $candidates]} { error "clock_trunks: no free trunk point of $tree reached by $time ns" }
+
+    # A point whose way off the trunk crosses a macro costs the route along
+    # the trunk that lay_private lays, so candidates are taken nearest first
+    # until the direct distance alone exceeds the best cost.
+    set best {}
+    lassign [nearest $tree $x $y] nx ny
+    foreach candidate [lsort -real -index 3 $candidates] {
+        lassign $candidate px py net distance direction
+        if {[llength $best] && $distance >= [lindex $best 3]} break
+        set corner [expr {$direction eq "horizontal" ? [list $px $y] : [list $x $py]}]
+        if {[crosses_macro [list [list $px $py] $corner [list $x $y]]]} {
+            set distance [expr {[length [trunk_path $tree [list $px $py] [list $nx $ny]]] + abs($nx - $x) + abs($ny - $y)}]
+        }
+        if {![llength $best] || $distance < [lindex $best 3]} {
+            set best [list $px $py $net $distance $direction]
+        }
+    }
+    # Copies on one piece stand 15 um apart along it, so that legalization
+    # does not have to pull a stack of copies and pads apart.
+    lassign $best px py net distance direction
+    set count [expr {[dict exists $piece_copies [$net getName]] ? [dict get $piece_copies [$net getName]] : 0}]
+    foreach segment [dict get $segments $tree] {
+        lassign $segment x0 y0 x1 y1 piece_net
+        if {$piece_net ne $net || ($x0 == $x1 && $y0 == $y1)} continue
+        if {$px < min($x0, $x1) - 0.5 || $px > max($x0, $x1) + 0.5 || $py < min($y0, $y1) - 0.5 || $py > max($y0, $y1) + 0.5} continue
+        set shift [expr {15.0 * $count}]
+        if {$direction eq "horizontal"} {
+            set px [expr {$px + $shift <= max($x0, $x1) ? $px + $shift : $px - $shift}]
+        } else {
+            set py [expr {$py + $shift <= max($y0, $y1) ? $py + $shift : $py - $shift}]
+        }
+        break
+    }
+    dict incr piece_copies [$net getName]
+    return [list $px $py $net $direction]
 }
 
 # The point of a tree's trunk nearest to (x, y), with its driving net
@@ -293,6 +375,119 @@ proc clock_trunks::lay_route {name from to net end_buffer} {
     return [lay_line "" $name $points $net $end_buffer]
 }
 
+# Whether a path of points crosses a macro, less a margin of 2 um
+proc clock_trunks::crosses_macro {points} {
+    variable macros
+    lassign [lindex $points 0] x0 y0
+    foreach point [lrange $points 1 end] {
+        lassign $point x1 y1
+        foreach box $macros {
+            lassign $box bx0 by0 bx1 by1
+            if {max($x0, $x1) > $bx0 + 2 && min($x0, $x1) < $bx1 - 2 &&
+                max($y0, $y1) > $by0 + 2 && min($y0, $y1) < $by1 - 2} { return 1 }
+        }
+        set x0 $x1
+        set y0 $y1
+    }
+    return 0
+}
+
+# The points along a tree's trunk from one trunk point to another. The
+# pieces form a graph whose nodes are their end points, split wherever a
+# branch starts inside a piece, and the branches that start at the root
+# port are joined there.
+proc clock_trunks::trunk_path {tree from to} {
+    variable segments
+    set pieces {}
+    foreach segment [dict get $segments $tree] {
+        lassign $segment x0 y0 x1 y1
+        if {$x0 != $x1 || $y0 != $y1} { lappend pieces [list $x0 $y0 $x1 $y1] }
+    }
+    set points [list $from $to]
+    foreach piece $pieces { lappend points [lrange $piece 0 1] [lrange $piece 2 3] }
+    set split {}
+    foreach piece $pieces {
+        lassign $piece x0 y0 x1 y1
+        set cuts [list [list $x0 $y0] [list $x1 $y1]]
+        foreach point $points {
+            lassign $point px py
+            if {$px >= min($x0, $x1) - 0.5 && $px <= max($x0, $x1) + 0.5 &&
+                $py >= min($y0, $y1) - 0.5 && $py <= max($y0, $y1) + 0.5} { lappend cuts [list $px $py] }
+        }
+        set axis [expr {$x0 == $x1 ? 1 : 0}]
+        set cuts [lsort -real -index $axis $cuts]
+        for {set i 0} {$i < [llength $cuts] - 1} {incr i} { lappend split [list {*}[lindex $cuts $i] {*}[lindex $cuts $i+1]] }
+    }
+    set key {{x y} {format %.1f,%.1f $x $y}}
+    set edges [dict create]
+    foreach piece $split {
+        lassign $piece x0 y0 x1 y1
+        set a [apply $key $x0 $y0]
+        set b [apply $key $x1 $y1]
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        dict lappend edges $a [list $b $length]
+        dict lappend edges $b [list $a $length]
+    }
+    set starts [lmap segment [dict get $segments $tree] {lrange $segment 0 1}]
+    foreach a $starts {
+        foreach b $starts {
+            set length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+            if {$length > 0 && $length < 60} {
+                dict lappend edges [apply $key {*}$a] [list [apply $key {*}$b] $length]
+            }
+        }
+    }
+    set source [apply $key {*}$from]
+    set target [apply $key {*}$to]
+    set distance [dict create $source 0.0]
+    set previous [dict create]
+    set open [list $source]
+    while {[llength $open]} {
+        set best 0
+        for {set i 1} {$i < [llength $open]} {incr i} {
+            if {[dict get $distance [lindex $open $i]] < [dict get $distance [lindex $open $best]]} { set best $i }
+        }
+        set node [lindex $open $best]
+        set open [lreplace $open $best $best]
+        if {$node eq $target} break
+        if {![dict exists $edges $node]} continue
+        foreach edge [dict get $edges $node] {
+            lassign $edge next length
+            set total [expr {[dict get $distance $node] + $length}]
+            if {![dict exists $distance $next] || $total < [dict get $distance $next] - 1e-6} {
+                if {![dict exists $distance $next]} { lappend open $next }
+                dict set distance $next $total
+                dict set previous $next $node
+            }
+        }
+    }
+    if {![dict exists $distance $target]} { error "clock_trunks: no trunk path of $tree from $from to $to" }
+    set path {}
+    for {set node $target} {1} {set node [dict get $previous $node]} {
+        set path [linsert $path 0 [split $node ,]]
+        if {$node eq $source} break
+    }
+    return $path
+}
+
+# A route from a trunk point to a destination: at right angles off the
+# trunk where that path crosses no macro, or else along the trunk to its
+# point nearest the destination and off it there. Returns the net that
+# reaches the destination.
+proc clock_trunks::lay_private {tree name from to net end_buffer} {
+    lassign $from x0 y0 direction
+    lassign $to x1 y1
+    set corner [expr {$direction eq "horizontal" ? [list $x0 $y1] : [list $x1 $y0]}]
+    set points [list [list $x0 $y0] $corner [list $x1 $y1]]
+    if {[crosses_macro $points]} {
+        lassign [nearest $tree $x1 $y1] nx ny trunk_net distance near_direction
+        set points [trunk_path $tree [list $x0 $y0] [list $nx $ny]]
+        set corner [expr {$near_direction eq "horizontal" ? [list $nx $y1] : [list $x1 $ny]}]
+        lappend points $corner [list $x1 $y1]
+    }
+    return [lay_line "" $name $points $net $end_buffer]
+}
+
 # A tap: a buffer on the trunk at the point nearest the destination, and a
 # route from there to a driver at the destination unless the tap buffer is
 # near enough to drive it. Returns the net that reaches the destination.
@@ -302,7 +497,7 @@ proc clock_trunks::add_tap {name tree x y} {
     lassign [nearest $tree $x $y] tx ty trunk_net distance direction
     set reach [buffer $trunk_master clock_${name}_tap $tx $ty $trunk_net]
     if {$distance > $spacing / 4.0} {
-        set reach [lay_route clock_${name}_route [list $tx $ty $direction] [list $x $y] $reach 1]
+        set reach [lay_private $tree clock_${name}_route [list $tx $ty $direction] [list $x $y] $reach 1]
     }
     return $reach
 }
@@ -374,7 +569,7 @@ proc clock_trunks::leaf {name net sinks} {
 # and for each SRAM clock pin a buffer at the node (x, y) that drives a
 # route to a driver at the pin. The tree builder works below the flop
 # leaves only.
-proc clock_trunks::levels {name net sinks x y} {
+proc clock_trunks::levels {name net sinks x y {trunk {}}} {
     variable trunk_master
     set leaves {}
     set flops {}
@@ -386,7 +581,12 @@ proc clock_trunks::levels {name net sinks x y} {
         }
         lassign $sink iterm px py
         set start [buffer $trunk_master ${name}_sram_[incr macro] [expr {$x + 5}] $y $net]
-        set reach [lay_route ${name}_sram_${macro}_route [list $x $y horizontal] [list $px $py] $start 0]
+        if {[llength $trunk]} {
+            lassign $trunk tree direction
+            set reach [lay_private $tree ${name}_sram_${macro}_route [list $x $y $direction] [list $px $py] $start 0]
+        } else {
+            set reach [lay_route ${name}_sram_${macro}_route [list $x $y horizontal] [list $px $py] $start 0]
+        }
         lappend leaves {*}[leaf ${name}_sram_${macro}_leaf $reach [list $sink]]
     }
     if {![llength $flops]} { return $leaves }
@@ -644,10 +844,132 @@ proc clock_trunks::balance {} {
         puts [format "clock_trunks: latest leaf %-8s %-44s input %.3f ns, below %.3f ns" $name $pin $input $below]
     }
     set leaves [lmap tap $leaves {
-        dict set tap target [expr {[dict get $latest [dict get $tap tree]] - [dict get $tap below]}]
+        dict set tap target [expr {[dict get $latest [dict get $tap tree]] - [dict get $tap below] - $::env(CAL_BALANCE_SLACK)}]
     }]
     set taps [concat $others [pad_taps $leaves 1]]
     dict for {tree time} $latest { puts [format "clock_trunks: %s leaves balanced to %.3f ns" $tree $time] }
+}
+
+# Clock nets below the trunk pieces, found by a walk from the root ports
+# through buffers, gates and the test clock mux
+proc clock_trunks::tree_nets {ports} {
+    variable block
+    variable segments
+    set trunk [dict create]
+    dict for {tree pieces} $segments {
+        foreach piece $pieces { dict set trunk [[lindex $piece 4] getName] 1 }
+    }
+    set found {}
+    set seen [dict create]
+    set pending [lmap port $ports {[$block findBTerm $port] getNet}]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        if {![dict exists $trunk [$net getName]] && [driver_of $net] ne "NULL"} { lappend found $net }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set output ""
+            if {[string match sky130_fd_sc_hd__clkbuf_* $master]} {
+                set output X
+            } elseif {[string match sky130_fd_sc_hd__clkinv_* $master]} {
+                set output Y
+            } elseif {[string match sky130_fd_sc_hd__sdlclkp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set output GCLK
+            } elseif {[string match sky130_fd_sc_hd__mux2* $master]} {
+                set output X
+            }
+            if {$output ne "" && [[$inst findITerm $output] getNet] ne "NULL"} {
+                lappend pending [[$inst findITerm $output] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# Nets below the trunk whose slew at a load pin exceeds the target at the
+# slow corner are split: a weak driver (a gate or the mux) gets a buffer
+# beside it, a net of one far load a buffer half way, and any other net a
+# buffer for each half of its loads, on the way to the half's centroid but
+# at most a quarter of the trunk spacing from the driver, so that the
+# driver's own wire stays short and the next pass can split again. A split
+# leaf hands its place in the leaf list to the new buffers. Returns the
+# leaves.
+proc clock_trunks::split_slow_nets {leaves ports target passes} {
+    variable trunk_master
+    variable serial
+    variable dbu
+    variable spacing
+    set step [expr {$spacing / 4.0}]
+    set_propagated_clock [all_clocks]
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        estimate_parasitics -placement
+        sta::delays_invalid
+        sta::arrivals_invalid
+        sta::worst_slack_cmd max
+        set slow {}
+        set worst 0.0
+        foreach net [tree_nets $ports] {
+            set slew 0.0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set pin [sta::find_pin [pin_name $iterm]]
+                if {$pin eq "NULL" || $pin eq ""} continue
+                set slew [expr {max($slew, [get_property $pin slew_max])}]
+            }
+            set worst [expr {max($worst, $slew)}]
+            if {$slew > $target} { lappend slow [list $net $slew] }
+        }
+        puts [format "clock_trunks: split pass %d, %d nets over %.3f ns, worst %.3f ns" $pass [llength $slow] $target $worst]
+        if {![llength $slow]} break
+        set split 0
+        foreach entry $slow {
+            lassign $entry net slew
+            set driver [driver_of $net]
+            set sinks [sinks_of $net]
+            set position [lsearch -index 2 $leaves $net]
+            set master [[[$driver getInst] getMaster] getName]
+            set box [[$driver getInst] getBBox]
+            set dx [expr {[$box xMin] / double($dbu)}]
+            set dy [expr {[$box yMin] / double($dbu)}]
+            set far [farthest $sinks $dx $dy]
+            if {![string match sky130_fd_sc_hd__clk*_* $master]} {
+                if {[llength $sinks] == 1 && $far < 20} {
+                    puts [format "clock_trunks: %s stays at %.3f ns, its one load stands beside its driver" [$net getName] $slew]
+                    continue
+                }
+                set parts [list [list $sinks [expr {$dx + 5}] $dy]]
+            } elseif {$far < $step / 2} {
+                puts [format "clock_trunks: %s stays at %.3f ns, its loads stand within %.0f um" [$net getName] $slew $far]
+                continue
+            } elseif {[llength $sinks] == 1} {
+                lassign [lindex $sinks 0] iterm sx sy
+                set parts [list [list $sinks [expr {($dx + $sx) / 2}] [expr {($dy + $sy) / 2}]]]
+            } else {
+                set parts {}
+                foreach half [bisect $sinks 2] {
+                    lassign [centroid $half] hx hy
+                    set distance [expr {abs($hx - $dx) + abs($hy - $dy)}]
+                    set share [expr {$distance > $step ? $step / $distance : 1.0}]
+                    lappend parts [list $half [expr {$dx + ($hx - $dx) * $share}] [expr {$dy + ($hy - $dy) * $share}]]
+                }
+            }
+            set added {}
+            foreach part $parts {
+                lassign $part group x y
+                set driven [buffer $trunk_master clock_split_[incr serial] $x $y $net]
+                move_sinks $group $driven
+                lappend added [list [lindex [lindex $leaves $position] 0] [input_of $driven] $driven 1]
+            }
+            if {$position >= 0} { set leaves [lreplace $leaves $position $position {*}$added] }
+            incr split
+        }
+        if {!$split} break
+    }
+    return $leaves
 }
 
 # ------------------------------------------------------------------------------
@@ -746,12 +1068,29 @@ set leg_net [clock_trunks::buffer $trunk_cell clock_core_leg $leg_x $band_y $tru
 clock_trunks::lay_line core_clk clock_core_leg \
     [list [list $leg_x $band_y] [list $leg_x [expr {$core_y1 - $edge_data / 2.0}]]] $leg_net
 
-# ddc_clk: up the west edge channel to the middle of the logic band
+# The south-east branch runs along the south edge channel below the solver
+# store and up the east edge channel, so that the lower east leg is reached
+# without the detour over the notch's south edge.
+set east_x [expr {$core_x1 - $edge_side / 2.0}]
+set southeast_net [clock_trunks::buffer $trunk_cell clock_core_southeast [expr {$core_pin_x + 10}] $root_y $core_port]
+clock_trunks::lay_line core_clk clock_core_southeast \
+    [list [list [expr {$core_pin_x + 10}] $south_y] [list $east_x $south_y] [list $east_x $notch_y]] $southeast_net
+
+# ddc_clk: north up the first south-row channel to the band, where two
+# buffers start the lines west and east along it. The lines run a little
+# north of the core_clk band line so that their buffers do not compete for
+# the same sites.
 lassign [dict get $roots ddc_clk] ddc_port ddc_pin_x
+set ddc_band_y [expr {$band_y + 20}]
 set ddc_root [clock_trunks::buffer $trunk_cell clock_ddc_root $ddc_pin_x $root_y $ddc_port]
+set ddc_junction [clock_trunks::lay_line ddc_clk clock_ddc_stem \
+    [list [list $ddc_pin_x $root_y] [list $ddc_pin_x $ddc_band_y]] $ddc_root 0]
+set ddc_west_net [clock_trunks::buffer $trunk_cell clock_ddc_west $ddc_pin_x $ddc_band_y $ddc_junction]
 clock_trunks::lay_line ddc_clk clock_ddc_west \
-    [list [list $ddc_pin_x $root_y] [list [expr {$core_x0 + $edge_side / 2.0}] $root_y] \
-          [list [expr {$core_x0 + $edge_side / 2.0}] $band_y]] $ddc_root
+    [list [list $ddc_pin_x $ddc_band_y] [list [expr {$core_x0 + $edge_side / 2.0}] $ddc_band_y]] $ddc_west_net
+set ddc_east_net [clock_trunks::buffer $trunk_cell clock_ddc_east $ddc_pin_x $ddc_band_y $ddc_junction]
+clock_trunks::lay_line ddc_clk clock_ddc_east \
+    [list [list $ddc_pin_x $ddc_band_y] [list [expr {$street_x0 - 20}] $ddc_band_y]] $ddc_east_net
 
 set taps {}
 set tap_nets {}
@@ -805,7 +1144,7 @@ dict for {port members} $gates {
         }
         # Groups of the copy count, halved while a sink lies beyond the reach
         # of the group's spot
-        set count [expr {max(1, int(ceil([llength $flops] / double($::env(CAL_GATE_COPY_FLOPS)))))}]
+        set count [expr {max(1, int(ceil([llength $flops] / double([dict get $::env(CAL_GATE_COPY_FLOPS) $region]))))}]
         set open [clock_trunks::bisect $flops $count 0.05]
         set groups {}
         set spots {}
@@ -827,6 +1166,7 @@ dict for {port members} $gates {
         # long route behind a gate sets the latest leaf of the whole tree
         # (study C03).
         set target [dict get $::env(CAL_GATE_ARRIVAL) $region]
+        set latest [expr {[lindex $::env(CAL_GATE_WINDOW) 1] - $::env(CAL_COPY_MARGIN)}]
         set places {}
         foreach group $groups spot $spots { lappend places [list $group {*}$spot] }
         foreach memory $memories {
@@ -844,74 +1184,74 @@ dict for {port members} $gates {
             if {$best >= 0 && $best_distance <= $::env(CAL_SRAM_REACH)} {
                 lset places $best 0 [concat [lindex $places $best 0] [list $memory]]
             } else {
-                lappend places [list [list $memory] {*}[clock_trunks::early_point $port $px $py $target]]
+                lappend places [list [list $memory] {*}[clock_trunks::early_point $port $px $py $latest]]
             }
         }
         if {![llength [lindex $places 0 0]]} { set places [lrange $places 1 end] }
 
-        # Copies share the enables, each at its own spot.
+        # Copies share the enables. Each copy stands on the trunk at the
+        # point nearest its spot that the clock reaches by the gate's target,
+        # and a buffer beside it drives a route to the spot, where the planned
+        # levels start. In run F06 copies stood at their spots and hung on
+        # the trunk by their routes, whose wire slowed the east branch to
+        # 1.72 ns and broke the clock-path slew limit on the trunk.
         set cells {}
         set index 0
         foreach place $places {
-            lassign $place group x y feed
+            lassign $place group x y feed direction
+            if {$feed eq ""} {
+                lassign [clock_trunks::early_point $port $x $y $latest] cx cy feed direction
+            } else {
+                set cx $x
+                set cy $y
+            }
             if {$index == 0} {
                 set cell $gate
                 set net $clock_net
-                lassign [clock_trunks::free_point $x $y] x y
-                $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+                lassign [clock_trunks::free_point $cx $cy] cx cy
+                $cell setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
                 clock_trunks::move_sinks $group $net
             } else {
-                set cell [clock_trunks::place_cell [$gate getMaster] [$gate getName]_$index $x $y]
+                set cell [clock_trunks::place_cell [$gate getMaster] [$gate getName]_$index $cx $cy]
                 foreach pin {GATE SCE} { [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet] }
                 set net [odb::dbNet_create $block [$clock_net getName]_$index]
                 $net setSigType CLOCK
                 [$cell findITerm GCLK] connect $net
                 clock_trunks::move_sinks $group $net
             }
-            lappend cells [list $cell $x $y $feed]
-            lappend report_lines [format "copy   %-26s %5d sinks at %7.1f %7.1f, farthest %6.1f um" \
-                [$cell getName] [llength $group] $x $y [clock_trunks::farthest $group $x $y]]
+            lappend cells [list $cell $cx $cy $feed]
+            lappend report_lines [format "copy   %-26s %5d sinks at %7.1f %7.1f, farthest %6.1f um, on the trunk at %7.1f %7.1f" \
+                [$cell getName] [llength $group] $x $y [clock_trunks::farthest $group $x $y] $cx $cy]
 
-            # Planned levels below the copy. Where the first groups lie far
-            # apart, a buffer next to the copy drives them, because the gate's
-            # output is weak. A copy of memories alone needs none, since each
-            # memory's route starts at a buffer beside the copy.
-            set group_flops {}
-            set star 0.0
+            # A copy of memories alone needs no driver, since each memory's
+            # route starts at a buffer beside the copy.
+            set flop_count 0
             foreach sink $group {
-                if {[clock_trunks::is_memory $sink]} {
-                    set star [expr {$star + abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}]
-                } else {
-                    lappend group_flops $sink
+                if {![clock_trunks::is_memory $sink]} { incr flop_count }
+            }
+            if {$flop_count} {
+                set net [clock_trunks::buffer $trunk_cell clock_${region}_${index}_driver [expr {$cx + 5}] $cy $net]
+                set hop [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$hop > $clock_trunks::spacing / 4.0} {
+                    set net [clock_trunks::lay_private $port clock_${region}_${index}_spot [list $cx $cy $direction] [list $x $y] $net 1]
                 }
+                set trunk {}
+            } else {
+                set x $cx
+                set y $cy
+                set trunk [list $port $direction]
             }
-            foreach part [clock_trunks::bisect $group_flops [expr {int(ceil([llength $group_flops] / double($::env(CAL_LEAF_SINKS))))}]] {
-                if {![llength $part]} continue
-                lassign [clock_trunks::centroid $part] px py
-                set star [expr {$star + abs($px - $x) + abs($py - $y)}]
-            }
-            if {[llength $group_flops] && $star > $::env(CAL_GATE_LOAD)} {
-                set net [clock_trunks::buffer $trunk_cell clock_${region}_${index}_driver [expr {$x + 5}] $y $net]
-            }
-            foreach leaf [clock_trunks::levels clock_${region}_$index $net $group $x $y] { lappend leaves [list $port {*}$leaf] }
+            foreach leaf [clock_trunks::levels clock_${region}_$index $net $group $x $y $trunk] { lappend leaves [list $port {*}$leaf] }
             incr index
         }
 
-        # Each copy is wired from the trunk point nearest to it, with buffers
-        # only on a long route, and padded alone, so that all copies of a gate
-        # arrive together. A memory's own copy stands on the trunk net that
-        # was chosen for it.
+        # Each copy is padded alone, so that all copies of a gate arrive
+        # together.
         foreach entry $cells {
             lassign $entry cell x y feed
             set name [string map {u_gate_ "" .u_cell ""} [$cell getName]]
-            if {$feed ne ""} {
-                set reach $feed
-            } else {
-                lassign [clock_trunks::nearest $port $x $y] tx ty trunk_net distance direction
-                set reach [clock_trunks::lay_route clock_${name}_route [list $tx $ty $direction] [list $x $y] $trunk_net 0]
-            }
             set pin [$cell findITerm CLK]
-            $pin connect $reach
+            $pin connect $feed
             lappend taps [dict create name $name tree $port x $x y $y pin [clock_trunks::pin_name $pin] pads {} \
                 measure [list [$cell getName]/CLK] target [dict get $::env(CAL_GATE_ARRIVAL) $region] \
                 window $::env(CAL_GATE_WINDOW)]
@@ -937,7 +1277,18 @@ foreach pin [list [$divider findITerm CLK] [$mux findITerm A1]] {
 }
 lappend taps [dict create name axil_mux tree core_clk x $dx y $dy pin [$mux getName]/A1 \
     pads {} measure [list [$mux getName]/A1] target 0 follow [$mux getName]/A0]
-set axil_leaves [clock_trunks::levels clock_axil $axil_net [clock_trunks::sinks_of $axil_net] $dx $dy]
+# The mux cell is weak, so one buffer beside it drives the levels. Without
+# it the mux drove the level buffers at 0.74 ns of slew in run F06.
+set axil_sinks [clock_trunks::sinks_of $axil_net]
+set axil_drive [clock_trunks::buffer $trunk_cell clock_axil_driver [expr {$dx + 5}] $dy $axil_net]
+clock_trunks::move_sinks $axil_sinks $axil_drive
+set axil_leaves [clock_trunks::levels clock_axil $axil_drive $axil_sinks $dx $dy]
+
+# Every net below the trunk is brought under the slew target, with a
+# margin below the clock-path limit for the routes' detours and the
+# antenna diodes.
+set leaves [concat $leaves [lmap leaf $axil_leaves {list core_clk {*}$leaf}]]
+set leaves [clock_trunks::split_slow_nets $leaves {core_clk ddc_clk} $::env(CAL_CLOCK_SLEW_TARGET) 6]
 
 # Synchronizers: both stages hang on the first stage's leaf, so that the
 # tree builder's part below one leaf is all the skew between them, and the
@@ -946,7 +1297,7 @@ set axil_leaves [clock_trunks::levels clock_axil $axil_net [clock_trunks::sinks_
 # buffer goes between the stages and the first stage keeps its whole period
 # to resolve. In run F04 hold repair put a delay cell between
 # the stages of a synchronizer whose flops sat on two leaves.
-set leaf_nets [concat [lmap leaf $leaves {lindex $leaf 2}] [lmap leaf $axil_leaves {lindex $leaf 1}]]
+set leaf_nets [lmap leaf $leaves {lindex $leaf 2}]
 set paired 0
 set moved 0
 foreach inst [$block getInsts] {
@@ -978,7 +1329,7 @@ lappend report_lines [format "synchronizers %d, second stages moved to the first
 # Every leaf is padded to its tree's time, a leaf that drives its sinks
 # itself by the tree builder's part less.
 set count 0
-foreach leaf [concat $leaves [lmap leaf $axil_leaves {list core_clk {*}$leaf}]] {
+foreach leaf $leaves {
     lassign $leaf port pin net direct
     set box [[$pin getInst] getBBox]
     set target [dict get $::env(CAL_LEAF_ARRIVAL) $port]
@@ -1014,6 +1365,24 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 
+# Legalization moves copies and pads that stood together, and in study C05
+# it left some copies up to 0.04 ns past the window's late end, so the
+# gates and the mux are padded once more and legalized again.
+set upper_names [lmap tap $upper_taps {dict get $tap name}]
+set again {}
+set rest {}
+foreach tap $clock_trunks::taps {
+    if {[dict get $tap name] in $upper_names} {
+        dict set tap tried {}
+        lappend again $tap
+    } else {
+        lappend rest $tap
+    }
+}
+set clock_trunks::taps [concat [clock_trunks::pad_taps $again] $rest]
+detailed_placement
+estimate_parasitics -placement
+
 set report [open $::env(REPORTS_DIR)/clock_trunks.txt w]
 puts $report "Trunk buffers, slow corner"
 foreach tree {core_clk ddc_clk} {
@@ -1026,7 +1395,7 @@ foreach tree {core_clk ddc_clk} {
         set box [$inst getBBox]
         puts $report [format "  %-8s %-24s %8.1f %8.1f %7.3f ns  %s" $tree [$inst getName] \
             [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-            [clock_trunks::arrival [$inst getName]/X] [$net getName]]
+            [clock_trunks::arrival [clock_trunks::pin_name [clock_trunks::driver_of $net]]] [$net getName]]
     }
 }
 puts $report "Taps, slow corner, before the trees below them"
@@ -1051,6 +1420,17 @@ unset_propagated_clock [all_clocks]
 set ::env(CTS_ARGS) [list -clk_nets [join $tap_nets] -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -buf_list $::env(CTS_BUF_LIST)]
+
+# The stage clones clock inverters next to their loads before the tree
+# builder runs, which pulls the trunk's inverter pairs apart and put 4.4 ns
+# on the latest leaf in study C05. Every inverter here is one half of a pair
+# that drives a trunk or route piece, so the stage's call is skipped.
+if {[info commands ::cal_stock_repair_clock_inverters] eq ""} {
+    rename ::repair_clock_inverters ::cal_stock_repair_clock_inverters
+    proc ::repair_clock_inverters {args} {
+        puts "clock_trunks: repair_clock_inverters skipped, the trunk's inverters are paired"
+    }
+}
 
 # With every leaf driving its sinks itself, the builder has no net to take,
 # and given an empty list it would build every clock tree again from the

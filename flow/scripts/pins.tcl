@@ -6,9 +6,10 @@
 # North edge of the west leg: the tone link, toward the notch. The notch's two
 # inner edges: the tap link, from its corner outward. South edge: the register
 # bus with the bus clock phase, core_clk and the core and register-bus test
-# pins in the street west of the solver store; ddc_clk with its reset and
-# chains at the south-west corner, where the ddc_clk trunk starts up the west
-# channel.
+# pins in the street west of the solver store; ddc_clk under the channel
+# between the first two south-row memories, where its trunk starts north to
+# the middle of the lanes band, and its reset and chains at the south-west
+# corner.
 
 source $::env(CAL_FLOW_SCRIPTS)/arrangement.tcl
 
@@ -86,7 +87,14 @@ set street [port_list {core_clk core_rst_n axil_rst_n test_mode scan_en
                        axil_phase s_axil_*}]
 place_row $street south [expr {$street_x0 + 10}] [expr {$street_x1 - 10}]
 
-# South edge, south-west corner: the ddc_clk side
-set ddc_side [port_list {ddc_clk ddc_rst_n scan_in[4] scan_in[5] scan_in[6]
+# South edge, below the first south-row channel: ddc_clk. The lanes spread
+# over the whole band, so a trunk from its middle reaches both ends within
+# the gate window, where one from the corner reached the east end 0.5 ns late.
+lassign [dict get $placement [lindex [dict get $row_names south] 0]] first_x first_y first_orient first_width
+place_row [list ddc_clk] south [expr {$first_x + $first_width + $side_channel / 2.0}] \
+    [expr {$first_x + $first_width + $side_channel / 2.0 + 4}]
+
+# South edge, south-west corner: the ddc_clk reset and chains
+set ddc_side [port_list {ddc_rst_n scan_in[4] scan_in[5] scan_in[6]
                          scan_out[4] scan_out[5] scan_out[6]}]
 place_row $ddc_side south [expr {$core_x0 + 5}] [expr {$core_x0 + 5 + 4 * [llength $ddc_side]}]
