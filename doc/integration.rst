@@ -9,53 +9,82 @@ Calibration Engine Integration Notes
 1. Placement in the chip
 ========================
 
-The block is an L-shaped hard macro. The beamformer's equalizer bank sits in
-the notch at the north-east corner, and the tap link pins lie on the notch's
-two inner edges so that the equalizer bank can take them with short wires.
-The handshake and tap_addr start at the notch corner on its west inner edge,
-and tap_data[0] to tap_data[63] start at the corner on its south inner edge,
-4 um apart.
-The sample stream enters on the west edge, the tone link leaves on the north
-edge of the west leg toward the front-end controller, and the register bus,
-the bus clock phase, both clock pins, the resets and the test pins are on the
-south edge.
+The block is an L-shaped hard macro with seven SRAMs, delivered flat. The
+beamformer's equalizer bank sits in the notch at the north-east corner, and
+the tap link pins lie on the notch's two inner edges so that the equalizer
+bank can take them with short wires. The sample stream enters on the west
+edge, the tone link leaves on the north edge of the west leg toward the
+front-end controller, and the register bus, the bus clock phase, both clock
+pins, the resets and the test pins are on the south edge.
+
+The figures of this document come from the layout of run F06 unless a row
+names another run. F06 took the floorplan and placement of run F04, and its
+RTL is that of commit 10dfaea, which has no axil_phase pin yet. The LEF
+abstract of the delivered run is the reference for the chip.
 
 1.1 Outline and keep-out
 ------------------------
 
-The outline of the layout of runs F04 and F05 is given below in die
-coordinates, with the origin at the south-west corner. The LEF abstract is
-the reference for the chip.
+The outline is given below in die coordinates, with the origin at the
+south-west corner.
 
 ==================================  ==========================================
-Item                                Value
+Item                                Value (run F06)
 ==================================  ==========================================
-Die bounding box                    2,170.3 x 1,675.5 um (3.636 mm2)
-Core bounding box                   2,150.0 x 1,653.8 um, about 10 um inside
-                                    the die on every edge
+Die bounding box                    2,170.28 x 1,675.52 um (3.636 mm2)
+Core bounding box                   2,150.04 x 1,653.76 um, from (10.12, 10.88)
 Notch                               north-east corner of the box, from
-                                    x = 1,310.5 um and y = 848.6 um to the
-                                    box corner (859.7 x 826.9 um)
-Signal routing                      met1 to met4
+                                    x = 1,310.54 um and y = 848.64 um to the
+                                    box corner (859.74 x 826.88 um)
+Signal routing inside the block     met1 to met4
 Supply straps                       met4 and met5
-Signal pins                         met2 on the south, north and notch south
-                                    edges, met3 on the west and notch west
-                                    edges, 1 um deep
 ==================================  ==========================================
 
 The notch lies outside the die, so it holds no shape of the block on any
 layer and the equalizer bank can take it whole. Over the L the abstract
-blocks every layer that the block uses, met5 included, apart from the pins.
-The chip therefore routes no signal over the block and reaches every pin
-from outside the die edge.
+blocks every layer from the wells to met5, apart from the pins, in two
+rectangles that together cover the L (south band 2,170.28 x 848.64 um and
+west leg 1,310.54 x 826.88 um). The chip therefore routes no signal over
+the block, joins only the block's met5 supply pins from above, and reaches
+every signal pin from outside the die edge.
 
-1.2 Power grid
---------------
+1.2 Signal pins
+---------------
 
-The supply pins are VDD and VSS, both on met5. The grid of the block is
-listed below (flow/scripts/pdn.tcl). Offsets are taken from the south-west
-corner of the core, and each net has one strap in every pitch, with VDD and
-VSS alternating.
+Every signal pin is 1 um deep at the die edge. The table gives the layer
+and the position of each group in run F06.
+
+===================  ===========  =====  ==============================================
+Group                Edge         Layer  Position
+===================  ===========  =====  ==============================================
+Sample stream        west         met3   beside the logic band, from y = 493 um up
+Tone link            north        met2   west leg, from x = 1,260.6 um westward, 4 um
+                                         apart
+Tap link handshake   notch west   met3   tap_valid, tap_ready and tap_addr from 10 um
+and address                              above the notch corner, 4 um apart
+Tap link data        notch south  met2   tap_data[0] at x = 1,320.4 um to tap_data[63]
+                                         at x = 1,552.2 um
+core_clk, core and   south        met2   in the street between xfer1 and the solver
+bus resets, test                         store, core_clk first at x = 1,446.9 um
+pins, register bus
+ddc_clk, ddc_rst_n,  south        met2   south-west corner, ddc_clk at x = 14.9 um
+chains 4 to 6
+===================  ===========  =====  ==============================================
+
+The flow of the current commit places axil_phase in the street with the
+register bus (flow/scripts/pins.tcl).
+
+2. Power
+========
+
+2.1 Supply pins and straps
+--------------------------
+
+The supply pins are VDD and VSS, both on met5. Every met5 strap of the
+block is a pin, so the chip's met5 straps join the block wherever they
+cross it. The grid of the block is listed below (flow/scripts/pdn.tcl).
+Offsets are taken from the south-west corner of the core, and each net has
+one strap in every pitch, with VDD and VSS alternating.
 
 =====  ==========  ========  =========  =========  =======================
 Layer  Direction   Width um  Pitch um   Offset um  Connects
@@ -65,139 +94,242 @@ met4   vertical    1.60      54.28      13.57      met1 rails, met5
 met5   horizontal  1.60      27.20      13.60      met4, the chip's straps
 =====  ==========  ========  =========  =========  =======================
 
-The met5 straps also pass over every SRAM and connect to its met4 vccd1 and
-vssd1 rails. They are the supply pins of the abstract, so the chip's met5
-straps must lie on them, and the two join over the whole area of the L.
+In run F06 the block has 61 VSS and 60 VDD straps on met5. The first VSS
+strap is centred at y = 24.48 um and the first VDD strap 13.60 um above
+it. The straps of the south band run from x = 10.12 um to 2,160.16 um and
+those of the west leg to x = 1,308.94 um. The met5 straps also pass over
+every SRAM and connect to its met4 vccd1 and vssd1 rails. The chip's met5
+straps must run in the same direction at the same pitch and offset, so that
+they lie on the block's pins.
 
-The static IR-drop limit is 2% of the supply on each rail. The block's
-share of it is the drop from its met5 pins to its cells, which sign-off
-holds to that limit with every SRAM counted at 5 mW. The layout of run F05
-gives 0.041% (0.73 mV), fed over the met5 pins. The drop in the chip's grid
-up to those pins adds to the block's own, so the chip must count both
-against its budget. Sign-off of run F05 gives a power of 77.0 mW at
-tt_025C_1v80, of which 48.5 mW is in the SRAMs.
+2.2 Static IR drop
+------------------
 
-2. Clocks
+The specification's limit is 2% of the supply on each rail. The drop in the
+chip's grid up to the block's pins and the block's own drop from its pins
+to its cells add, so the limit is shared between the two levels. The block's
+share is its own drop. Sign-off holds it to 2% at the block's met5 pins,
+with each SRAM counted at 5 mW and power taken from the workload at
+tt_025C_1v80. The specification sets no smaller share, so the chip must
+count the block's measured drop in its own budget. The figures are listed
+below.
+
+=========================================  ==============================  ======
+Figure                                     Value                           Run
+=========================================  ==============================  ======
+Block's own drop, worst rail               0.041% (0.73 mV)                F06
+Limit of the block's drop at sign-off      2% of the supply                locked
+Power at the workload, tt_025C_1v80        81.05 mW, of which 49.2 mW in   F06
+                                           the SRAMs
+=========================================  ==============================  ======
+
+The drop and the power are estimates, because the SRAMs are counted at a
+fixed 5 mW each and their power tables are typical only (section 9).
+
+3. Clocks
 =========
+
+3.1 Clocks and the bus clock phase
+----------------------------------
 
 core_clk (83.3 MHz) and ddc_clk (61.44 MHz) are asynchronous and enter on
 the south edge. The register bus runs on axil_clk, which the block divides
-from core_clk at the root of its core tree. The bus master's clock must be
-divided by two from core_clk as well, and the chip drives axil_phase from
-the master's divider: high in the core_clk cycle before each rising edge of
-the master's clock, which is the divider's next state. The block aligns
-axil_clk to it and holds the register bus in reset until the alignment holds,
-so both resets may be released at any time, while the master runs or before
-its clock starts.
+from core_clk at the root of its core tree and keeps in phase with the bus
+master's clock through axil_phase. The bus master's clock must be divided
+by two from core_clk, with its edges on rising edges of core_clk.
+
+The chip drives axil_phase from the master's divider. It must be high in
+the core_clk cycle before each rising edge of the master's clock and low in
+the cycle before each falling edge, so it is the next state of the master's
+divide-by-two flop. It must follow this rule at all times, during resets
+too. The block samples it at every rising edge of core_clk and holds the
+register bus in reset until 19 alternating samples in a row have locked
+axil_clk to it. Both resets may then be released at any time, while the
+master's clock runs or before it starts.
+
+Two equal samples are a phase change of the master's clock, and the block
+resets the register bus one core_clk edge later. The master must have no
+transfer in progress from the last rising edge of its clock before a stop,
+start or slip to the second rising edge after it, because such a transfer
+can be lost or answered twice. The Calibration Engine Interface document
+(section 1.6) gives the rule in full, and the Calibration Engine
+specification (section 7.1) gives the core_clk edges after which the
+register bus accepts a waiting request.
 
 The master's divider runs ahead of the master's registers by their clock
 insertion, so axil_phase reaches the block before its mean core_clk arrival
-and must be delayed on the chip to meet its minimum input delay (section 5).
-The master must have no transfer in progress across a stop, a start or a
-slip of its clock, and a phase change or a phase error of axil_phase resets
-the register file. The Calibration Engine Interface document (section 1.6)
-gives the rule, the master's idle span and the budget, and the specification
-(section 7.1) gives the cycles after which the register bus accepts requests.
+and must be delayed on the chip to meet its minimum input delay (section 6).
 
 In shift mode (test_mode = 1, scan_en = 1) both clock pins carry the 25 MHz
 scan clock, and axil_clk follows core_clk. test_mode changes only during a
-joint reset of core_rst_n and axil_rst_n, while core_clk is low (Calibration
-Engine Interface, section 1.5).
+joint reset of core_rst_n and axil_rst_n, from the fourth rising edge of
+core_clk after both are asserted, and only while core_clk is low
+(Calibration Engine Interface, section 1.5).
 
-The core_clk pin sits in the street between xfer1 and the solver store, and
-the ddc_clk pin at the south-west corner, where the ddc_clk trunk starts.
+3.2 Insertion delay and skew
+----------------------------
+
 The block's timing assumes that a sky130_fd_sc_hd__buf_4 drives every input,
-the clock pins included. The insertion delay at every flop and SRAM clock
-pin is given below at ss_100C_1v60 in functional mode, with the routed
-figures of run F05, which miss both insertion limits and the core_clk skew
-limit.
+the clock pins included. Latency is measured from the rising edge at the
+clock pin to every flop and SRAM clock pin, with propagated clocks and the
+SDC's 5% OCV derates, and skew is the spread of the sinks' latencies, each
+taken midway between its early and late value. The axil_clk flops count
+with the core_clk tree. The targets hold in functional mode at
+ss_100C_1v60 (specification, section 7.5).
 
-==================  ================  ==========  ==================  ==========
-Clock               Insertion limit   Skew limit  F05 insertion       F05 skew
-==================  ================  ==========  ==================  ==========
-core_clk, axil_clk  3.5 ns            0.6 ns      3.64 to 4.75 ns     0.689 ns
-ddc_clk             3.0 ns            0.5 ns      3.09 to 3.72 ns     0.285 ns
-==================  ================  ==========  ==================  ==========
+The table gives the figures of run F06 in functional mode, measured by
+scripts/clock_report.py with the SPEF of each corner that ``make handoff``
+extracts (section 8). Shift mode gives the same figures on both trees, since
+both pins then carry one clock. The tt_025C_1v80 column comes from the same
+script with the typical corner added (clock_report.py measures ss and ff
+only). At ss the design misses both insertion limits, the core_clk skew
+limit and the gate window, which stand open on the pending list.
 
-3. Resets
+===============================  ============  ================  ==============  ==============
+Region (sinks)                   Limit at ss   ss_100C_1v60      tt_025C_1v80    ff_n40C_1v95
+===============================  ============  ================  ==============  ==============
+core_clk with axil_clk (4,393)   3.5 ns, skew  3.174 to 4.197,   1.731 to 2.293  1.121 to 1.496
+                                 0.6 ns        skew 0.656        skew 0.362      skew 0.245
+Table write gate (86)                          3.174 to 4.158    1.734 to 2.275  1.145 to 1.473
+Gram gate (2,625)                              3.290 to 4.106    1.782 to 2.263  1.166 to 1.465
+Solver gate (1,065)                            3.201 to 4.153    1.731 to 2.290  1.121 to 1.493
+Coefficient output gate (170)                  3.390 to 3.862    1.859 to 2.108  1.219 to 1.380
+Ungated core_clk (280)                         3.331 to 4.197    1.815 to 2.293  1.194 to 1.496
+axil_clk (167)                                 3.414 to 3.967    1.790 to 2.082  1.152 to 1.346
+ddc_clk (2,299)                  3.0 ns, skew  2.669 to 3.245,   1.469 to 1.823  0.968 to 1.194
+                                 0.5 ns        skew 0.281        skew 0.190      skew 0.118
+Lanes gate (2,116)                             2.674 to 3.219    1.469 to 1.766  0.968 to 1.161
+Ungated ddc_clk (183)                          2.669 to 3.245    1.498 to 1.823  0.978 to 1.194
+===============================  ============  ================  ==============  ==============
+
+Each regional gate is split into copies on its enable net. The clock
+arrival at the copies' clock pins is given below, early to late over every
+copy, against the window of 1.2 to 1.6 ns at ss.
+
+===========================  ======  ==============  ==============  ==============
+Gate                         Copies  ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+===========================  ======  ==============  ==============  ==============
+Table write (core_clk)       4       1.241 to 1.749  0.713 to 0.967  0.476 to 0.624
+Gram (core_clk)              10      1.344 to 1.826  0.745 to 1.034  0.488 to 0.687
+Solver (core_clk)            5       1.422 to 1.842  0.776 to 1.046  0.505 to 0.695
+Coefficient output           1       1.535 to 1.697  0.865 to 0.956  0.572 to 0.633
+(core_clk)
+Lanes (ddc_clk)              8       1.295 to 1.624  0.723 to 0.895  0.475 to 0.586
+===========================  ======  ==============  ==============  ==============
+
+Behind a regional gate sit 6,050 of the 6,679 flops (90.6%, target 85% or
+more), by scripts/check_gated_flops.py on the final netlist of run F06.
+
+The worst clock-path slew is 0.803 ns at ss (clock_axil_4/A), against the
+SDC's 0.220 ns, and 242 tree pins are over that limit at ss, 111 at tt and
+57 at ff. The trunks and routes of F06 were laid for the former 1.0 ns
+limit. Sign-off's own check of the register clock pins at tt passes (135 ps
+at most against 150 ps).
+
+The port budgets count from the mean clock arrival at the block's
+registers, which sign-off gives as below in functional mode. The Liberty
+views count their arcs from the edge at the clock pin instead (section 8).
+
+============  ============  ============  ============
+Clock         ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+============  ============  ============  ============
+core_clk      3.670 ns      2.003 ns      1.309 ns
+axil_clk      3.704 ns      1.945 ns      1.256 ns
+ddc_clk       2.933 ns      1.607 ns      1.057 ns
+============  ============  ============  ============
+
+4. Resets
 =========
 
 The three resets are active low. Each is asserted asynchronously and
 released through a two-flop synchronizer in every domain that it reaches.
 Each must be held asserted for at least 48 core_clk periods (576 ns) with
-the clocks running, alone or together.
+the clocks running, alone or together. That covers the two synchronizer
+stages of every clock that the reset reaches and the clearing of the dwell
+handshake.
 
-Apart from the rule for the register bus clock in section 2, the engine
-sets no order between the resets. Both sides of every crossing between
-ddc_clk and core_clk are cleared by either core_rst_n or ddc_rst_n, and
-neither side moves until it sees the other out of reset. What each reset
-does alone is given below.
+The block sets no order between the resets. Both sides of every crossing
+between ddc_clk and core_clk are cleared by either core_rst_n or
+ddc_rst_n, and neither side moves until it sees the other out of reset. The
+divider and its lock flag are cleared only by a joint reset of core_rst_n
+and axil_rst_n, so a reset of one domain never stops axil_clk. A joint reset
+holds axil_clk low, and after its release the register bus accepts a
+request from the 24th to 26th rising edge of core_clk when axil_phase has
+followed its rule (specification, section 7.1). What each reset does alone
+is given below.
 
 ==========  ================================================================
 Reset       Effect alone
 ==========  ================================================================
-core_rst_n  Ends any sweep or fit, with BUSY and SENDING cleared. tone_valid
-            and tap_valid stay low while it is asserted. Beats on the sample
+core_rst_n  Ends any sweep or fit, with BUSY and SENDING cleared, and closes
+            every core gate on the first cycle after it ends. tone_valid and
+            tap_valid stay low while it is asserted. Beats on the sample
             stream are accepted and dropped, so the sample instant count
             keeps running. The register file keeps its contents and
             axil_clk keeps running. A CONTROL write that issues a command is
             answered only after the reset ends.
-ddc_rst_n   Ends a sweep with DDC_ERROR set and BUSY cleared. s_axis_tready
+ddc_rst_n   During the tones of a sweep, ends it with DDC_ERROR set and
+            BUSY cleared. During the fit or the tap set, leaves them
+            running and sets no DDC_ERROR. s_axis_tready
             is low while it is asserted and rises on the first ddc_clk edge
             after it ends. The sample instant count restarts, so the
             synthesizer's phase reference must restart with it. A tone
-            request that is held stays valid through the reset.
+            request that is held stays valid through the reset. The register
+            file keeps its contents.
 axil_rst_n  Restores the register reset values. A running sweep or fit goes
             on with the settings copied at its start. The register bus
             accepts nothing while it is asserted, and a command or target
-            write in flight is taken whole or dropped.
+            write in flight is taken whole or dropped. The lock flag and
+            axil_clk are unchanged.
 ==========  ================================================================
 
 In shift mode the reset synchronizers are bypassed and the reset pins reach
 every flop directly, so the resets must stay released while the chains
 shift.
 
-4. Sample stream and synthesizer
+5. Sample stream and synthesizer
 ================================
 
 The synthesizer must be phase-coherent with the sample stream, as the
-Calibration Engine Interface document states in its integration section:
-at sample instant n its tone has the phase of the tone word times n, plus a
+Calibration Engine Interface document states in its integration section.
+At sample instant n its tone has the phase of the tone word times n, plus a
 fixed offset. The stream must keep running during a sweep. s_axis_tready
-falls only when beats arrive out of group rotation during a dwell, and only
-while ddc_rst_n is asserted otherwise.
+falls only when beats arrive out of group rotation during a dwell, and
+otherwise only while ddc_rst_n is asserted.
 
-5. Port budgets
+6. Port budgets
 ===============
 
 The table gives the external share of each interface's clock period that
 the block's timing assumes (the input or output delay maximum) and the
-minimum delay, both counted from the mean clock arrival at the block's port
-registers. The chip must deliver inputs and take outputs within these
-limits.
+minimum delay, both counted from the mean clock arrival at the block's
+registers (section 3.2). The chip must deliver inputs and take outputs
+within these limits.
 
-===================  =========  ===============  =======  ====================
+===================  =========  ===============  =======  =========
 Interface            Clock      External budget  Minimum  Period
-===================  =========  ===============  =======  ====================
+===================  =========  ===============  =======  =========
 Sample stream        ddc_clk    6.5 ns           0.0 ns   16.276 ns
 Tone link            core_clk   6.6 ns           0.0 ns   12.0 ns
 Tap link             core_clk   4.8 ns           0.0 ns   12.0 ns
 Register bus         axil_clk   12.0 ns          0.0 ns   24.0 ns
 Bus clock phase      core_clk   7.0 ns           0.0 ns   12.0 ns
-===================  =========  ===============  =======  ====================
+===================  =========  ===============  =======  =========
 
-The bus clock phase leaves the master's divider about the master's clock
-insertion before the block's mean core_clk arrival, so the chip must delay
-it by about that insertion at ff to meet its minimum. The Calibration Engine
-Interface document (section 1.6) derives both limits.
+The bus clock phase has one core_clk period and not the bus clock's 24 ns,
+because the chip's divider launches it at one rising edge of core_clk and
+the block samples it at the next. The chip must delay it by about the
+master's clock insertion at ff to meet its minimum. The Calibration Engine
+Interface document (section 1.6.3) derives both limits.
 
 Every port has a minimum delay of 0 ns, so the block assumes that the
-chip's inputs change no earlier than the clock edge at its port registers
-and that the chip's receivers need no hold time past that edge. The block's
-timing also assumes a load of 10 fF on every output. In functional mode
-each scan port is timed on the clock of its own chain with 30% of the
+chip's inputs change no earlier than the mean clock arrival at its port
+registers and that the chip's receivers need no hold time past it. The
+block's timing also assumes a load of 10 fF on every output. In functional
+mode each scan port is timed on the clock of its own chain with 30% of the
 period outside the block (3.6 ns on core_clk, 4.883 ns on ddc_clk and
-7.2 ns on axil_clk).
+7.2 ns on axil_clk). In shift mode every data port is timed on the scan
+clock with 12 ns of the 40 ns period outside.
 
 The ports meet the block's registers as listed below (rtl/).
 
@@ -216,34 +348,41 @@ Register bus   every ready, valid and rdata output from   awaddr, wdata and wstr
                a flop, bresp and rresp tied to OKAY       registers, araddr through the read decode
                                                           into s_axil_rdata, valid and ready inputs
                                                           through the handshake logic
+Bus clock      none                                       axil_phase into one scan flop on ungated
+phase                                                     core_clk through its input buffer and the
+                                                          hold delay that repair sizes at ff
 Scan           scan_out from the last flop of its chain   scan_in into the first flop of its chain,
                through buffers only                       through buffers only
 =============  =========================================  =============================================
 
-6. Scan test
+7. Scan test
 ============
 
 Full scan uses 8 chains, each in one clock domain, and none ends on the
 first stage of a synchronizer. The chains are listed below with their
-lengths in run F04, whose placement run F05 took over (6,678 flops in
-both). The divider flop is the one flop left off the chains, because its
-output is the register bus clock.
+lengths in run F06 (6,678 flops). The divider flop is the one flop left
+off the chains, because its output is the register bus clock. The RTL of
+the current commit adds the bus clock phase samples, the lock flag with its
+counter and the joint reset synchronizers to the chains, so the lengths of
+the delivered run differ.
 
-=======  =========  ===============================  ======
-Chains   Domain     Pins                             Flops
-=======  =========  ===============================  ======
+=======  =========  ===============================  ===================
+Chains   Domain     Pins                             Flops (run F06)
+=======  =========  ===============================  ===================
 0 to 3   core_clk   south edge, street               1,053 each
 4 to 6   ddc_clk    south edge, south-west corner    767, 767 and 765
 7        axil_clk   south edge, street               167
-=======  =========  ===============================  ======
+=======  =========  ===============================  ===================
 
 The chains are stitched after placement, so their order exists only in the
 delivered netlist, and test patterns must be generated from it. A shift
 runs as follows.
 
-1. Hold the resets released and set test_mode = 1 and scan_en = 1. The
-   divider and the reset synchronizers are bypassed, and every clock gate
-   is open.
+1. Set test_mode to 1 during a joint reset of core_rst_n and axil_rst_n
+   (section 3.1), hold the resets for their minimum length after the change
+   and release them. Set scan_en to 1. The divider, the lock flag and the
+   reset synchronizers are bypassed, and every clock gate is open. The
+   resets stay released while the chains shift.
 2. Drive core_clk and ddc_clk from one 25 MHz scan clock. The two trees are
    not balanced against each other, which no chain sees, because no chain
    crosses between them.
@@ -252,92 +391,143 @@ runs as follows.
    are held still by the tester and have the same budget.
 
 Capture is not a timed mode, so the hand-off views cover shift and
-functional operation only.
+functional operation only. The scan test misses the divider flop, its two
+next-state gates, the divided input of the test clock mux and the gate that
+joins the lock flag to axil_rst_n (specification, section 7.4).
 
-7. Hand-off views
+8. Hand-off views
 =================
 
-The block is delivered as GDS, LEF, Liberty for the slow, typical and fast
-corners in each mode, the gate-level netlist, SPEF and the SDC of each mode
-(func and shift). The SRAMs have a typical view only, and the slow and fast
-corners read renamed copies of it, with the SRAM arcs derated by 10% each
-way in the SDCs in place of corner data. The figures that rest on it are
-estimates, and they are listed below.
+8.1 Files
+---------
 
-==========================================  ====================================================
-Figure                                      Reason
-==========================================  ====================================================
-Setup and hold of every path through an     SRAM arcs at ss and ff are typical arcs with the
-SRAM (run F05 worst setup, -0.637 ns on     derate
-u_xfer3 dout1 into rdata1)
-SRAM arcs of the hand-off Liberty views     as above
-Clock insertion and skew at the SRAM clock  SRAM pin capacitance is the typical value at every
-pins, and net delays into SRAM inputs       corner
-Slew at SRAM address and mask pins          the view's 0.04 ns limit is removed in the run-time
-                                            copies, and the pins are held to 1.5 ns
-SRAM share of the power (48.5 mW)           typical power tables
-==========================================  ====================================================
+``make handoff`` writes the views from the routed database into
+build/handoff (HANDOFF_DIR). The files are listed in the table below. The
+release notes give the command line and the figures of the delivered run.
 
-The IR-drop analysis counts each SRAM at a fixed 5 mW instead of the
-views' power.
+==============================  ==========================================  ==========================================
+File                            Contents                                    Made by
+==============================  ==========================================  ==========================================
+cal_engine.gds                  layout with the cells and SRAMs merged      copy of the flow's final GDS
+cal_engine.lef                  abstract with the signal pins on met2 and   write_abstract_lef -bloat_occupied_layers,
+                                met3, VDD and VSS on met5, and a blockage   blockages cut back from the bounding box
+                                on every occupied layer                     to the L
+cal_engine.v                    gate-level netlist without supply ports     write_verilog, fill, decap and tap cells
+                                                                            removed, antenna diodes kept
+cal_engine_<corner>.spef        parasitics of the signal nets               OpenRCX with the kit's rules of the
+                                                                            corner, in a session of its own
+cal_engine_<mode>_<corner>.lib  timing model of one mode at one corner      write_timing_model with propagated clocks,
+                                                                            in a session of its own
+cal_engine_<mode>.sdc           constraints of the mode                     copy of the block's SDC
+compare.txt, compare.rst        views against the block's own timing        scripts/compare_abstract.py
+logs/                           logs, times and the SDC copies of the       the same sessions
+                                views
+==============================  ==========================================  ==========================================
 
-8. View files
-=============
+8.2 Corners
+-----------
 
-The views are written from the routed database by ``make handoff`` into
-build/handoff. Every timing view is written in an OpenROAD session of its
-own, with one corner loaded, because with several corners in one session the
-fast view takes the slow corner's clock-to-output and hides hold misses at
-the chip. The files are listed in the table below.
+Each corner reads the Liberty files and the extraction rules in the table
+below. The SRAMs have a typical view only, so each corner reads a renamed
+copy of it. The extraction adds the kit's cut resistances (mcon 9.3, via
+4.5, via2 and via3 3.41, via4 0.38 ohm), which the technology LEF lacks.
 
-==============================  ======================================  ==========================================
-File                            Contents                                Made by
-==============================  ======================================  ==========================================
-cal_engine.gds                  layout with the cells and SRAMs merged  copy of the flow's final GDS
-cal_engine.lef                  abstract with the signal pins on met2   write_abstract_lef -bloat_occupied_layers,
-                                and met3, VDD and VSS on met5, and a    blockages cut back from the bounding box
-                                blockage on every occupied layer        to the L
-cal_engine.v                    gate-level netlist without supply       write_verilog, fill, decap and tap cells
-                                ports                                   removed, antenna diodes kept
-cal_engine_<corner>.spef        parasitics of the signal nets           copy of the flow's SPEF, or OpenRCX with
-                                                                        the platform's extraction rules
-cal_engine_<mode>_<corner>.lib  timing model of one mode at one corner  write_timing_model with propagated clocks
-cal_engine_<mode>.sdc           constraints of the mode                 copy of the block's SDC
-==============================  ======================================  ==========================================
+==============  ==================================  ======================  =================================
+Corner          Standard cells                      SRAMs                   Extraction rules
+==============  ==================================  ======================  =================================
+ss_100C_1v60    sky130_fd_sc_hd__ss_100C_1v60.lib   typical view, slow      rules.openrcx.sky130A.max.calibre
+                                                    copy
+tt_025C_1v80    sky130_fd_sc_hd__tt_025C_1v80.lib   typical view            rules.openrcx.sky130A.nom.calibre
+ff_n40C_1v95    sky130_fd_sc_hd__ff_n40C_1v95.lib   typical view, fast      rules.openrcx.sky130A.min.calibre
+                                                    copy
+==============  ==================================  ======================  =================================
 
-Each corner reads the Liberty files in the table below. The SRAMs have a
-typical view only, so each corner reads a renamed copy of it.
+Each SPEF is extracted, and each Liberty view written, in an OpenROAD
+session of its own with one corner loaded, because with several corners in
+one session the fast view takes the slow corner's clock-to-output and hides
+hold misses at the chip. Each view reads the SPEF of its own corner.
 
-==============  ==================================  ==========================
-Corner          Standard cells                      SRAMs
-==============  ==================================  ==========================
-ss_100C_1v60    sky130_fd_sc_hd__ss_100C_1v60.lib   typical view, slow copy
-ff_n40C_1v95    sky130_fd_sc_hd__ff_n40C_1v95.lib   typical view, fast copy
-tt_025C_1v80    sky130_fd_sc_hd__tt_025C_1v80.lib   typical view
-==============  ==================================  ==========================
+8.3 Timing models
+-----------------
 
 The timing models are written from a copy of the mode's SDC without
-set_driving_cell, because write_timing_model would count the driving cell of
-every input, the clock ports' included, into each arc. The chip's own
-drivers and loads apply at the top. The models carry neither the port delays
-nor the OCV derates of the SDC, so the chip must apply its own derates to
-the block. Arcs include the block's clock insertion delay.
+set_driving_cell and set_load. write_timing_model would count the driving
+cell of every input, the clock pins' included, into each arc, and the
+output load into each clock-to-output delay, which the chip's own load then
+adds to again. The chip's own drivers and loads apply at the top. The
+capacitance of an output pin in a view is the load of the block's own net
+behind it, which the chip's timing adds to the load of the pin. Arcs count
+from the edge at the clock pin and include the block's clock insertion
+delay.
 
-The platform's extraction rules hold one process corner, so the three SPEF
-files are equal and only the cell delays change from corner to corner.
+The models carry neither the port delays nor the OCV derates nor the clock
+uncertainty of the SDC. The chip must apply its own uncertainty and derates
+to the block's arcs. scripts/compare_abstract.py, which ``make handoff``
+runs after the views, times 14 ports of every interface in the block (its
+SPEF and the mode's SDC) and in the views. On run F06 every compared view
+figure equals the block's own figure without derates and uncertainty within
+5 ps (the check allows 50 ps). Against the block's sign-off timing with its
+derates, the views ask less, or place outputs later or earlier, by the
+amounts below, apart from the clock uncertainty, which the chip applies
+itself. Each figure is the largest over the compared ports in both modes.
+
+==============  =============  ============  ==================
+Corner          Input setup    Input hold    Clock-to-output
+==============  =============  ============  ==================
+ss_100C_1v60    0.385 ns       0.284 ns      0.288 ns
+tt_025C_1v80    0.200 ns       0.147 ns      0.154 ns
+ff_n40C_1v95    0.125 ns       0.097 ns      0.100 ns
+==============  =============  ============  ==================
 
 The register bus has no arcs in the func views. axil_clk is generated
 inside the block, on the test clock mux after the divider, and
 write_timing_model relates arcs only to clocks on ports, so the register bus
 ports and the scan port pair of the axil_clk chain stay untimed there. The
-chip must time the register bus from the netlist and the SPEF. In the shift
-views these ports are timed on the scan clock. VDD and VSS appear in every
-Liberty view as input pins without arcs.
+chip must time the register bus from the netlist and the SPEF. The
+comparison reports these ports as not compared, so ``make handoff`` fails
+until the views time them. In the shift views scan_clk is defined on both
+clock pins, so every arc appears twice, once for core_clk and once for
+ddc_clk, with equal values. VDD and VSS appear in every Liberty view as
+input pins without arcs.
 
 The SDC files read the port budget procedures of the sign-off tools
 (at_mean_arrival), which the chip's timing runs must provide as well.
+
+8.4 Abstract
+------------
+
+The abstract has no antenna figures on its pins, so the chip's antenna
+check does not see the gates behind the block's inputs or the drivers
+behind its outputs. The chip must protect the nets that it joins to the
+block's pins by its own margin. Sign-off checks each LEF of a macro inside
+a level against its layout at the level above, which this project does not
+hold, so the block's own abstract is not checked by sign-off here.
 
 A database that is not routed gives views with ideal clocks and parasitics
 estimated from placement, and the header comment of each Liberty and SPEF
 file says so. Such views serve to try out the chip's flow and are not for
 delivery.
+
+9. Estimates
+============
+
+The SRAMs have a typical view only. The slow and fast corners read renamed
+copies of it, with the SRAM arcs derated by 10% each way in the SDCs in
+place of corner data. The figures that rest on it are estimates, and they
+are listed below.
+
+==========================================  ====================================================
+Figure                                      Reason
+==========================================  ====================================================
+Setup and hold of every path through an     SRAM arcs at ss and ff are typical arcs with the
+SRAM                                        derate
+SRAM arcs inside the hand-off Liberty       as above
+views, and every port figure of section 8
+Clock insertion and skew at the SRAM clock  SRAM pin capacitance is the typical value at every
+pins (section 3.2), and net delays into     corner
+SRAM inputs
+Slew at SRAM address and mask pins          the view's 0.04 ns limit is removed in the run-time
+                                            copies, and the pins are held to 1.5 ns
+Power (81.05 mW) and its SRAM share         typical power tables, 5 mW per SRAM in the drop
+(49.2 mW), and the IR drop (0.041%)
+==========================================  ====================================================

@@ -156,14 +156,12 @@ floorplan-check-fails:
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# The GDS and SPEF paths follow the database, so HANDOFF_ODB alone moves every
-# input. Without the SPEF, each corner's SPEF is extracted, or estimated when
-# the database is not routed.
+# The GDS path follows the database, so HANDOFF_ODB alone moves every input.
 HANDOFF_ODB      ?= $(FLOW_RESULTS)/6_final.odb
 HANDOFF_GDS      ?= $(HANDOFF_ODB:.odb=.gds)
-HANDOFF_SPEF     ?= $(HANDOFF_ODB:.odb=.spef)
 HANDOFF_DIR      ?= build/handoff
 HANDOFF_LOGS      = $(HANDOFF_DIR)/logs
+HANDOFF_VIEWS    ?= $(FLOW_VIEWS)
 HANDOFF_THREADS  ?= 4
 HANDOFF_OPENROAD  = openroad -no_init -exit -threads $(HANDOFF_THREADS)
 HANDOFF_CORNERS   = ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
@@ -175,37 +173,56 @@ handoff_sram_ss_100C_1v60 = _slow
 handoff_sram_ff_n40C_1v95 = _fast
 handoff_sram_tt_025C_1v80 =
 handoff_libs = $(HANDOFF_CELL_LIBS)/sky130_fd_sc_hd__$(1).lib \
-    $(foreach m,$(FLOW_SRAM_MACROS),$(FLOW_VIEWS)/$(m)_TT_1p8V_25C$(handoff_sram_$(1)).lib)
+    $(foreach m,$(FLOW_SRAM_MACROS),$(HANDOFF_VIEWS)/$(m)_TT_1p8V_25C$(handoff_sram_$(1)).lib)
+
+# Each corner is extracted with the kit's OpenRCX rules of its RC corner and
+# the cut resistances that the ECO stage uses, read from the flow settings.
+HANDOFF_RCX_DIR   = $(PDK_ROOT)/sky130A/libs.tech/openlane
+handoff_rcx_ss_100C_1v60 = max
+handoff_rcx_ff_n40C_1v95 = min
+handoff_rcx_tt_025C_1v80 = nom
+handoff_rules = $(HANDOFF_RCX_DIR)/rules.openrcx.sky130A.$(handoff_rcx_$(1)).calibre
+HANDOFF_CUT_RESISTANCE ?= $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(FLOW_CONFIG) \
+    --eval 'handoff-cuts: ; @echo $$(CAL_ECO_CUT_RESISTANCE)' handoff-cuts)
 
 HANDOFF_FILES = cal_engine.gds cal_engine.lef cal_engine.v \
     $(foreach c,$(HANDOFF_CORNERS),cal_engine_$(c).spef) \
     $(foreach m,$(HANDOFF_MODES),cal_engine_$(m).sdc $(foreach c,$(HANDOFF_CORNERS),cal_engine_$(m)_$(c).lib))
 
-# One timing view in a session of its own: $(1) corner, $(2) mode.
-define handoff_view
-	SECONDS=0; CAL_DB=$(HANDOFF_ODB) CAL_CORNER=$(1) CAL_MODE=$(2) CAL_LIBS="$(call handoff_libs,$(1))" \
-	    CAL_SDC=constraints/cal_engine_$(2).sdc CAL_SPEF=$(HANDOFF_DIR)/cal_engine_$(1).spef \
-	    CAL_VIEW=$(HANDOFF_DIR)/cal_engine_$(2)_$(1).lib CAL_WORK=$(HANDOFF_LOGS) \
-	    CAL_RCX_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules \
-	    $(HANDOFF_OPENROAD) flow/scripts/handoff_timing.tcl > $(HANDOFF_LOGS)/$(2)_$(1).log 2>&1; \
-	    echo "$(2) $(1): $${SECONDS} s" | tee -a $(HANDOFF_LOGS)/times.txt
+# A session of its own: $(1) label, $(2) log, $(3) settings, $(4) corner.
+define handoff_session
+	SECONDS=0; CAL_DB=$(HANDOFF_ODB) CAL_CORNER=$(4) CAL_LIBS="$(call handoff_libs,$(4))" \
+	    CAL_SPEF=$(HANDOFF_DIR)/cal_engine_$(4).spef CAL_RCX_RULES=$(call handoff_rules,$(4)) \
+	    CAL_WORK=$(HANDOFF_LOGS) $(3) $(HANDOFF_OPENROAD) flow/scripts/handoff_timing.tcl \
+	    > $(HANDOFF_LOGS)/$(2).log 2>&1 || { echo "$(1): openroad failed, see $(HANDOFF_LOGS)/$(2).log"; exit 1; }; \
+	    echo "$(1): $${SECONDS} s" | tee -a $(HANDOFF_LOGS)/times.txt
 
 endef
 
+handoff_extract = $(call handoff_session,extract $(1),extract_$(1), \
+    CAL_STEP=extract CAL_CUT_RESISTANCE="$(HANDOFF_CUT_RESISTANCE)",$(1))
+handoff_view = $(call handoff_session,$(2) $(1),$(2)_$(1), \
+    CAL_STEP=view CAL_MODE=$(2) CAL_SDC=constraints/cal_engine_$(2).sdc \
+    CAL_VIEW=$(HANDOFF_DIR)/cal_engine_$(2)_$(1).lib,$(1))
+
 .PHONY: handoff
 
-handoff: $(HANDOFF_ODB) $(HANDOFF_GDS) views
+handoff: $(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_VIEWS)/.done
+	@[ -n "$(HANDOFF_CUT_RESISTANCE)" ] || { echo "no CAL_ECO_CUT_RESISTANCE in $(FLOW_CONFIG)"; exit 1; }
 	mkdir -p $(HANDOFF_LOGS)
-	rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_LOGS)/times.txt
+	rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_DIR)/compare.* $(HANDOFF_LOGS)/times.txt
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/cal_engine.gds
 	for mode in $(HANDOFF_MODES); do cp constraints/cal_engine_$$mode.sdc $(HANDOFF_DIR)/; done
-	CAL_DB=$(HANDOFF_ODB) CAL_LEF=$(HANDOFF_DIR)/cal_engine.lef CAL_VERILOG=$(HANDOFF_DIR)/cal_engine.v \
-	    $(HANDOFF_OPENROAD) flow/scripts/handoff_lef.tcl > $(HANDOFF_LOGS)/lef.log 2>&1
-	if [ -f $(HANDOFF_SPEF) ]; then \
-	    for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_SPEF) $(HANDOFF_DIR)/cal_engine_$$corner.spef; done; \
-	fi
+	SECONDS=0; CAL_DB=$(HANDOFF_ODB) CAL_LEF=$(HANDOFF_DIR)/cal_engine.lef CAL_VERILOG=$(HANDOFF_DIR)/cal_engine.v \
+	    $(HANDOFF_OPENROAD) flow/scripts/handoff_lef.tcl > $(HANDOFF_LOGS)/lef.log 2>&1 \
+	    || { echo "lef: openroad failed, see $(HANDOFF_LOGS)/lef.log"; exit 1; }; \
+	    echo "lef and netlist: $${SECONDS} s" | tee -a $(HANDOFF_LOGS)/times.txt
+	$(foreach c,$(HANDOFF_CORNERS),$(call handoff_extract,$(c)))
 	$(foreach c,$(HANDOFF_CORNERS),$(foreach m,$(HANDOFF_MODES),$(call handoff_view,$(c),$(m))))
 	@missing=0; for file in $(HANDOFF_FILES); do \
 	    [ -s $(HANDOFF_DIR)/$$file ] || { echo "missing or empty: $(HANDOFF_DIR)/$$file"; missing=1; }; \
 	done; \
 	[ $$missing = 0 ] && echo "hand-off views complete in $(HANDOFF_DIR)"
+	SECONDS=0; status=0; python3 scripts/compare_abstract.py --db $(HANDOFF_ODB) --dir $(HANDOFF_DIR) \
+	    --threads $(HANDOFF_THREADS) $(foreach c,$(HANDOFF_CORNERS),--libs $(c)="$(call handoff_libs,$(c))") \
+	    || status=$$?; echo "compare: $${SECONDS} s" | tee -a $(HANDOFF_LOGS)/times.txt; exit $$status

@@ -22,11 +22,13 @@ SRAM_LIBS = [KIT / "sky130_sram_macros/lib" / f"{name}_TT_1p8V_25C.lib"
 CORNERS = {
     "ss_100C_1v60": [KIT / "sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib", *SRAM_LIBS],
     "ff_n40C_1v95": [KIT / "sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib", *SRAM_LIBS],
+    "tt_025C_1v80": [KIT / "sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib", *SRAM_LIBS],
 }
 LEFS = [PLATFORM / "lef/sky130_fd_sc_hd.tlef", PLATFORM / "lef/sky130_fd_sc_hd_merged.lef"]
 
 # Insertion, skew and the gate window are judged at the slow corner in every
-# mode; the fast corner is reported. Clock slew is judged in every run.
+# mode; the typical and fast corners are reported. Clock slew is judged in
+# every run.
 JUDGED_CORNER = "ss_100C_1v60"
 TREES = {"core_clk": ("core_clk+axil_clk", 3.5, 0.6), "ddc_clk": ("ddc_clk", 3.0, 0.5)}
 GATE_WINDOW = (1.2, 1.6)
