@@ -217,6 +217,11 @@ handoff: $(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_VIEWS)/.done
 	    $(HANDOFF_OPENROAD) flow/scripts/handoff_lef.tcl > $(HANDOFF_LOGS)/lef.log 2>&1 \
 	    || { echo "lef: openroad failed, see $(HANDOFF_LOGS)/lef.log"; exit 1; }; \
 	    echo "lef and netlist: $${SECONDS} s" | tee -a $(HANDOFF_LOGS)/times.txt
+	python3 scripts/check_lef.py --lef $(HANDOFF_DIR)/cal_engine.lef --verilog $(HANDOFF_DIR)/cal_engine.v
+	python3 tests/cases/lef_cut.py $(HANDOFF_DIR)/cal_engine.lef $(HANDOFF_LOGS)/lef_cut.lef
+	status=0; python3 scripts/check_lef.py --lef $(HANDOFF_LOGS)/lef_cut.lef --verilog $(HANDOFF_DIR)/cal_engine.v \
+	    > $(HANDOFF_LOGS)/lef_cut.txt || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "check_lef.py fails on the cut LEF"; else echo "check_lef.py: exit $$status on the cut LEF, 1 expected"; exit 1; fi
 	$(foreach c,$(HANDOFF_CORNERS),$(call handoff_extract,$(c)))
 	$(foreach c,$(HANDOFF_CORNERS),$(foreach m,$(HANDOFF_MODES),$(call handoff_view,$(c),$(m))))
 	@missing=0; for file in $(HANDOFF_FILES); do \
