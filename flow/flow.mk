@@ -85,11 +85,12 @@ route: grt
 
 # Timing repair on the routed database writes the final stage's input in
 # place of the density fill, which only copies the database with fill off.
-# The stage reads parasitics that a session of its own extracts. On F05's
-# layout it routed clean and halved the slew misses, but left setup at
-# -1.944 ns (from -0.637), on a tone_ready input buffer that repair turned
-# into a delay cell (record E01), so it runs only with ECO = 1; without it
-# the final stage reads the route stage's database.
+# The stage reads parasitics that a session of its own extracts. On F06's
+# layout it took setup from -0.411 to -0.246 ns and kept hold, antennas and
+# routing clean, but its rerouted nets detoured and the slew and capacitance
+# misses stayed (201 and 18), and it took 2 h 24 min (record E02), so it
+# runs only with ECO = 1; without it the final stage reads the route
+# stage's database.
 ECO ?= 0
 
 eco: route

@@ -13,6 +13,7 @@ load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(CAL_FLOW_SDC)
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/eco_timing.txt w]
@@ -24,23 +25,36 @@ proc eco_note {text} {
     flush $report
 }
 
-# Parasitics of each corner, extracted in a session of its own
-# (flow/scripts/eco_extract.tcl)
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_$corner.spef
-}
-
-proc eco_slack {label} {
-    foreach corner $::env(CORNERS) {
-        eco_note [format "%-7s %-5s setup %8.3f ns  hold %8.3f ns" $label $corner \
+proc eco_slack {label corners} {
+    foreach corner $corners {
+        eco_note [format "%-8s %-5s setup %8.3f ns  hold %8.3f ns" $label $corner \
             [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
     }
-    eco_note [format "%-7s tns %10.3f ns, slew misses %d, capacitance misses %d" $label \
+    eco_note [format "%-8s tns %10.3f ns, slew misses %d, capacitance misses %d" $label \
         [sta::total_negative_slack -max] [sta::max_slew_violation_count] \
         [sta::max_capacitance_violation_count]]
 }
 
-eco_slack before
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# Each corner's parasitics come from a session of their own
+# (flow/scripts/eco_extract.tcl).
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_$corner.spef
+}
+
+# Repair estimates every net that it changes from placement and keeps the
+# extracted parasitics of the others. Without a source it times changed nets
+# on the kit's wire load table, a few fF at any length, and on run F05's
+# layout it then left a buf_6 driving about 940 um of the tone_ready net
+# (record E01).
+est::set_parasitics_src placement
+
+eco_slack before $::env(CORNERS)
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 \
+    > $::env(REPORTS_DIR)/eco_setup_before.rpt
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -67,14 +81,30 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
-global_route -start_incremental
 
+# The repair runs without the incremental global router. Started on the
+# routed database, it reads its routes from the guides and stopped the setup
+# repair after its first few sizes (GRT-0703). repair_timing also switches a
+# design that still reads as routed to that router, so it is told otherwise.
+rename ::design_is_routed ::cal_design_is_routed
+proc ::design_is_routed {args} { return 0 }
+
+# Setup repair and the setup guard of hold repair keep 0.10 ns, which
+# the routes of the changed nets may take back from the placement estimate.
 source $::env(CAL_FLOW_SCRIPTS)/sync_nets.tcl
 cal_keep_sync_nets 1
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
+repair_design -slew_margin $::env(CAL_GRT_SLEW_MARGIN) -cap_margin $::env(CAL_GRT_CAP_MARGIN) \
+    -match_cell_footprint -verbose
+repair_timing -setup -setup_margin 0.10 -repair_tns $::env(TNS_END_PERCENT) \
+    -match_cell_footprint -verbose
+repair_timing -hold -setup_margin 0.10 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -match_cell_footprint -verbose
 cal_keep_sync_nets 0
+
+rename ::design_is_routed {}
+rename ::cal_design_is_routed ::design_is_routed
+
+eco_slack repaired $::env(CORNERS)
 
 # Unchanged cells are locked while the new and resized ones are legalized.
 set locked {}
@@ -90,6 +120,7 @@ foreach inst [$block getInsts] {
         lappend changed_insts $inst
     }
 }
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
@@ -119,12 +150,22 @@ foreach net [$block getNets] {
 }
 eco_note "repair: [llength $changed_insts] new or resized cells, $rerouted nets routed again"
 
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
 # ------------------------------------------------------------------------------
 # Routing, antennas and fill
 # ------------------------------------------------------------------------------
+
+# A global route with the route stage's layers and adjustments gives the
+# nets without wires their guides. It counts no demand from the routed nets,
+# so the detailed router detours some of them: on run F06's layout the
+# capacitance of net4966 grew from 202 to 556 fF (record E02).
+set_global_routing_layer_adjustment met1 $::env(CAL_GRT_ADJUST_MET1)
+set_global_routing_layer_adjustment met2 $::env(CAL_GRT_ADJUST_MET2)
+set_global_routing_layer_adjustment met3 $::env(CAL_GRT_ADJUST_MET3)
+set_global_routing_layer_adjustment met4 $::env(CAL_GRT_ADJUST_MET4)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # Rerouted long nets can break an antenna rule again, so repair and
 # routing alternate up to three times. A global route that ends with
@@ -153,18 +194,23 @@ if {![design_is_routed]} { error "eco_timing: the design has unrouted nets" }
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
-# Slack after repair at the slow corner, from an extraction made once the
-# database is written
+# ------------------------------------------------------------------------------
+# Slack after repair
+# ------------------------------------------------------------------------------
+
+# Both corners are extracted again once the database is written. Extraction
+# ahead of the detailed route stopped it on run F05 (DRT-1010).
 set tech [ord::get_db_tech]
 foreach {layer ohms} $::env(CAL_ECO_CUT_RESISTANCE) {
     [$tech findLayer $layer] setResistance $ohms
 }
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [dict get $::env(CAL_ECO_RCX_RULES) slow]
-write_spef $::env(RESULTS_DIR)/6_0_eco_after.spef
-read_spef -corner slow $::env(RESULTS_DIR)/6_0_eco_after.spef
-eco_note [format "after   slow  setup %8.3f ns  hold %8.3f ns" \
-    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow]]
-eco_note [format "after   slew misses %d, capacitance misses %d" \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+foreach {corner rules} $::env(CAL_ECO_RCX_RULES) {
+    extract_parasitics -ext_model_file $rules
+    write_spef $::env(RESULTS_DIR)/6_0_eco_after_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_after_$corner.spef
+}
+eco_slack after $::env(CORNERS)
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 \
+    > $::env(REPORTS_DIR)/eco_setup_after.rpt
 close $report
