@@ -29,13 +29,13 @@ The outline is given below in die coordinates, with the origin at the
 south-west corner.
 
 ==================================  ==========================================
-Item                                Value (run F06)
+Item                                Value (run F07)
 ==================================  ==========================================
-Die bounding box                    2,170.28 x 1,675.52 um (3.636 mm2)
-Core bounding box                   2,150.04 x 1,653.76 um, from (10.12, 10.88)
+Die bounding box                    2,180.86 x 1,683.68 um (3.672 mm2)
+Core bounding box                   2,160.62 x 1,661.92 um, from (10.12, 10.88)
 Notch                               north-east corner of the box, from
-                                    x = 1,310.54 um and y = 848.64 um to the
-                                    box corner (859.74 x 826.88 um)
+                                    x = 1,316.98 um and y = 854.08 um to the
+                                    box corner (863.88 x 829.60 um)
 Signal routing inside the block     met1 to met4
 Supply straps                       met4 and met5
 ==================================  ==========================================
@@ -43,8 +43,8 @@ Supply straps                       met4 and met5
 The notch lies outside the die, so it holds no shape of the block on any
 layer and the equalizer bank can take it whole. Over the L the abstract
 blocks every layer from the wells to met5, apart from the pins, in two
-rectangles that together cover the L (south band 2,170.28 x 848.64 um and
-west leg 1,310.54 x 826.88 um). The chip therefore routes no signal over
+rectangles that together cover the L (south band 2,180.86 x 854.08 um and
+west leg 1,316.98 x 829.60 um). The chip therefore routes no signal over
 the block, joins only the block's met5 supply pins from above, and reaches
 every signal pin from outside the die edge.
 
@@ -52,27 +52,27 @@ every signal pin from outside the die edge.
 ---------------
 
 Every signal pin is 1 um deep at the die edge. The table gives the layer
-and the position of each group in run F06.
+and the position of each group in run F07.
 
 ===================  ===========  =====  ==============================================
 Group                Edge         Layer  Position
 ===================  ===========  =====  ==============================================
 Sample stream        west         met3   beside the logic band, from y = 493 um up
-Tone link            north        met2   west leg, from x = 1,260.6 um westward, 4 um
+Tone link            north        met2   west leg, from x = 1,267.1 um westward, 4 um
                                          apart
 Tap link handshake   notch west   met3   tap_valid, tap_ready and tap_addr from 10 um
 and address                              above the notch corner, 4 um apart
-Tap link data        notch south  met2   tap_data[0] at x = 1,320.4 um to tap_data[63]
-                                         at x = 1,552.2 um
+Tap link data        notch south  met2   tap_data[0] at x = 1,326.9 um to tap_data[63]
+                                         at x = 1,558.7 um
 core_clk, core and   south        met2   in the street between xfer1 and the solver
-bus resets, test                         store, core_clk first at x = 1,446.9 um
-pins, register bus
-ddc_clk, ddc_rst_n,  south        met2   south-west corner, ddc_clk at x = 14.9 um
-chains 4 to 6
+bus resets, test                         store, core_clk first at x = 1,446.9 um and
+pins, bus clock                          axil_phase at x = 1,467.6 um
+phase, register bus
+ddc_clk              south        met2   below the channel between xfer0 and xfer1,
+                                         x = 738.5 um
+ddc_rst_n, chains 4  south        met2   south-west corner, from x = 15.0 um
+to 6
 ===================  ===========  =====  ==============================================
-
-The flow of the current commit places axil_phase in the street with the
-register bus (flow/scripts/pins.tcl).
 
 2. Power
 ========

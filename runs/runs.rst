@@ -93,6 +93,9 @@ G06    memory input buffers, repair margins   diodes 6,706 to 2,629 with a 600 u
 E01    ECO stage with parasitics from a       no DRT-1010; 443 nets rerouted to 0     E01_eco_parasitics.rst
        session of its own, on F05's route     violations; antenna round needs the
                                               guides handed on unmarked
+E02    ECO stage on F06's route database,     setup -0.411 to -0.246 ns, hold kept;   E02_eco_on_f06.rst
+       changed nets from placement, 0.10 ns   slew and capacitance misses 211 and 15
+       setup margin in hold repair            to 201 and 18 (detoured reroutes)
 C05    inverter-pair trunks, gate copies on   tree stage of F07: core_clk 2.82 to     C05_inverter_trunks.rst
        the trunk, nets split to 0.18 ns;      3.40 ns, ddc_clk 2.71 to 3.30 ns,
        seven trials and two tree stages       gates 1.216 to 1.600 ns, slew 0.208 ns
