@@ -136,8 +136,11 @@ SRAM views                  The SRAMs have a typical view only. The slow and fas
 Abstract                    The LEF has no antenna figures on its pins. Sign-off checks a
                             macro's LEF against its layout only at the level above, so the
                             block's own abstract is not checked by sign-off in this project.
-IR-drop share               The specification does not divide the 2% limit between the block
-                            and the chip. Sign-off holds the block's own drop to the whole 2%.
+IR-drop share               The block takes 0.5% of the supply of the 2% limit and leaves 1.5%
+                            to the chip (integration notes, section 2.2). The locked limit
+                            cannot be tightened in the sign-off configuration, so sign-off
+                            holds the block's own drop to the whole 2%, and the share is read
+                            from the same figure.
 ==========================  ======================================================================
 
 5. Rebuilding the set
