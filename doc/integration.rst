@@ -17,10 +17,13 @@ edge, the tone link leaves on the north edge of the west leg toward the
 front-end controller, and the register bus, the bus clock phase, both clock
 pins, the resets and the test pins are on the south edge.
 
-The figures of this document come from the layout of run F06 unless a row
-names another run. F06 took the floorplan and placement of run F04, and its
-RTL is that of commit 10dfaea, which has no axil_phase pin yet. The LEF
-abstract of the delivered run is the reference for the chip.
+The outline and pins in sections 1.1 and 1.2 are those of run F07, the
+first layout with the axil_phase pin. The other figures of this document
+come from the layout of run F06 unless a row names another run. F06 took
+the floorplan and placement of run F04, and its RTL is that of commit
+10dfaea, which has no axil_phase pin. The sign-off and clock figures of
+F07 are in its run record. The LEF abstract of the delivered run is the
+reference for the chip.
 
 1.1 Outline and keep-out
 ------------------------

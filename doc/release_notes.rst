@@ -62,31 +62,31 @@ they name, and in section 3 below for the final run.
 ===========================
 
 The table lists the figures that the release is judged by, with their
-targets. The last column is filled in from the final run of
-``make signoff``. The column of run F06 gives the figures of the trial
-hand-off on that layout, for comparison only.
+targets. The last column gives the figures of run F07, the final run, and
+the column of run F06 those of the trial hand-off on that layout, for
+comparison only.
 
 ============================================  ===================  ========================  =====================
-Figure                                        Target               Run F06 (trial)           Final run
+Figure                                        Target               Run F06 (trial)           Run F07 (final)
 ============================================  ===================  ========================  =====================
-Sign-off verdict                              SIGNOFF PASS         SIGNOFF FAIL              from the final run
-Setup, worst of both modes and corners        0 ns or better       -0.411 ns (func, ss)      from the final run
-Hold, worst of both modes and corners         0 ns or better       +0.017 ns (shift, ff)     from the final run
-core_clk and axil_clk insertion at ss         3.5 ns or less       4.197 ns                  from the final run
-core_clk and axil_clk skew at ss              0.6 ns or less       0.656 ns                  from the final run
-ddc_clk insertion at ss                       3.0 ns or less       3.245 ns                  from the final run
-ddc_clk skew at ss                            0.5 ns or less       0.281 ns                  from the final run
-Clock arrival at the regional gates at ss     1.2 to 1.6 ns        1.241 to 1.842 ns         from the final run
-Clock-path slew at ss                         0.220 ns or less     0.803 ns, 242 pins over   from the final run
-Flops behind a regional gate                  85% or more          90.6%                     from the final run
-Utilization of the L                          45%                  45.5%                     from the final run
-Static IR drop, worst rail                    2%                   0.041%                    from the final run
-Power at the workload, tt_025C_1v80           none                 81.05 mW                  from the final run
-DRC markers, LVS                              none, clean          none, clean               from the final run
-Largest difference of a timing model from     0.050 ns             0.005 ns                  from the final run
+Sign-off verdict                              SIGNOFF PASS         SIGNOFF FAIL              SIGNOFF OPEN      
+Setup, worst of both modes and corners        0 ns or better       -0.411 ns (func, ss)      -0.367 ns (func, ss)
+Hold, worst of both modes and corners         0 ns or better       +0.017 ns (shift, ff)     +0.072 ns (func, ff)
+core_clk and axil_clk insertion at ss         3.5 ns or less       4.197 ns                  3.579 ns          
+core_clk and axil_clk skew at ss              0.6 ns or less       0.656 ns                  0.540 ns          
+ddc_clk insertion at ss                       3.0 ns or less       3.245 ns                  3.831 ns          
+ddc_clk skew at ss                            0.5 ns or less       0.281 ns                  0.748 ns          
+Clock arrival at the regional gates at ss     1.2 to 1.6 ns        1.241 to 1.842 ns         1.249 to 1.632 ns 
+Clock-path slew at ss                         0.220 ns or less     0.803 ns, 242 pins over   0.379 ns, 42 pins over
+Flops behind a regional gate                  85% or more          90.6%                     90.6%             
+Utilization of the L                          45%                  45.5%                     45.4%             
+Static IR drop, worst rail                    2%                   0.041%                    0.041%            
+Power at the workload, tt_025C_1v80           none                 81.05 mW                  82.32 mW          
+DRC markers, LVS                              none, clean          none, clean               none, clean       
+Largest difference of a timing model from     0.050 ns             0.005 ns                  0.005 ns          
 the block's own port timing
-Port paths not compared                       none                 30                        from the final run
-Time of ``make handoff`` at 4 threads         none                 9 min 35 s                from the final run
+Port paths not compared                       none                 30                        24                
+Time of ``make handoff`` at 4 threads         none                 9 min 35 s                12 min at 2 threads
 ============================================  ===================  ========================  =====================
 
 The clock figures of run F06 use the SPEF that ``make handoff`` extracts
@@ -103,23 +103,23 @@ names.
 ==========================  ======================================================================
 Item                        Limitation
 ==========================  ======================================================================
-Setup                       -0.411 ns at ss in func on 9 endpoints in the solver's
-                            multiply-accumulate (run F06).
-Slew and capacitance        211 pins over the slew limit and 15 over capacitance at ss (run F06),
-                            without the repair of the timing ECO stage.
-Clock trees                 Insertion, skew and the gate window miss at ss, and the trunks and
-                            routes break the 0.220 ns clock-path slew limit (section 3), because
-                            they were laid for the former 1.0 ns limit.
-Timing ECO stage            Off by default. On the layout of run F05 its hold repair turned the
-                            tone_ready input buffer into a delay cell and left setup at
-                            -1.944 ns.
-Utilization                 45.5% of the L against the floorplan check's band of 38 to 45%
-                            (run F06).
-Lanes region density        18 of the 52 bins of the lanes region over 65% at placement,
-                            73% at most (runs F04 to F06).
-Bus clock phase input       The RTL with axil_phase has not been through the flow in run F06, so
-                            the layout timing of the pin and of the lock is unchecked until the
-                            final run.
+Setup                       -0.367 ns at ss in func on 4 endpoints, the half-cycle read of
+                            xfer3's port 1 into registers placed about 1.5 mm from the macro
+                            (run F07).
+Slew and capacitance        30 pins over the slew limit and 4 over capacitance at ss on a few
+                            long nets (run F07), without the repair of the timing ECO stage.
+Clock trees                 core_clk insertion 3.58 ns against 3.5 ns, ddc_clk 3.83 ns and
+                            0.748 ns of skew against 3.0 and 0.5 ns, two gates' copies up to
+                            1.632 ns against 1.6 ns, and 42 clock pins over the 0.220 ns
+                            clock-path limit at ss (run F07, section 3).
+Timing ECO stage            Off by default. On the layout of run F06 it took setup from
+                            -0.411 to -0.246 ns, but its reroutes detoured and the slew and
+                            capacitance misses stayed (record E02).
+Utilization                 45.4% of the L against 45% (run F07).
+Lanes region density        14 of the 123 bins of the lanes region over 65% at placement,
+                            77.4% at most (run F07).
+Bus clock phase input       The axil_clk phase lengths at a joint reset and at a test_mode
+                            change are not visible at the ports and stay unchecked.
 Mutant survivors            8 survivors of the mutant draw, both bars met, each with its reason
                             in the Calibration Engine Verification document (section 9).
 Register bus in the func    The func timing models have no arcs on the register bus ports,

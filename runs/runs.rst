@@ -28,7 +28,10 @@ its routed layout, its hold figure is the worst of both modes at ff, its
 overflow is the first global route's (one gcell by one track was left
 after repair), and its cell count leaves out 7,626 antenna diodes. F06's
 figures are sign-off's on its routed layout in the same way, and its cell
-count leaves out 4,989 antenna diodes.
+count leaves out 4,989 antenna diodes. F07's figures are sign-off's on its
+routed layout, its overflow is the first global route's, which the
+detailed router cleared, and its cell count leaves out 4,748 antenna
+diodes.
 
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 Run    Stage reached               WNS ns       TNS ns      Hold ns     Overflow  DRC count   Cells  Area um2     Record
@@ -44,6 +47,7 @@ F03    final, detailed route cut   -2.240       -27.07      -0.681      76      
 F04    final, detailed route cut   -0.668       -7.89       -0.018      0         1,224       60287  517,651      F04_fourth_full_pass.rst
 F05    final, full route           -0.637       -11.68      +0.042      78        0           60469  524,384      F05_fifth_full_pass.rst
 F06    final, full route           -0.411       -0.91       +0.017      0         0           60990  516,057      F06_sixth_full_pass.rst
+F07    final, full route           -0.367       -0.59       +0.072      32        0           61067  528,227      F07_seventh_full_pass.rst
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 
 The function runs and the studies are recorded beside them.
