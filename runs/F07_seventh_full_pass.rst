@@ -98,8 +98,9 @@ Hold is met in both modes at every corner, and routing, antennas, clocks
 equivalence, bench, gate-level simulation, mutants, coverage, power
 (82.32 mW at tt), IR drop (0.041%), DRC (no marker) and LVS pass. The
 verdict is SIGNOFF OPEN: 27 groups pass, and slack and electrical miss
-under their pending rows. The release run fails electrical and slack, which release bars do not
-allow to stand open, and passes every other group that it reached.
+under their pending rows. The release run gives SIGNOFF FAIL: 28 groups pass (the record group
+among them), and it refuses slack and electrical, which release bars do
+not allow to stand open.
 
 5. Own checks and hand-off
 ==========================

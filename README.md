@@ -47,8 +47,9 @@ on 9). Slew and capacitance misses fell to 30 and 4 (F06: 211 and 15), on a
 handful of long nets. Hold is met in both modes at every corner
 (+0.072 ns), and routing, antennas, DRC (no marker), LVS, clocks, crossings,
 equivalence, gate-level simulation, power and IR drop pass. The release run
-(`--release`, record F07) fails those two groups, electrical
-and slack, which release bars do not allow to stand open.
+(`--release`, record F07) gives SIGNOFF FAIL: 28 groups pass, and it
+refuses slack and electrical, which release bars do not allow to stand
+open.
 
 The own checks on F07's final layout: gated flops 90.6%, the four-state
 reset simulation and the scan shift through all 8 chains pass, and each
