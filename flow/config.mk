@@ -121,8 +121,11 @@ export IO_PLACER_V         = met2
 # ------------------------------------------------------------------------------
 
 # Memories whose read data registers go beside their dout pins after global
-# placement (flow/scripts/post_global_place.tcl, study P07); none in run F05.
-export CAL_READ_REGISTER_MACROS =
+# placement (flow/scripts/post_global_place.tcl, study P07). xfer3 is the
+# west leg's upper table, whose read face looks north away from the band;
+# its registers stood about 1.5 mm away in runs F05 to F07 and missed setup.
+# With all seven memories (study P07) global route overflowed.
+export CAL_READ_REGISTER_MACROS = u_xfer3.u_macro
 
 # Chains by clock domain; scan_in and scan_out bits are taken in this order.
 export CAL_SCAN_CHAINS     = core_clk 4 ddc_clk 3 axil_clk 1
@@ -188,8 +191,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_detail_route.tcl
+# A ratio margin of 30 gave 4,654 diodes in run F07, and 3,727 of them on
+# 638 nets met the rules without them on the detailed routes (run E03b),
+# so the margin is cut to 10%.
 export CAL_GRT_ANTENNA_ITERATIONS = 5
-export CAL_GRT_ANTENNA_MARGIN = 30
+export CAL_GRT_ANTENNA_MARGIN = 10
 
 # Repair works at both corners and leaves this much hold slack.
 export HOLD_SLACK_MARGIN   = 0.10
@@ -272,8 +278,10 @@ export CAL_GATE_REACH      = 300
 export CAL_GATE_COPY_FLOPS = table 300 gram 300 solver 300 coef 300 lanes 300
 # Gate copies that one trunk piece may carry, and the margin (ns) below the
 # window's late end that a piece's driver must meet for a copy to hang on it
+# and that the pads keep. With 0.03 the routed copies of run F07 reached
+# 1.632 ns, 0.03 ns later than at the tree stage.
 export CAL_PIECE_COPIES    = 5
-export CAL_COPY_MARGIN     = 0.03
+export CAL_COPY_MARGIN     = 0.06
 export CAL_LEAF_SINKS      = 20
 export CAL_LEAF_DIRECT     = 20
 export CAL_LEAF_EXTENT     = 800

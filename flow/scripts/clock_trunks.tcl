@@ -983,6 +983,13 @@ foreach inst [$clock_trunks::block getInsts] {
         {expr {$value / double($clock_trunks::dbu)}}]
 }
 
+# The notch lies outside the core, so routes and free points keep out of it
+# as they keep out of a macro. On run F08's placement a gate copy on the
+# east line reached its spot by a route north into the notch, and
+# legalization pulled that route's first repeater 300 um back, so that the
+# copy's driver drove 654 um of wire.
+lappend clock_trunks::macros [list $core_nx $core_ny [expr {$core_x1 + 1}] [expr {$core_y1 + 1}]]
+
 set block      $clock_trunks::block
 set dbu        $clock_trunks::dbu
 set trunk_cell $clock_trunks::trunk_master
@@ -1091,6 +1098,21 @@ clock_trunks::lay_line ddc_clk clock_ddc_west \
 set ddc_east_net [clock_trunks::buffer $trunk_cell clock_ddc_east $ddc_pin_x $ddc_band_y $ddc_junction]
 clock_trunks::lay_line ddc_clk clock_ddc_east \
     [list [list $ddc_pin_x $ddc_band_y] [list [expr {$street_x0 - 20}] $ddc_band_y]] $ddc_east_net
+
+# The south line runs from its own buffer on the port east along the south
+# edge channel, a little north of the core_clk south line, to the
+# easternmost ungated ddc_clk sink. In run F07 the NCO's registers stood
+# near the street's south end, and their tap hung on the band line's east
+# end by a 710 um route, so its leaves were the latest of the tree (3.12 ns
+# at placement, 3.83 ns routed) and every other ddc_clk leaf was padded to
+# them.
+set ddc_south_y [expr {$south_y + 12}]
+set ddc_south_x [tcl::mathfunc::max {*}[lmap sink [dict get $plain ddc_clk] {lindex $sink 1}]]
+if {$ddc_south_x > $ddc_pin_x + $clock_trunks::spacing / 2.0} {
+    set ddc_south_net [clock_trunks::buffer $trunk_cell clock_ddc_south [expr {$ddc_pin_x + 10}] $root_y $ddc_port]
+    clock_trunks::lay_line ddc_clk clock_ddc_south \
+        [list [list [expr {$ddc_pin_x + 10}] $ddc_south_y] [list $ddc_south_x $ddc_south_y]] $ddc_south_net
+}
 
 set taps {}
 set tap_nets {}
@@ -1252,9 +1274,12 @@ dict for {port members} $gates {
             set name [string map {u_gate_ "" .u_cell ""} [$cell getName]]
             set pin [$cell findITerm CLK]
             $pin connect $feed
+            # The pads keep the copy margin below the window's late end too,
+            # because the routed tree of run F07 read the latest copies
+            # 0.03 ns later than the placement estimate.
             lappend taps [dict create name $name tree $port x $x y $y pin [clock_trunks::pin_name $pin] pads {} \
                 measure [list [$cell getName]/CLK] target [dict get $::env(CAL_GATE_ARRIVAL) $region] \
-                window $::env(CAL_GATE_WINDOW)]
+                window [list [lindex $::env(CAL_GATE_WINDOW) 0] $latest]]
         }
     }
 }
