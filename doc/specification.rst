@@ -895,7 +895,14 @@ up the west edge channel to the top of the band, past the transfer tables'
 west faces, and the south-east branch runs along the south edge channel
 below the solver store and up the east edge channel. The ddc_clk trunk
 runs north up its channel to the band, where two buffers start lines west
-and east along the band, 20 um north of the core_clk band line.
+and east along the band, 20 um north of the core_clk band line. A second
+buffer on the ddc_clk port starts the south line, which runs east along
+the south edge channel, 12 um north of the core_clk south line, to the
+easternmost ungated ddc_clk sink. Placement puts the NCO's registers near
+the street's south end. Reached by a route from the band line's east end,
+their leaves came at 2.55 ns with placement parasitics and set the time to
+which every other ddc_clk leaf was padded (run F07), and the south line
+reaches them at about 1.0 ns.
 
 Trunk and route repeaters are pairs of a clkinv_8 and a clkinv_16. A pair
 drives 550 um of met3 and the next pair (about 140 fF) at about 0.30 ns and
@@ -904,21 +911,23 @@ first repeater of a line stands 350 um from the clkbuf_16 that starts it
 and the others 550 um apart. The inverters drive only trunk and route
 pieces, never a register clock pin.
 
-Each regional gate is split into copies of about 300 flops, whose spots
-are the centroids of their sinks within a reach of 300 um. A copy stands on the trunk at the point nearest its spot
-whose piece the clock reaches by 1.57 ns, with at most five copies on one
-piece, and a buffer beside it drives a route to the spot. A route whose
-path off the trunk would cross a memory follows the trunk round it. A
-memory clock pin farther than 400 um from its copy's spot gets a copy of
-its own on the trunk. Below each spot, planned levels cut the sinks into
-leaves of at most 20 flops within 150 um (half perimeter), with middle
-buffers for up to four leaves, and each leaf drives its flops itself, so
-the tree builder gets no net. Every net below the trunk is split until each load
-pin's slew is at most 0.18 ns at ss with placement parasitics, 40 ps below
-the clock-path limit. The copies and the test clock mux's inputs are
-padded into the gate window, and after the tree stage every leaf is padded
-toward the latest leaf of its tree. The trunks, copies, levels
-and pads are placed by clock_trunks.tcl.
+Each regional gate is split into copies of about 300 flops, whose spots are
+the centroids of their sinks within a reach of 300 um. A copy stands on the
+trunk at the point nearest its spot whose piece the clock reaches by 1.54
+ns, the window's end less a margin of 0.06 ns for the routed wires, with at
+most five copies on one piece, and a buffer beside it drives a route to the
+spot. A route whose path off the trunk would cross a memory or the notch
+follows the trunk round it. A memory clock pin farther than 400 um from its
+copy's spot gets a copy of its own on the trunk. Below each spot, planned
+levels cut the sinks into leaves of at most 20 flops within 150 um (half
+perimeter), with middle buffers for up to four leaves, and each leaf drives
+its flops itself, so the tree builder gets no net. Every net below the
+trunk is split until each load pin's slew is at most 0.18 ns at ss with
+placement parasitics, 40 ps below the clock-path limit. The copies are
+padded into 1.33 to 1.54 ns and the test clock mux's core_clk input to the
+divided clock, and after the tree stage every leaf is padded toward the
+latest leaf of its tree. The trunks, copies, levels and pads are placed by
+clock_trunks.tcl.
 
 The latency budget below splits the insertion limits into the parts of a
 path at ss_100C_1v60 (placement parasitics).

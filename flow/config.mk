@@ -282,6 +282,8 @@ export CAL_GATE_COPY_FLOPS = table 300 gram 300 solver 300 coef 300 lanes 300
 # 1.632 ns, 0.03 ns later than at the tree stage.
 export CAL_PIECE_COPIES    = 5
 export CAL_COPY_MARGIN     = 0.06
+# Route length (um) that a copy must save to hang on a full piece
+export CAL_PIECE_SAVING    = 500
 export CAL_LEAF_SINKS      = 20
 export CAL_LEAF_DIRECT     = 20
 export CAL_LEAF_EXTENT     = 800
@@ -315,8 +317,11 @@ export CAL_LEAF_ARRIVAL    = core_clk 2.15 ddc_clk 1.90
 export CAL_SRAM_LEAD       = 0.30
 # After the tree builder every leaf is padded toward the latest leaf of its
 # tree less this (ns). A pad takes about 0.2 ns, so a padded leaf can pass
-# the latest by about 0.1 ns; run F07's trees were balanced with none.
-export CAL_BALANCE_SLACK   = 0
+# the latest by about 0.1 ns. Run F07's trees were balanced with none. In
+# run F08 the gated sinks beside xfer3's north face came 0.4 ns after the
+# rest of core_clk, and padding every leaf to them put 500 leaves on pads,
+# so a third of the skew limit is left to the leaves.
+export CAL_BALANCE_SLACK   = 0.2
 
 export CTS_BUF_LIST        = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE    = 20

@@ -188,31 +188,43 @@ proc clock_trunks::early_point {tree x y time} {
     foreach segment [dict get $segments $tree] {
         lassign $segment x0 y0 x1 y1 net
         if {[dict get $piece_arrivals $tree [$net getName]] > $time} continue
-        if {[dict exists $piece_copies [$net getName]] &&
-            [dict get $piece_copies [$net getName]] >= $::env(CAL_PIECE_COPIES)} continue
+        set full [expr {[dict exists $piece_copies [$net getName]] &&
+                        [dict get $piece_copies [$net getName]] >= $::env(CAL_PIECE_COPIES)}]
         set px [expr {min(max($x, min($x0, $x1)), max($x0, $x1))}]
         set py [expr {min(max($y, min($y0, $y1)), max($y0, $y1))}]
         set direction [expr {$x0 == $x1 ? "vertical" : "horizontal"}]
-        lappend candidates [list $px $py $net [expr {abs($px - $x) + abs($py - $y)}] $direction]
+        lappend candidates [list $px $py $net [expr {abs($px - $x) + abs($py - $y)}] $direction $full]
     }
-    if {![llength $candidates]} { error "clock_trunks: no free trunk point of $tree reached by $time ns" }
+    if {![llength $candidates]} { error "clock_trunks: no trunk point of $tree reached by $time ns" }
 
     # A point whose way off the trunk crosses a macro costs the route along
     # the trunk that lay_private lays, so candidates are taken nearest first
-    # until the direct distance alone exceeds the best cost.
-    set best {}
+    # until the direct distance alone exceeds the best cost. The best point
+    # on a free piece is taken unless a full piece saves more than
+    # CAL_PIECE_SAVING um of route: on run F08's placement the read
+    # registers beside xfer3's north face found the band pieces full and
+    # hung on the stem, 1 mm farther round.
     lassign [nearest $tree $x $y] nx ny
-    foreach candidate [lsort -real -index 3 $candidates] {
-        lassign $candidate px py net distance direction
-        if {[llength $best] && $distance >= [lindex $best 3]} break
-        set corner [expr {$direction eq "horizontal" ? [list $px $y] : [list $x $py]}]
-        if {[crosses_macro [list [list $px $py] $corner [list $x $y]]]} {
-            set distance [expr {[length [trunk_path $tree [list $px $py] [list $nx $ny]]] + abs($nx - $x) + abs($ny - $y)}]
+    set bests [dict create free {} any {}]
+    foreach pass {free any} {
+        set best {}
+        foreach candidate [lsort -real -index 3 $candidates] {
+            lassign $candidate px py net distance direction full
+            if {$pass eq "free" && $full} continue
+            if {[llength $best] && $distance >= [lindex $best 3]} break
+            set corner [expr {$direction eq "horizontal" ? [list $px $y] : [list $x $py]}]
+            if {[crosses_macro [list [list $px $py] $corner [list $x $y]]]} {
+                set distance [expr {[length [trunk_path $tree [list $px $py] [list $nx $ny]]] + abs($nx - $x) + abs($ny - $y)}]
+            }
+            if {![llength $best] || $distance < [lindex $best 3]} {
+                set best [list $px $py $net $distance $direction]
+            }
         }
-        if {![llength $best] || $distance < [lindex $best 3]} {
-            set best [list $px $py $net $distance $direction]
-        }
+        dict set bests $pass $best
     }
+    set best [dict get $bests free]
+    set any [dict get $bests any]
+    if {![llength $best] || [lindex $best 3] - [lindex $any 3] > $::env(CAL_PIECE_SAVING)} { set best $any }
     # Copies on one piece stand 15 um apart along it, so that legalization
     # does not have to pull a stack of copies and pads apart.
     lassign $best px py net distance direction
