@@ -1194,6 +1194,26 @@ dict for {port members} $gates {
             }
         }
 
+        # Groups that fit one copy together are merged, because the cuts
+        # leave small groups at a region's edges. On run F08's placement the
+        # 32 read registers beside xfer3's north face took three copies, of
+        # 2, 9 and 20 flops, and the trunk pieces near them were full.
+        set merged 1
+        while {$merged} {
+            set merged 0
+            for {set i 0} {$i < [llength $groups] && !$merged} {incr i} {
+                for {set j [expr {$i + 1}]} {$j < [llength $groups] && !$merged} {incr j} {
+                    set union [concat [lindex $groups $i] [lindex $groups $j]]
+                    if {[llength $union] > [dict get $::env(CAL_GATE_COPY_FLOPS) $region]} continue
+                    set spot [clock_trunks::spot $union $::env(CAL_GATE_REACH)]
+                    if {[clock_trunks::farthest $union {*}$spot] > $::env(CAL_GATE_REACH)} continue
+                    set groups [lreplace [lreplace $groups $j $j] $i $i $union]
+                    set spots [lreplace [lreplace $spots $j $j] $i $i $spot]
+                    set merged 1
+                }
+            }
+        }
+
         # A memory clock pin near a copy's spot joins that copy. One farther
         # away gets a copy of its own at the trunk point nearest to it among
         # those that the clock reaches by the gate's target time, because a
@@ -1215,7 +1235,12 @@ dict for {port members} $gates {
                     set best_distance $distance
                 }
             }
-            if {$best >= 0 && $best_distance <= $::env(CAL_SRAM_REACH)} {
+            # A memory nearer the trunk than the spot keeps a copy of its own,
+            # because the copy's route would pass it and come back. On run
+            # F08's placement xfer3's clk1 joined the copy of the read
+            # registers 290 um west of it and came 0.6 ns after them.
+            set trunk_distance [lindex [clock_trunks::nearest $port $px $py] 3]
+            if {$best >= 0 && $best_distance <= min($::env(CAL_SRAM_REACH), $trunk_distance)} {
                 lset places $best 0 [concat [lindex $places $best 0] [list $memory]]
             } else {
                 lappend places [list [list $memory] {*}[clock_trunks::early_point $port $px $py $latest]]
