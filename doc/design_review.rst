@@ -149,12 +149,12 @@ the fix and the test or run that covers it.
      - The asynchronous clear of the divider truncates a high phase of axil_clk when the second reset is asserted, and a release inside the divider's recovery window can give a runt.
      - minor
      - The divider is cleared at core_clk edges from two-flop synchronizers of core_rst_n and axil_rst_n of its own, so the clear starts and ends at an edge, and the release no longer needs to be synchronous to core_clk (specification, section 7.1).
-     - Bench run phase_reset, passing: a joint reset asserted and released at 12 offsets within a core_clk period in each half of the bus clock, and with one pin released after the other, with the first request accepted 24 to 26 edges after the earlier release. The length of the axil_clk phases is not visible at the ports and is not checked. Crossings check on the next layout, which lists the two synchronizers (open).
+     - Bench run phase_reset, passing: a joint reset asserted and released at 12 offsets within a core_clk period in each half of the bus clock, and with one pin released after the other, with the first request accepted 24 to 26 edges after the earlier release. The own phase check (tests/axil_phase/run_axil_phase.py, make axil-phase) reads every axil_clk edge inside the design in six bench runs, 51 joint resets among them: no phase under 12 ns, every edge on a rising edge of core_clk, and it fails on a divider patched to invert at the falling edge. Crossings check on the next layout, which lists the two synchronizers (open).
    * - P4
      - test_mode switches a plain mux, so a change in mid-phase gives slivers on axil_clk.
      - minor
      - test_mode changes only during a joint reset, from the fourth rising edge of core_clk after both resets are asserted, while core_clk is low, when both inputs of the mux are low (Calibration Engine Interface, section 1.5).
-     - Bench run phase_reset, passing: test_mode and scan_en set and cleared by the rule in a joint reset, after which the register bus locks and reads its reset values. That no axil_clk phase is under 6 ns is not visible at the ports and is not checked (open).
+     - Bench run phase_reset, passing: test_mode and scan_en set and cleared by the rule in a joint reset, after which the register bus locks and reads its reset values. The own phase check reads axil_clk inside the design through the 4 test_mode changes of that run: no phase under 6 ns, and axil_clk equal to core_clk while test_mode is set. It runs at zero delay, so a sliver of the mux cell itself is not seen.
    * - P5
      - The hold side of the axil_phase budget is not derived. The sample flop is an ordinary leaf (about 3 ns of clock insertion at ss, 1.4 to 2 ns at ff) while the chip's divider launches axil_phase near its clock root, so a minimum input delay of 0 ns likely fails hold.
      - moderate

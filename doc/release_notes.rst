@@ -124,8 +124,9 @@ Timing ECO stage            On by default. On run F07's layout (E03a) it removed
 Utilization                 45.4% of the L against 45% (run E03a).
 Lanes region density        14 of the 123 bins of the lanes region over 65% at placement,
                             77.4% at most (run F07).
-Bus clock phase input       The axil_clk phase lengths at a joint reset and at a test_mode
-                            change are not visible at the ports and stay unchecked.
+Bus clock phase input       The axil_clk phase lengths are checked at zero delay only, by the
+                            own phase check inside the design; a sliver of the mux cell is
+                            not seen.
 Mutant survivors            8 survivors of the mutant draw, both bars met, each with its reason
                             in the Calibration Engine Verification document (section 9).
 Register bus in the func    The func timing models have no arcs on the register bus ports,

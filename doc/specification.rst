@@ -925,9 +925,9 @@ its flops itself, so the tree builder gets no net. Every net below the
 trunk is split until each load pin's slew is at most 0.18 ns at ss with
 placement parasitics, 40 ps below the clock-path limit. The copies are
 padded into 1.33 to 1.54 ns and the test clock mux's core_clk input to the
-divided clock, and after the tree stage every leaf is padded toward the
-latest leaf of its tree. The trunks, copies, levels and pads are placed by
-clock_trunks.tcl.
+divided clock, and after the tree stage every leaf is padded toward 0.2 ns
+before the latest leaf of its tree, a third of the core_clk skew limit. The
+trunks, copies, levels and pads are placed by clock_trunks.tcl.
 
 The latency budget below splits the insertion limits into the parts of a
 path at ss_100C_1v60 (placement parasitics).

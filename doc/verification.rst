@@ -511,14 +511,15 @@ while the master runs                    cycles, at a half, a third and a quarte
                                                                                        bus clock, as the specification states
 P3, joint reset at every  phase_reset    core_rst_n and axil_rst_n asserted and        the first request accepted 24 to 26 edges after
 offset                                   released at 12 offsets 1 ns apart in a        the earlier release (27 allowed for a release
-                                         core_clk period, in each half of the bus      within 1 ns of an edge); reset values. The length
-                                         clock, and with one pin released 1 to 3       of the axil_clk phases is not visible at the ports
-                                         cycles after the other                        (section 7)
+                                         core_clk period, in each half of the bus      within 1 ns of an edge); reset values. In the
+                                         clock, and with one pin released 1 to 3       phase probe build no axil_clk phase is under
+                                         cycles after the other                        12 ns and the divider is cleared at the edges
+                                                                                       of the specification (section 4.3)
 P4, test_mode in a joint  phase_reset    test_mode and scan_en set at the falling      as for the first cycle after a joint reset
-reset                                    edge after the fourth rising edge of a reset  (section 4.1). The length of the axil_clk phases
-                                         of all three and cleared 2 to 20 cycles       is not visible at the ports (section 7)
-                                         later, the resets held 48 cycles more, in
-                                         each half of the bus clock
+reset                                    edge after the fourth rising edge of a reset  (section 4.1). In the phase probe build both
+                                         of all three and cleared 2 to 20 cycles       mux inputs are low at each change, axil_clk
+                                         later, the resets held 48 cycles more, in     follows core_clk in test mode and no phase is
+                                         each half of the bus clock                    under 6 ns (section 4.3)
 P5, timing of axil_phase  none           not a testbench case; axil_phase is driven    left to sign-off timing of the next routed layout
                                          at the falling edge of core_clk
 ========================  =============  ============================================  ==================================================
@@ -528,6 +529,72 @@ after a joint release (196 joint resets) and at edge 26 or 27 after the
 first alternating sample (80 phase events). In phase_error 70 transfers
 were in progress at the first cycle of a phase error, and 65 of them were
 given up at the cut. No transfer outside a window was lost or repeated.
+
+4.3 Bus clock phases
+--------------------
+
+The phases of axil_clk are not visible at the ports, so they are measured
+in a separate build (make axil-phase, script
+tests/axil_phase/run_axil_phase.py). It inserts a probe into a copy of the
+testbench, builds it with Verilator as the reset step count does (section
+4.1) and runs phase_reset, phase_error, reset_length, reset_steps,
+reset_axil and reset_core with the sign-off seeds at +period_ns=12. The probe prints every edge of the
+design's axil_clk net (the output of the test clock mux, which clocks the
+register file) and of core_clk with the sampled axil_phase, and every
+change of the divider flop, the lock flag, test_mode, core_rst_n and
+axil_rst_n. Every run must end in BENCH PASS, and a probe line that cannot
+be read fails the check.
+
+The rules below are those of the specification (sections 7.1 and 7.4) and
+of the Calibration Engine Interface document (sections 1.5 and 1.6.1).
+
+=====================  ==========================================================
+Rule                   Checked
+=====================  ==========================================================
+Phase, func mode       every high and low phase 12 ns or longer, and outside a
+                       joint reset one or two core_clk periods, never two
+                       lengthened phases in a row
+Edge, func mode        every axil_clk edge at a rising edge of core_clk
+Divider                from the fifth edge on, axil_clk after each rising edge
+                       is 0 from the third edge after the later assertion of a
+                       joint reset to the second after the earlier release, the
+                       inverse of the latest sample while the last four samples
+                       alternate, and the inverse of its last level otherwise
+Realignment            an edge at which the divider flop keeps its state outside
+                       the clear, only while the lock flag is clear and never at
+                       two edges in a row
+test_mode change       inside a joint reset, from the fourth rising edge after
+                       the later assertion, with core_clk, the divider and
+                       axil_clk low, and the resets held 48 cycles more
+Test mode              axil_clk equal to core_clk after every core_clk edge, and
+                       no phase under 6 ns that includes test mode or a change
+=====================  ==========================================================
+
+The testbench changes test_mode just after a falling edge of core_clk, at
+the same simulation time, so the levels after that edge are the ones judged.
+The first four edges of a run are not judged by the divider rule, because
+the samples and the joint reset synchronizers start at unknown values. The
+table gives the figures of the present design, in which every run passes.
+The joint resets include the power-on reset, and the four test_mode changes
+of phase_reset are two settings and two clearings.
+
+=============  ========  ======================  ======================  =====  ============
+Run            Phases    Shortest high phase     Shortest low phase      Joint  Realignments
+=============  ========  ======================  ======================  =====  ============
+phase_reset    24,174    12.0 ns, test mode 6.0  12.0 ns, test mode 6.0  51     25
+phase_error    31,754    12.0 ns                 12.0 ns                 1      82
+reset_length   77,422    12.0 ns                 12.0 ns                 3      1
+reset_steps    367,192   12.0 ns                 12.0 ns                 147    71
+reset_axil     47,996    12.0 ns                 12.0 ns                 1      0
+reset_core     128,674   12.0 ns                 12.0 ns                 1      1
+=============  ========  ======================  ======================  =====  ============
+
+The check takes about two minutes, nearly all of it the build. Its bad
+input (make axil-phase-bad) is a patch to a copy of the RTL in which the
+divider is inverted at the falling edge of core_clk where it should hold
+for one edge. Every run still ends in BENCH PASS, and the check fails five
+of the six runs with 6 ns phases and axil_clk edges off the rising edges of
+core_clk. reset_axil has no realignment and passes.
 
 5. Builds with other lane counts
 ================================
@@ -559,6 +626,7 @@ The testbench is built with Verilator and run from the project root.
    build/tb/obj/sim +test=workload +period_ns=12
    scripts/run_lanes.sh
    make reset-count
+   make axil-phase
 
 The reset_steps run is listed with +verilator+rand+reset+2, the Verilator
 option that gives every register and memory a random start value. The
@@ -595,11 +663,20 @@ are constant, so the alignment edges of the specification's table (3 and
 5), a realignment and the length of any axil_clk phase are not seen. The
 claims that a joint reset or a test_mode change gives no axil_clk phase
 under 12 ns or 6 ns (review cases P3 and P4) are therefore not checked by
-these runs. What is checked is that the register bus leaves reset at the
+these runs. What they check is that the register bus leaves reset at the
 specified edges with its outputs changing only at the edges of the
-master's clock that axil_phase gives. Zero-delay simulation also cannot
-show the hold and setup budget of axil_phase (case P5), which is left to
-sign-off timing.
+master's clock that axil_phase gives. The claims are checked instead by
+the phase probe build of section 4.3, which reaches inside the design and
+is not one of the sign-off runs.
+
+That build is a zero-delay RTL simulation at a core_clk period of 12 ns. A
+sliver that the real mux cell or skew between its inputs could give at a
+test_mode change is not seen, and neither is a change close to a clock edge
+in the synchronizers of the joint reset. No reset of these runs changes at
+a core_clk edge, so the clear that starts or ends one edge late is not
+exercised. Shift mode with the 40 ns scan clock is not run, and the gate
+netlist is not simulated. Zero-delay simulation also cannot show the hold
+and setup budget of axil_phase (case P5), which is left to sign-off timing.
 
 8. Coverage
 ===========

@@ -24,11 +24,12 @@ define expect_miss
 endef
 
 .PHONY: checks checks-bad gated-flops gated-flops-bad reset-sim reset-sim-bad \
-        scan-shift scan-shift-bad clock-report clock-report-cts clock-report-bad
+        scan-shift scan-shift-bad clock-report clock-report-cts clock-report-bad \
+        axil-phase axil-phase-bad
 
-checks: gated-flops reset-sim scan-shift clock-report
+checks: gated-flops reset-sim scan-shift clock-report axil-phase
 
-checks-bad: gated-flops-bad reset-sim-bad scan-shift-bad clock-report-bad
+checks-bad: gated-flops-bad reset-sim-bad scan-shift-bad clock-report-bad axil-phase-bad
 
 # ----------------------------------------------------------------------------
 # Gated flops
@@ -98,3 +99,23 @@ clock-report-bad:
 	    grep -q "FAIL.*$$miss" $(CHECKS_WORK)/clock_slew/report.txt || { echo "not reported: $$miss"; exit 1; }; \
 	done
 	@echo "clock_report.py rejects both bad cases with every expected miss"
+
+# ----------------------------------------------------------------------------
+# Bus clock phases
+# ----------------------------------------------------------------------------
+
+axil-phase:
+	$(PYTHON) tests/axil_phase/run_axil_phase.py --work $(CHECKS_WORK)/axil_phase
+
+# The patched divider inverts at the falling edge of core_clk where it should
+# hold for one edge. The bench still passes, and only the phases show it.
+AXIL_PHASE_MISS = FAIL .* phase from .* is shorter than 12.000 ns in func mode
+
+axil-phase-bad:
+	@mkdir -p $(CHECKS_WORK)/axil_phase_short
+	$(call expect_miss,$(PYTHON) tests/axil_phase/run_axil_phase.py --patch tests/cases/axil_phase_short.patch \
+	    --work $(CHECKS_WORK)/axil_phase_short > $(CHECKS_WORK)/axil_phase_short/report.txt)
+	@cat $(CHECKS_WORK)/axil_phase_short/report.txt
+	@grep -q "$(AXIL_PHASE_MISS)" $(CHECKS_WORK)/axil_phase_short/report.txt || \
+	    { echo "not reported: $(AXIL_PHASE_MISS)"; exit 1; }
+	@echo "run_axil_phase.py rejects the shortened realignment"
