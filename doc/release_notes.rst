@@ -96,6 +96,15 @@ pending row of the electrical misses, under which nothing failed any more;
 with the row removed the electrical group alone passes (record E03). Slack
 stays open.
 
+Run F08, the later full pass with the xfer3 read registers beside the
+macro (record F08), meets the xfer3 read paths but misses setup by
+0.214 ns on a solver path and hold by 0.030 ns at ff, and its core_clk
+tree reaches 6.11 ns with 2.629 ns of skew behind three clock nets that
+the global route took round the solver store; its ddc_clk tree reaches
+3.20 ns with 0.469 ns of skew. E03a stays the layout of the hand-off set,
+because its hold is met and its core_clk tree is within 0.08 ns of the
+insertion limit.
+
 The clock figures use the SPEF that ``make handoff`` extracts for each
 corner. Every timing, power and drop figure rests on the SRAMs'
 typical-only views and is an estimate.

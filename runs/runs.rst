@@ -34,7 +34,10 @@ detailed router cleared, and its cell count leaves out 4,748 antenna
 diodes. E03a's figures are sign-off's on the layout of the ECO stage (diode
 prune off) on F07's route database; the stage's global route of its 63
 changed nets reports no overflow figure, and its cell count leaves out
-4,747 antenna diodes.
+4,747 antenna diodes. F08's figures are sign-off's on the layout of its
+ECO stage, its hold figure is the worst of both modes at ff, its overflow
+is the first global route's, which the detailed router cleared, and its
+cell count leaves out 3,036 antenna diodes.
 
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 Run    Stage reached               WNS ns       TNS ns      Hold ns     Overflow  DRC count   Cells  Area um2     Record
@@ -52,6 +55,7 @@ F05    final, full route           -0.637       -11.68      +0.042      78      
 F06    final, full route           -0.411       -0.91       +0.017      0         0           60990  516,057      F06_sixth_full_pass.rst
 F07    final, full route           -0.367       -0.59       +0.072      32        0           61067  528,227      F07_seventh_full_pass.rst
 E03a   final, ECO on F07's route   -0.432       -1.10       +0.072      --        0           61069  528,374      E03_eco_on_f07.rst
+F08    final, full route and ECO   -0.214       -0.32       -0.031      21        0           61520  528,180      F08_eighth_full_pass.rst
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 
 The function runs and the studies are recorded beside them.
@@ -113,4 +117,8 @@ E03    ECO stage on F07's route database,     E03a: slew and capacitance misses 
        with DRT-1231 restart                  route left four nets short (notch);
                                               E03b's diode prune (3,727 off) brought
                                               back 22 slew and 6 capacitance misses
+A04    xfer3 turned MX, read registers in     read registers' leaves 3.42 to 3.11     A04_xfer3_mirrored.rst
+       the middle channel, to global route    ns, but the tree's latest leaf stays
+                                              3.89 ns (another copy); overflow 21
+                                              to 66 edges
 =====  =====================================  ======================================  ==========================
