@@ -9,12 +9,13 @@ F08 Eighth Full Pass
 Run F08 takes the RTL and synthesis of run F07 (the same netlist, copied
 from F07's results) and places it again with the read data registers of
 xfer3 beside the macro's read face (the scripts of commit 7c1c458 with the
-setting that commit 8167218 then put into the flow settings), the fix at the cause of the setup miss
-that F07 and the ECO stage of E03a left (-0.367 and -0.432 ns on the xfer3
-half-cycle reads). It ran in build/f08 on 8 threads for placement and the
-tree stage and 12 for global and detailed route. Against F07 it also
-carries four changes to the clock trees and a smaller antenna margin at
-global route, each from a finding of F07 or of this run's own tree stage.
+setting that commit 8167218 then put into the flow settings), the fix at
+the cause of the setup miss that F07 and the ECO stage of E03a left (-0.367
+and -0.432 ns on the xfer3 half-cycle reads). It ran in build/f08 on 8
+threads for placement and the tree stage and 12 for global and detailed
+route. Against F07 it also carries three changes to the clock trees and a
+smaller antenna margin at global route, each from a finding of F07 or of
+this run's own tree stage.
 
 1. Placement
 ============
@@ -36,15 +37,17 @@ that the repair after the trees mends.
 2. Tree stage
 =============
 
-Four changes went into the tree stage before it ran, each judged with the
-tree study of the C05 series (the trunk script and padding on the placed
-database, about 6 minutes on 4 threads):
+Three changes went into the tree stage before it ran, each judged with
+the tree study of the C05 series (the trunk script and padding on the
+placed database, about 6 minutes on 4 threads), and one into global route:
 
 * The ddc_clk south line. F07's latest ddc_clk leaves were the NCO's 62
   ungated registers, which placement puts near the street's south end. Their
-  tap hung on the band line's east end, whose clkbuf_16 drove 235 fF of
-  route at 0.37 ns of slew, and their leaves came at 2.55 ns at the tree
-  stage (3.83 ns routed), so every other ddc_clk leaf was padded to them.
+  tap hung on the band line's east end, and their leaves came at 2.55 ns
+  at the tree stage, so every other ddc_clk leaf was padded to them. On
+  E03a's routed layout the tap's clkbuf_16 drove 235 fF of route at
+  0.37 ns of slew, and the NCO's registers were the latest ddc_clk sinks
+  at 3.83 ns.
   A line from its own buffer on the ddc_clk port along the south edge
   channel now reaches them at 0.97 ns, and their leaves stand at 2.16 to
   2.18 ns behind two pads.

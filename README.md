@@ -31,27 +31,26 @@ synthesis placed again with the xfer3 read registers beside the macro's
 read face, new clock trees (a ddc_clk south line to the NCO, the notch
 kept out of clock routes, merged gate copy groups, memory pins on copies
 of their own, a copy margin of 0.06 ns) and an antenna margin of 10% at
-global route, then detailed route and the default ECO stage, in
-build/f08. Its placement ran with the scripts of commit 7c1c458 and the
-read register setting that commit 8167218 put into the flow settings, and
-the tree stage and every stage after it with the flow of commit 218a346.
-The sign-off
+global route, then detailed route and the default ECO stage, in build/f08.
+Its placement ran with the scripts of commit 7c1c458 and the read register
+setting that commit 8167218 put into the flow settings, and the tree stage
+and every stage after it with the flow of commit 218a346. The sign-off
 command ran on its layout with `--record` from the checkout of commit
-797c52e: SIGNOFF OPEN, 28 groups pass and slack is open under its
-pending row. The xfer3 read paths, -0.432 ns
-in E03a, now meet: the fix at placement holds to the end. Setup misses by
-0.214 ns at ss in func on 5 solver endpoints (TNS -0.322 ns), whose launch
-registers are clocked at 6.1 ns, because the global route took three clock
-nets of a solver gate copy, which the tree stage had put into the 55 um
-channel below the solver store, round the store at about 0.5 pF each. Hold
-misses by 0.030 ns at ff on 4 register bus to target-table paths, which
-the ECO stage read as met: with both corners in one session the divided
-register bus clock takes the slow corner's latency up to its divider at
-the fast corner. Electrical (no slew or capacitance miss), routing,
-antennas, DRC (no marker), LVS (clean), clocks (register clock pins at
-118 ps at tt, port register skew 0.237 ns at most), crossings,
-equivalence, gate-level simulation, mutants, coverage, power (83.32 mW at
-tt) and IR drop (0.041%) pass.
+797c52e: SIGNOFF OPEN, 28 groups pass and slack is open under its pending
+row. The xfer3 read paths, -0.432 ns in E03a, now meet: the fix at
+placement holds to the end. Setup misses by 0.214 ns at ss in func on 5
+solver endpoints (TNS -0.322 ns), whose launch registers are clocked at
+6.1 ns, because the global route took three clock nets of a solver gate
+copy, which the tree stage had put into the 55 um channel below the solver
+store, round the store at about 0.5 pF each. Hold misses by 0.031 ns at ff
+in both modes on 4 register bus to target-table paths, which the ECO stage
+read as met: with both corners in one session the divided register bus
+clock takes the slow corner's latency up to its divider at the fast
+corner. Electrical (no slew or capacitance miss), routing, antennas, DRC
+(no marker), LVS (clean), clocks (register clock pins at 118 ps at tt,
+port register skew 0.237 ns at most), crossings, equivalence, gate-level
+simulation, mutants, coverage, power (83.32 mW at tt) and IR drop (0.041%)
+pass.
 
 The own checks on F08's final layout: gated flops 90.4%, the four-state
 reset simulation and the scan shift through all 8 chains pass, and the
