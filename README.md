@@ -21,7 +21,7 @@ into the east leg.
 
 The design is not signed off. The RTL, the bench with coverage and
 mutants, the constraints and the flow through placement run in CI from a
-clean checkout (31 minutes for commit 797c52e; the later commits change
+clean checkout (28 minutes for commit 66920bb; the later commits change
 documents and records only). `make signoff` runs every stage from
 synthesis to GDS, the timing ECO stage, the sign-off command, the own
 checks on the final layout and the hand-off views.
