@@ -192,24 +192,26 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_detail_route.tcl
 # A ratio margin of 30 gave 4,654 diodes in run F07, and 3,727 of them on
-# 638 nets met the rules without them on the detailed routes (run E03b),
-# so the margin is cut to 10%.
+# 638 nets met the rules without them on the detailed routes (run E03b);
+# at 10% run F08 had 2,926 diodes after global route and 3,036 at the end,
+# 1.6 points of its 45.4% utilization, so the margin is 0 and the detailed
+# route stage's antenna rounds take what the routes need.
 export CAL_GRT_ANTENNA_ITERATIONS = 5
-export CAL_GRT_ANTENNA_MARGIN = 10
+export CAL_GRT_ANTENNA_MARGIN = 0
 
 # Repair works at both corners and leaves this much hold slack.
 export HOLD_SLACK_MARGIN   = 0.10
 
-# The ECO stage reads parasitics of each corner that a session of its own
-# extracts with the kit's OpenRCX rules and contact and via resistances
-# (ohm per cut).
+# The ECO stage's passes read the parasitics of each corner that the route
+# session before them extracts with the kit's OpenRCX rules and contact and
+# via resistances (ohm per cut).
 export CAL_ECO_RCX_RULES   = slow $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
                              fast $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 export CAL_ECO_CUT_RESISTANCE = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 
 # ECO repair: slew and capacitance margins (%) for the nets that it changes,
-# setup margin (ns) for setup repair and for the setup guard of hold repair,
-# hold margin (ns), and the split of nets whose routes detoured: a net that
+# setup margin (ns) for setup repair in the main pass, hold margin (ns) for
+# the hold pass, and the split of nets whose routes detoured: a net that
 # misses slew or capacitance on the extracted parasitics and is longer than
 # the split length (um of half perimeter) gets buffers of the split cell at
 # even steps (record E03). With the prune switch on, antenna diodes come off
@@ -220,7 +222,14 @@ export CAL_ECO_CUT_RESISTANCE = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 export CAL_ECO_SLEW_MARGIN  = 20
 export CAL_ECO_CAP_MARGIN   = 15
 export CAL_ECO_SETUP_MARGIN = 0.10
-export CAL_ECO_HOLD_MARGIN  = 0.02
+# The hold pass loads the fast corner alone (flow/scripts/eco_timing.tcl);
+# its margin covers the reroutes of the hold buffers' nets.
+export CAL_ECO_HOLD_MARGIN  = 0.03
+# A clock net whose guides span more than this (um) beyond its pins' box
+# (half perimeter) detoured and is routed again (flow/scripts/eco_timing.tcl).
+# On run F08's route database seven nets span 293 to 1,089 um more, and the
+# next largest 161 um.
+export CAL_ECO_CLOCK_DETOUR = 250
 export CAL_ECO_SPLIT_LENGTH = 600
 export CAL_ECO_SPLIT_BUFFER = sky130_fd_sc_hd__buf_8
 export CAL_ECO_DIODE_CELL   = sky130_fd_sc_hd__diode_2
@@ -315,6 +324,15 @@ export CAL_GATE_ARRIVAL    = table 1.46 gram 1.46 solver 1.46 coef 1.46 lanes 1.
 export CAL_GATE_WINDOW     = 1.33 1.60
 export CAL_LEAF_ARRIVAL    = core_clk 2.15 ddc_clk 1.90
 export CAL_SRAM_LEAD       = 0.30
+# Cell of the pads with which the leaf balance after the tree builder
+# delays leaves toward the latest; the taps' pads before it are clkbuf_4.
+# Run F08's balance took 1,614 clkbuf_4 pads, 12,117 um2 with the taps'
+# pads. With clkbuf_1 (half the area, more delay each) on F08's placement
+# the trees balance to the same 3.840 and 2.976 ns with 1,606 clkbuf_1 and
+# 181 clkbuf_4 pads, 7,387 um2 (study S02b); clkbuf_1 on the taps too put
+# the lanes copies 0.13 ns later inside their window and ddc_clk 0.17 ns
+# later (study S02a).
+export CAL_BALANCE_PAD     = sky130_fd_sc_hd__clkbuf_1
 # After the tree builder every leaf is padded toward the latest leaf of its
 # tree less this (ns). A pad takes about 0.2 ns, so a padded leaf can pass
 # the latest by about 0.1 ns. Run F07's trees were balanced with none. In

@@ -20,6 +20,8 @@ FLOW_SRAM_MACROS   = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_
 FLOW_CHECK_LIBS    = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
                 $(foreach m,$(FLOW_SRAM_MACROS),$(FLOW_VIEWS)/$(m)_TT_1p8V_25C_slow.lib)
 FLOW_SDC_MODES     = flow func shift
+# The ECO stage's hold pass loads this corner alone (flow/scripts/eco_timing.tcl).
+FLOW_HOLD_CORNER   = fast
 FLOW_PLATFORM  = $(FLOW_HOME)/platforms/sky130hd
 FLOW_CHECK_LEFS    = --lef $(FLOW_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
                 $(foreach m,$(FLOW_SRAM_MACROS),--lef $(FLOW_SRAM_DIR)/lef/$(m).lef)
@@ -85,22 +87,22 @@ route: grt
 
 # Timing repair on the routed database writes the final stage's input in
 # place of the density fill, which only copies the database with fill off.
-# The stage reads parasitics that a session of its own extracts, splits the
-# nets whose routes detoured, repairs on the extracted parasitics, and routes
-# the changed nets in sessions of their own (record E03). ECO = 0 leaves it out, and the final stage then reads the route
-# stage's database.
+# Three passes (flow/scripts/eco_stage.sh), each with its route sessions:
+# the clock nets whose global route detoured are routed again, then slew,
+# capacitance, setup and detoured signal nets are repaired on the extracted
+# parasitics with both corners loaded, then hold with the fast corner alone
+# (records E03 and E08). ECO = 0 leaves it out, and the final stage then
+# reads the route stage's database.
 ECO ?= 1
 
 eco: route
 	@if [ "$(ECO)" != 1 ]; then \
 	    echo "eco: skipped (ECO = $(ECO)); the final stage reads the route stage's database"; \
-	elif [ ! -f $(FLOW_RESULTS)/6_1_fill.odb ] || [ $(FLOW_RESULTS)/5_route.odb -nt $(FLOW_RESULTS)/6_1_fill.odb ]; then \
-	    $(FLOW_ORFS) run RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract && \
-	    rm -f $(FLOW_RESULTS)/6_0_eco_access_pins.txt && \
-	    $(FLOW_ORFS) run RUN_SCRIPT=flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco && \
-	    CAL_FLOW_RESULTS=$(FLOW_RESULTS) CAL_FLOW_ORFS="$(FLOW_ORFS)" flow/scripts/eco_route.sh; \
+	elif [ ! -f $(FLOW_RESULTS)/6_0_eco.done ] || [ $(FLOW_RESULTS)/5_route.odb -nt $(FLOW_RESULTS)/6_0_eco.done ]; then \
+	    CAL_FLOW_RESULTS=$(FLOW_RESULTS) CAL_FLOW_ORFS="$(FLOW_ORFS)" CAL_ECO_HOLD_CORNER="$(FLOW_HOLD_CORNER)" \
+	        flow/scripts/eco_stage.sh; \
 	else \
-	    echo "eco: 6_1_fill.odb is newer than 5_route.odb"; \
+	    echo "eco: 6_0_eco.done is newer than 5_route.odb"; \
 	fi
 
 finish: eco

@@ -17,6 +17,7 @@ namespace eval clock_trunks {
     variable small_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
     variable large_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
     variable pad_master   [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+    variable balance_pad  [[ord::get_db] findMaster $::env(CAL_BALANCE_PAD)]
     variable leaf_master  [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
     # Trunk segments of each tree: {x0 y0 x1 y1 driving-net}
     variable segments [dict create]
@@ -665,6 +666,9 @@ proc clock_trunks::set_pads {tap count} {
     variable serial
     variable built
     variable pad_master
+    variable balance_pad
+    # The leaf balance after the tree builder pads with its own cell
+    set master [expr {$built ? $balance_pad : $pad_master}]
     set pads [dict get $tap pads]
     set pin [iterm_of [dict get $tap pin]]
     while {[llength $pads] > $count} {
@@ -685,13 +689,13 @@ proc clock_trunks::set_pads {tap count} {
         set name clock_[dict get $tap name]_pad_[incr serial]
         set x [expr {[dict get $tap x] + 2.0 * ([llength $pads] + 1)}]
         if {$built} {
-            set pad [insert_buffer -buffer_cell [$pad_master getName] -load_pins [get_pins [dict get $tap pin]] \
+            set pad [insert_buffer -buffer_cell [$master getName] -load_pins [get_pins [dict get $tap pin]] \
                 -location [list $x [dict get $tap y]] -buffer_name $name -net_name net_$name]
             lappend pads [get_full_name $pad]
         } else {
             set net [$pin getNet]
             $pin disconnect
-            $pin connect [buffer $pad_master $name $x [dict get $tap y] $net]
+            $pin connect [buffer $master $name $x [dict get $tap y] $net]
             lappend pads $name
         }
     }

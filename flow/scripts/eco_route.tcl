@@ -7,7 +7,9 @@
 # writes 6_1_fill.odb, which the final report stage reads.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco_before_route.odb 5_route.sdc
+# The database of the pass before (CAL_ECO_ROUTE_INPUT, default the main pass's)
+set route_input [expr {[info exists ::env(CAL_ECO_ROUTE_INPUT)] ? $::env(CAL_ECO_ROUTE_INPUT) : "6_0_eco_main_before_route.odb"}]
+load_design $route_input 5_route.sdc
 
 set ::clock_tree_built 1
 read_sdc $::env(CAL_FLOW_SDC)
@@ -125,13 +127,24 @@ proc eco_detailed_route {label} {
 # first antenna round then stopped with a segmentation fault in
 # RepairAntennas::setDiodeLoc (record E03). The kept diodes get names of
 # their own first.
+# A second route session (the hold pass) finds the names of the first, and
+# counts on from the highest.
+set first_name 0
+foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_ROUTE_([0-9]+)$} [$inst getName] -> number]} {
+        set first_name [expr {max($first_name, $number)}]
+    }
+}
 set renamed 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(CAL_ECO_DIODE_CELL)} continue
     if {![regexp {^ANTENNA_[0-9]+$} [$inst getName]]} continue
-    $inst rename "ANTENNA_ROUTE_[incr renamed]"
+    incr renamed
+    if {![$inst rename "ANTENNA_ROUTE_[expr {$first_name + $renamed}]"]} {
+        error "eco_route: cannot rename [$inst getName]"
+    }
 }
-eco_note "route: $renamed antenna diodes renamed ANTENNA_ROUTE_1 to ANTENNA_ROUTE_$renamed"
+eco_note "route: $renamed antenna diodes renamed ANTENNA_ROUTE_[expr {$first_name + 1}] to ANTENNA_ROUTE_[expr {$first_name + $renamed}]"
 
 # The antenna repair uses the global router's layers.
 set_global_routing_layer_adjustment met1 $::env(CAL_GRT_ADJUST_MET1)

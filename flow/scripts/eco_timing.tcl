@@ -3,22 +3,66 @@
 # ==============================================================================
 
 # This stage stands in the place of the flow's density fill, which only
-# copies the routed database when fill is off. This session repairs and
-# writes 6_0_eco_before_route.odb with the changed nets' guides; the route
-# session (flow/scripts/eco_route.tcl) writes 6_1_fill.odb, which the final
-# report stage reads.
+# copies the routed database when fill is off (flow/scripts/eco_stage.sh).
+# Each pass writes 6_0_eco_PASS_before_route.odb with the changed nets'
+# guides; the route session (flow/scripts/eco_route.tcl) writes 6_1_fill.odb,
+# which the next pass or the final report stage reads.
+
+# The stage runs this script three times, each pass followed by a route
+# session (flow/scripts/eco_route.tcl) that routes the nets without wires,
+# writes 6_1_fill.odb and extracts it at both corners.
+#
+# The clock pass (CAL_ECO_PASS = clock) reads the route stage's database and
+# takes the wires off the clock nets whose global route detoured, so that
+# they are routed again along the direct way before any repair is timed. On
+# run F08's layout seven clock nets detoured, and the main pass that took
+# them off and repaired in the same session still timed them on the
+# detoured parasitics (a clock pin 5.74 ns late that their route then
+# brought to 3.35 ns), so that two hold buffers that the route stage had put
+# in against the late clock broke setup by 0.953 ns once the nets were
+# routed again (run E08a).
+#
+# The main pass (CAL_ECO_PASS = main) reads the clock pass's result with
+# both corners loaded and repairs slew, capacitance, setup and detoured
+# signal nets.
+#
+# The hold pass (CAL_ECO_PASS = hold) reads the main pass's result with the
+# fast corner alone and the functional mode's SDC (CAL_ECO_HOLD_SDC, which
+# flow/scripts/eco_stage.sh sets), as sign-off times them, and repairs hold.
+# The flow SDC sets the holds between core_clk and axil_clk false, because
+# with both corners in one session the divided clock's source latency mixes
+# the corners (run F03), so a repair on it never times the register bus
+# crossings: on run F08's layout sign-off read -0.031 ns of hold at ff on a
+# register bus to target-table path that the stage's session did not time
+# (record F08, record E08).
+set eco_pass [expr {[info exists ::env(CAL_ECO_PASS)] ? $::env(CAL_ECO_PASS) : "main"}]
+if {$eco_pass ni {clock main hold}} {
+    error "eco_timing: CAL_ECO_PASS is $eco_pass, not clock, main or hold"
+}
+if {$eco_pass eq "hold" && [llength $::env(CORNERS)] != 1} {
+    error "eco_timing: the hold pass loads one corner, and CORNERS is $::env(CORNERS)"
+}
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+if {$eco_pass eq "clock"} {
+    load_design 5_route.odb 5_route.sdc
+} elseif {$eco_pass eq "main"} {
+    load_design 6_1_fill.odb 6_1_fill.sdc
+} else {
+    load_design 6_1_fill.odb 6_0_eco_hold.sdc
+}
 
-# Port budgets follow the built trees, as in post_cts.tcl.
+# Port budgets follow the built trees, as in post_cts.tcl. The hold pass
+# reads its SDC once the parasitics are in (below).
 set ::clock_tree_built 1
-read_sdc $::env(CAL_FLOW_SDC)
-set_propagated_clock [all_clocks]
+if {$eco_pass ne "hold"} {
+    read_sdc $::env(CAL_FLOW_SDC)
+    set_propagated_clock [all_clocks]
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
-set report [open $::env(REPORTS_DIR)/eco_timing.txt w]
+set report [open $::env(REPORTS_DIR)/eco_timing.txt [expr {$eco_pass eq "clock" ? "w" : "a"}]]
 
 proc eco_note {text} {
     global report
@@ -41,10 +85,22 @@ proc eco_slack {label corners} {
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# Each corner's parasitics come from a session of their own
-# (flow/scripts/eco_extract.tcl).
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_$corner.spef
+# The main and hold passes read the parasitics that the previous pass's
+# route session extracted from 6_1_fill.odb. The clock pass times nothing.
+eco_note "pass $eco_pass, corners $::env(CORNERS)"
+if {$eco_pass ne "clock"} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_after_$corner.spef
+    }
+}
+# The mode SDC takes its port budgets from the registers' mean clock arrival
+# when it is read, so the hold pass reads it after the parasitics, with the
+# trees marked built; load_design read a placeholder. Read before them, the
+# inputs counted from the ideal edge and the first attempt read -1.095 ns of
+# hold at tap_ready (run E08b).
+if {$eco_pass eq "hold"} {
+    read_sdc $::env(CAL_ECO_HOLD_SDC)
+    set_propagated_clock [all_clocks]
 }
 
 # Repair estimates every net that it changes from placement and keeps the
@@ -54,9 +110,14 @@ foreach corner $::env(CORNERS) {
 # (record E01).
 est::set_parasitics_src placement
 
-eco_slack before $::env(CORNERS)
-report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 \
-    > $::env(REPORTS_DIR)/eco_setup_before.rpt
+if {$eco_pass ne "clock"} { eco_slack before $::env(CORNERS) }
+if {$eco_pass eq "main"} {
+    report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 \
+        > $::env(REPORTS_DIR)/eco_setup_before.rpt
+} elseif {$eco_pass eq "hold"} {
+    report_checks -path_delay min -fields {slew cap fanout} -digits 3 \
+        > $::env(REPORTS_DIR)/eco_hold_before.rpt
+}
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -155,7 +216,7 @@ proc eco_net_box {net} {
         [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
 
-set detoured [eco_violating_nets]
+set detoured [expr {$eco_pass eq "main" ? [eco_violating_nets] : {}}]
 set removed_diodes 0
 set split_buffers 0
 set buffer_master [[ord::get_db] findMaster $::env(CAL_ECO_SPLIT_BUFFER)]
@@ -219,6 +280,56 @@ global_connect
 eco_note "detoured nets: [llength $detoured], $removed_diodes antenna diodes removed, $split_buffers buffers put in"
 
 # ------------------------------------------------------------------------------
+# Detoured clock nets
+# ------------------------------------------------------------------------------
+
+# On run F08's layout the global route took seven clock nets round a macro
+# where a horizontal cut of the south edge channel under the solver store
+# had overflowed (capacity 14 to 16 per gcell at x = 1718 to 1739 um): the
+# nets of the solver gate copy in that channel, 182 to 367 um across their
+# pins, got 2.2 to 2.5 mm of wire and about 0.5 pF each, and clocked the
+# solver's registers at up to 6.10 ns (record F08). A clock net whose guides
+# span more than CAL_ECO_CLOCK_DETOUR um beyond its pins' bounding box (half
+# perimeter) loses its wires, and the global route below, which counts no
+# demand of the routed nets, gives it guides along the direct way; the
+# detailed router then finds the tracks among the routed nets.
+proc eco_box_half_perimeter {xs ys} {
+    if {![llength $xs]} { return 0.0 }
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+}
+set clock_detours 0
+if {$eco_pass eq "clock"} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        set xs {}; set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+            lappend xs $x; lappend ys $y
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                set box [$bpin getBBox]
+                lappend xs [$box xMin]; lappend ys [$box yMin]
+            }
+        }
+        set gxs {}; set gys {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend gxs [$box xMin] [$box xMax]; lappend gys [$box yMin] [$box yMax]
+        }
+        set pins [eco_box_half_perimeter $xs $ys]
+        set guides [eco_box_half_perimeter $gxs $gys]
+        if {$guides - $pins <= $::env(CAL_ECO_CLOCK_DETOUR)} continue
+        odb::dbWire_destroy [$net getWire]
+        incr clock_detours
+        eco_note [format "detoured clock net %-36s pins %7.1f um, guides %7.1f um across" [$net getName] $pins $guides]
+    }
+}
+eco_note "detoured clock nets: $clock_detours"
+
+# ------------------------------------------------------------------------------
 # Antenna diodes that the routes do not need
 # ------------------------------------------------------------------------------
 
@@ -232,7 +343,7 @@ eco_note "detoured nets: [llength $detoured], $removed_diodes antenna diodes rem
 # the new routes.
 set pruned_diodes 0
 set pruned_nets 0
-if {$::env(CAL_ECO_PRUNE_DIODES)} {
+if {$eco_pass eq "main" && $::env(CAL_ECO_PRUNE_DIODES)} {
     set diode_pins [dict create]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $::env(CAL_ECO_DIODE_CELL)} continue
@@ -280,25 +391,31 @@ if {$::env(CAL_ECO_PRUNE_DIODES)} {
 rename ::design_is_routed ::cal_design_is_routed
 proc ::design_is_routed {args} { return 0 }
 
-# Setup repair and the setup guard of hold repair keep CAL_ECO_SETUP_MARGIN
+# Setup repair keeps CAL_ECO_SETUP_MARGIN
 # (0.10 ns), which the routes of the changed nets may take back from the
 # placement estimate. repair_design's margins are smaller than the route
 # stage's, so that it changes the nets that miss or nearly miss on the
 # extracted parasitics and leaves the rest of the routed layout alone.
 source $::env(CAL_FLOW_SCRIPTS)/sync_nets.tcl
 cal_keep_sync_nets 1
-repair_design -slew_margin $::env(CAL_ECO_SLEW_MARGIN) -cap_margin $::env(CAL_ECO_CAP_MARGIN) \
-    -match_cell_footprint -verbose
-repair_timing -setup -setup_margin $::env(CAL_ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-    -match_cell_footprint -verbose
-repair_timing -hold -setup_margin $::env(CAL_ECO_SETUP_MARGIN) -hold_margin $::env(CAL_ECO_HOLD_MARGIN) \
-    -match_cell_footprint -verbose
+if {$eco_pass eq "clock"} {
+    # Nothing is repaired before the clock nets are routed again.
+} elseif {$eco_pass eq "main"} {
+    repair_design -slew_margin $::env(CAL_ECO_SLEW_MARGIN) -cap_margin $::env(CAL_ECO_CAP_MARGIN) \
+        -match_cell_footprint -verbose
+    repair_timing -setup -setup_margin $::env(CAL_ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+        -match_cell_footprint -verbose
+} else {
+    # Only the fast corner is loaded, where setup has nanoseconds to spare;
+    # sign-off reads setup at every corner on the routed result.
+    repair_timing -hold -hold_margin $::env(CAL_ECO_HOLD_MARGIN) -match_cell_footprint -verbose
+}
 cal_keep_sync_nets 0
 
 rename ::design_is_routed {}
 rename ::cal_design_is_routed ::design_is_routed
 
-eco_slack repaired $::env(CORNERS)
+if {$eco_pass ne "clock"} { eco_slack repaired $::env(CORNERS) }
 
 # Unchanged cells are locked while the new and resized ones are legalized.
 set locked {}
@@ -425,5 +542,5 @@ if {[llength $short_nets]} {
 # The database with the new guides is the route session's input
 # (flow/scripts/eco_route.tcl), so that a route that stops can start again
 # from here.
-orfs_write_db $::env(RESULTS_DIR)/6_0_eco_before_route.odb
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_${eco_pass}_before_route.odb
 close $report
