@@ -22,9 +22,11 @@ first layout with the axil_phase pin. The other figures of this document
 come from the layout of run F06 unless a row names another run. F06 took
 the floorplan and placement of run F04, and its RTL is that of commit
 10dfaea, which has no axil_phase pin. The sign-off and clock figures of
-F07 are in its run record. Run E03a, the timing ECO stage on F07's route
-database, keeps that outline and those pins, and its figures are in record
-E03. The LEF abstract of the delivered run is the reference for the chip.
+F07 are in its run record. Runs F08 and E08 (the timing ECO stage on
+F08's route database, the delivered layout) keep that outline and those
+pins; the clock figures of section 3.2 are E08's, and its sign-off figures
+are in record E08. The LEF abstract of the delivered run is the reference
+for the chip.
 
 1.1 Outline and keep-out
 ------------------------
@@ -182,29 +184,31 @@ taken midway between its early and late value. The axil_clk flops count
 with the core_clk tree. The targets hold in functional mode at
 ss_100C_1v60 (specification, section 7.5).
 
-The table gives the figures of run F06 in functional mode, measured by
-scripts/clock_report.py with the SPEF of each corner that ``make handoff``
-extracts (section 8). Shift mode gives the same figures on both trees, since
-both pins then carry one clock. The tt_025C_1v80 column comes from the same
-script with the typical corner added (clock_report.py measures ss and ff
-only). At ss the design misses both insertion limits, the core_clk skew
-limit and the gate window, which stand open on the pending list.
+The table gives the figures of run E08, the delivered layout, in
+functional mode, measured by scripts/clock_report.py with the SPEF of each
+corner that ``make handoff`` extracts (section 8); runs/E08_clock_report.txt
+holds the script's summary for both modes. Shift mode gives the same
+figures on both trees, since both pins then carry one clock, apart from
+the axil_clk flops, which the test clock mux then feeds from core_clk
+(3.199 to 3.788 ns at ss). At ss the design misses both insertion limits,
+the core_clk skew limit and the gate window, which stand open on the
+pending list.
 
 ===============================  ============  ================  ==============  ==============
 Region (sinks)                   Limit at ss   ss_100C_1v60      tt_025C_1v80    ff_n40C_1v95
 ===============================  ============  ================  ==============  ==============
-core_clk with axil_clk (4,393)   3.5 ns, skew  3.174 to 4.197,   1.731 to 2.293  1.121 to 1.496
-                                 0.6 ns        skew 0.656        skew 0.362      skew 0.245
-Table write gate (86)                          3.174 to 4.158    1.734 to 2.275  1.145 to 1.473
-Gram gate (2,625)                              3.290 to 4.106    1.782 to 2.263  1.166 to 1.465
-Solver gate (1,065)                            3.201 to 4.153    1.731 to 2.290  1.121 to 1.493
-Coefficient output gate (170)                  3.390 to 3.862    1.859 to 2.108  1.219 to 1.380
-Ungated core_clk (280)                         3.331 to 4.197    1.815 to 2.293  1.194 to 1.496
-axil_clk (167)                                 3.414 to 3.967    1.790 to 2.082  1.152 to 1.346
-ddc_clk (2,299)                  3.0 ns, skew  2.669 to 3.245,   1.469 to 1.823  0.968 to 1.194
-                                 0.5 ns        skew 0.281        skew 0.190      skew 0.118
-Lanes gate (2,116)                             2.674 to 3.219    1.469 to 1.766  0.968 to 1.161
-Ungated ddc_clk (183)                          2.669 to 3.245    1.498 to 1.823  0.978 to 1.194
+core_clk with axil_clk (4,406)   3.5 ns, skew  3.026 to 4.146,   1.692 to 2.288  1.126 to 1.511
+                                 0.6 ns        skew 0.763        skew 0.398      skew 0.254
+Table write gate (86)                          3.105 to 3.735    1.692 to 2.055  1.126 to 1.362
+Gram gate (2,625)                              3.026 to 3.890    1.702 to 2.135  1.151 to 1.415
+Solver gate (1,065)                            3.228 to 4.146    1.769 to 2.288  1.174 to 1.511
+Coefficient output gate (170)                  3.311 to 3.800    1.824 to 2.098  1.212 to 1.395
+Ungated core_clk (293)                         3.258 to 4.132    1.805 to 2.278  1.200 to 1.508
+axil_clk (167)                                 3.295 to 3.894    1.758 to 2.069  1.155 to 1.356
+ddc_clk (2,299)                  3.0 ns, skew  2.450 to 3.077,   1.368 to 1.722  0.914 to 1.149
+                                 0.5 ns        skew 0.351        skew 0.199      skew 0.132
+Lanes gate (2,116)                             2.450 to 3.020    1.368 to 1.676  0.914 to 1.118
+Ungated ddc_clk (183)                          2.498 to 3.077    1.414 to 1.722  0.942 to 1.149
 ===============================  ============  ================  ==============  ==============
 
 Each regional gate is split into copies on its enable net. The clock
@@ -214,33 +218,33 @@ copy, against the window of 1.2 to 1.6 ns at ss.
 ===========================  ======  ==============  ==============  ==============
 Gate                         Copies  ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 ===========================  ======  ==============  ==============  ==============
-Table write (core_clk)       4       1.241 to 1.749  0.713 to 0.967  0.476 to 0.624
-Gram (core_clk)              10      1.344 to 1.826  0.745 to 1.034  0.488 to 0.687
-Solver (core_clk)            5       1.422 to 1.842  0.776 to 1.046  0.505 to 0.695
-Coefficient output           1       1.535 to 1.697  0.865 to 0.956  0.572 to 0.633
+Table write (core_clk)       6       1.150 to 1.574  0.647 to 0.898  0.436 to 0.600
+Gram (core_clk)              17      1.241 to 1.575  0.710 to 0.899  0.478 to 0.601
+Solver (core_clk)            11      1.255 to 1.578  0.707 to 0.901  0.472 to 0.602
+Coefficient output           2       1.368 to 1.514  0.784 to 0.868  0.532 to 0.590
 (core_clk)
-Lanes (ddc_clk)              8       1.295 to 1.624  0.723 to 0.895  0.475 to 0.586
+Lanes (ddc_clk)              8       1.253 to 1.443  0.693 to 0.826  0.464 to 0.557
 ===========================  ======  ==============  ==============  ==============
 
-Behind a regional gate sit 6,050 of the 6,679 flops (90.6%, target 85% or
-more), by scripts/check_gated_flops.py on the final netlist of run F06.
+Behind a regional gate sit 6,050 of the 6,692 flops (90.4%, target 85% or
+more), by scripts/check_gated_flops.py on the final netlist of run E08.
 
-The worst clock-path slew is 0.803 ns at ss (clock_axil_4/A), against the
-SDC's 0.220 ns, and 242 tree pins are over that limit at ss, 111 at tt and
-57 at ff. The trunks and routes of F06 were laid for the former 1.0 ns
-limit. Sign-off's own check of the register clock pins at tt passes (135 ps
-at most against 150 ps).
+The worst clock-path slew is 0.389 ns at ss (clock_solver_5_2/A), against
+the SDC's 0.220 ns, and 19 tree pins are over that limit at ss, 1 at tt
+and none at ff. Sign-off's own check of the register clock pins at tt
+passes (118 ps at most against 150 ps).
 
 The port budgets count from the mean clock arrival at the block's
-registers, which sign-off gives as below in functional mode. The Liberty
-views count their arcs from the edge at the clock pin instead (section 8).
+registers, which sign-off gives as below in functional mode (run E08). The
+Liberty views count their arcs from the edge at the clock pin instead
+(section 8).
 
 ============  ============  ============  ============
 Clock         ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ============  ============  ============  ============
-core_clk      3.670 ns      2.003 ns      1.309 ns
-axil_clk      3.704 ns      1.945 ns      1.256 ns
-ddc_clk       2.933 ns      1.607 ns      1.057 ns
+core_clk      3.542 ns      1.947 ns      1.296 ns
+axil_clk      3.545 ns      1.890 ns      1.243 ns
+ddc_clk       2.753 ns      1.527 ns      1.020 ns
 ============  ============  ============  ============
 
 4. Resets

@@ -9,17 +9,22 @@ Calibration Engine Release Notes
 1. Release 1.0
 ==============
 
-Release 1.0 delivers the calibration and equalizer-fit engine (cal_engine)
-of the phased-array receiver to chip integration. The block is one flat
+Release 1.0 is the commit whose message begins with "Release 1.0"; its
+layout is that of run E08 (record E08). It delivers the calibration and
+equalizer-fit engine (cal_engine) of the phased-array receiver to chip
+integration. The block is one flat
 L-shaped macro on sky130hd with seven SRAMs, clocked at 83.3 MHz (core_clk),
 41.7 MHz (axil_clk, divided from core_clk) and 61.44 MHz (ddc_clk), with two
 timed modes, func and shift. The Calibration Engine Integration Notes give
 the rules of its use, and the Calibration Engine Interface document its
 ports and registers.
 
-The hand-off set is built from the final run of ``make signoff``. Its
-figures are filled in from that run in section 3. The block is not signed
-off, and the misses that stand open are listed in section 4.
+The hand-off set is built by ``make handoff`` from the final layout, run
+E08, whose stages ran one by one in a work folder from the commits that
+its record names, not in one ``make signoff`` from a clean checkout. Its
+figures are given in section 3. The sign-off command signs the block off
+(SIGNOFF PASS, also in its release run); the specification's targets that
+it does not judge and that stand open are listed in section 4.
 
 2. Hand-off set
 ===============
@@ -62,48 +67,42 @@ they name, and in section 3 below for the final run.
 ===========================
 
 The table lists the figures that the release is judged by, with their
-targets. The last column gives the figures of run E03a, the final layout
-(the timing ECO stage on the route database of run F07, record E03), and
-the column of run F07 those of that run's own final layout, for
-comparison.
+targets. The last column gives the figures of run E08, the final layout
+(the timing ECO stage's three passes on the route database of run F08,
+record E08), and the column of run F08 those of that run's own final
+layout, for comparison.
 
 ============================================  ===================  ========================  =====================
-Figure                                        Target               Run F07                   Run E03a (final)
+Figure                                        Target               Run F08                   Run E08 (final)
 ============================================  ===================  ========================  =====================
-Sign-off verdict                              SIGNOFF PASS         SIGNOFF OPEN              SIGNOFF FAIL (note)
-Setup, worst of both modes and corners        0 ns or better       -0.367 ns (func, ss)      -0.432 ns (func, ss)
-Hold, worst of both modes and corners         0 ns or better       +0.072 ns (func, ff)      +0.072 ns (func, ff)
-Slew and capacitance misses at ss             none                 30 and 4                  none
-core_clk and axil_clk insertion at ss         3.5 ns or less       3.579 ns                  3.578 ns
-core_clk and axil_clk skew at ss              0.6 ns or less       0.540 ns                  0.541 ns
-ddc_clk insertion at ss                       3.0 ns or less       3.831 ns                  3.830 ns
-ddc_clk skew at ss                            0.5 ns or less       0.748 ns                  0.747 ns
-Clock arrival at the regional gates at ss     1.2 to 1.6 ns        1.249 to 1.632 ns         1.250 to 1.632 ns
-Clock-path slew at ss                         0.220 ns or less     0.379 ns, 42 pins over    0.379 ns, 42 pins over
-Flops behind a regional gate                  85% or more          90.6%                     90.4%
+Sign-off verdict                              SIGNOFF PASS         SIGNOFF OPEN              SIGNOFF PASS
+Setup, worst of both modes and corners        0 ns or better       -0.214 ns (func, ss)      +0.035 ns (func, ss)
+Hold, worst of both modes and corners         0 ns or better       -0.031 ns (ff)            +0.044 ns (shift, ff)
+Slew and capacitance misses at ss             none                 none                      none
+core_clk and axil_clk insertion at ss         3.5 ns or less       6.106 ns                  4.146 ns
+core_clk and axil_clk skew at ss              0.6 ns or less       2.629 ns                  0.763 ns
+ddc_clk insertion at ss                       3.0 ns or less       3.200 ns                  3.077 ns
+ddc_clk skew at ss                            0.5 ns or less       0.469 ns                  0.351 ns
+Clock arrival at the regional gates at ss     1.2 to 1.6 ns        1.150 to 2.316 ns         1.150 to 1.578 ns
+Clock-path slew at ss                         0.220 ns or less     0.942 ns, 37 pins over    0.389 ns, 19 pins over
+Flops behind a regional gate                  85% or more          90.4%                     90.4%
 Utilization of the L                          45%                  45.4%                     45.4%
 Static IR drop, worst rail                    2%                   0.041%                    0.041%
-Power at the workload, tt_025C_1v80           none                 82.32 mW                  82.31 mW
+Power at the workload, tt_025C_1v80           none                 83.32 mW                  83.04 mW
 DRC markers, LVS                              none, clean          none, clean               none, clean
 Largest difference of a timing model from     0.050 ns             0.005 ns                  0.005 ns
 the block's own port timing
 Port paths not compared                       none                 24                        24
-Time of ``make handoff`` at 2 threads         none                 12 min                    12 min
+Time of ``make handoff`` at 2 threads         none                 10 min                    11 min
 ============================================  ===================  ========================  =====================
 
-Note: the sign-off run of E03a failed the electrical group only on the
-pending row of the electrical misses, under which nothing failed any more;
-with the row removed the electrical group alone passes (record E03). Slack
-stays open.
-
-Run F08, the later full pass with the xfer3 read registers beside the
-macro (record F08), meets the xfer3 read paths but misses setup by
-0.214 ns on a solver path and hold by 0.030 ns at ff, and its core_clk
-tree reaches 6.11 ns with 2.629 ns of skew behind three clock nets that
-the global route took round the solver store; its ddc_clk tree reaches
-3.20 ns with 0.469 ns of skew. E03a stays the layout of the hand-off set,
-because its hold is met and its core_clk tree is within 0.08 ns of the
-insertion limit.
+The sign-off command ran on E08's layout from the checkout of commit
+b60855a twice after the pending row of slack was removed: with
+``--record`` (SIGNOFF PASS, 29 groups passed) and with ``--release``, in
+which nothing may be open (SIGNOFF PASS, 30 groups passed, the record
+group among them). The release run refused nothing. The targets that
+sign-off does not judge and that the project's own scripts measure are
+the open items of section 4.
 
 The clock figures use the SPEF that ``make handoff`` extracts for each
 corner. Every timing, power and drop figure rests on the SRAMs'
@@ -119,20 +118,24 @@ names.
 ==========================  ======================================================================
 Item                        Limitation
 ==========================  ======================================================================
-Setup                       -0.432 ns at ss in func on 5 endpoints, the half-cycle reads of
-                            xfer3's port 1 into registers placed about 1.5 mm from the macro
-                            (run E03a; F07 -0.367 ns on 4).
-Clock trees                 core_clk insertion 3.58 ns against 3.5 ns, ddc_clk 3.83 ns and
-                            0.747 ns of skew against 3.0 and 0.5 ns, two gates' copies up to
-                            1.632 ns against 1.6 ns, and 42 clock pins over the 0.220 ns
-                            clock-path limit at ss (run E03a, section 3).
-Timing ECO stage            On by default. On run F07's layout (E03a) it removed every slew
-                            and capacitance miss, but its reroutes took setup from -0.367 to
-                            -0.432 ns; its diode prune (E03b) brought misses back on its
-                            reroutes and is off (record E03).
-Utilization                 45.4% of the L against 45% (run E03a).
+Setup and hold margins      Met in both modes at every corner, by 0.035 ns of setup at ss (a
+                            solver path behind one delay cell of the global route stage) and
+                            0.044 ns of hold at ff (a register bus to target-table path), both
+                            small against the 0.36 ns of uncertainty at ss (run E08).
+Clock trees                 core_clk insertion 4.15 ns and 0.763 ns of skew against 3.5 and
+                            0.6 ns, ddc_clk 3.08 ns against 3.0 ns, one table gate copy at
+                            1.150 ns against 1.2 ns, and 19 clock pins over the 0.220 ns
+                            clock-path limit at ss (run E08, record E08).
+Clock routes                The global route takes clock nets round the solver store where
+                            the south edge channel under it overflows; the ECO stage's clock
+                            pass routes them again after the detailed route (record E08).
+Timing ECO stage            On by default, in three passes (clock, main, hold). On run F08's
+                            route database (E08) it brought setup from -0.250 to +0.035 ns and
+                            left no slew or capacitance miss; its hold pass reads the
+                            functional mode only (record E08).
+Utilization                 45.4% of the L against 45% (run E08).
 Lanes region density        14 of the 123 bins of the lanes region over 65% at placement,
-                            77.4% at most (run F07).
+                            76.6% at most (run F08, whose placement E08 keeps).
 Bus clock phase input       The axil_clk phase lengths are checked at zero delay only, by the
                             own phase check inside the design; a sliver of the mux cell is
                             not seen.

@@ -24,18 +24,18 @@ clkbuf_4 (3.75 against 7.51 um2) and drives one pad or a leaf buffer's
 input, a few femtofarads, at more delay each, so fewer pads give the same
 delay. The pad cell became a setting.
 
-==============================  ==============  ==============  ==============
-Tree stage on F08's placement   F08 (clkbuf_4)  S02a            S02b
-==============================  ==============  ==============  ==============
-Taps' pads (before the builder) clkbuf_4        clkbuf_1        clkbuf_4
-Leaf balance pads (after it)    clkbuf_4        clkbuf_1        clkbuf_1
-Pads                            1,614           1,797           181 + 1,606
-Pad area, um2                   12,117          6,745           7,387
-Cell area after the tree, um2   502,876         497,174         498,390
-core_clk leaves balanced to     3.840 ns        3.856 ns        3.840 ns
-ddc_clk leaves balanced to      2.976 ns        3.145 ns        2.976 ns
-Lanes gate copies               1.363-1.409 ns  1.402-1.540 ns  as F08
-==============================  ==============  ==============  ==============
+================================  ==============  ==============  ==============
+Tree stage on F08's placement     F08 (clkbuf_4)  S02a            S02b
+================================  ==============  ==============  ==============
+Taps' pads (before the builder)   clkbuf_4        clkbuf_1        clkbuf_4
+Leaf balance pads (after it)      clkbuf_4        clkbuf_1        clkbuf_1
+Pads                              1,614           1,797           181 + 1,606
+Pad area, um2                     12,117          6,745           7,387
+Cell area after the tree, um2     502,876         497,174         498,390
+core_clk leaves balanced to       3.840 ns        3.856 ns        3.840 ns
+ddc_clk leaves balanced to        2.976 ns        3.145 ns        2.976 ns
+Lanes gate copies                 1.363-1.409 ns  1.402-1.540 ns  as F08
+================================  ==============  ==============  ==============
 
 In S02a the taps' pads were clkbuf_1 too. A clkbuf_1 pad in front of a
 gate copy's clock pin adds about 0.13 ns, and the lanes copies settled on
@@ -57,15 +57,15 @@ that break the rules on the global route's estimate; the route stage's two
 antenna rounds after detailed routing and the ECO stage's take what the
 detailed routes need.
 
-==============================  ==============  ==============
-Global route stage              F08 (10%)       S02 (0%)
-==============================  ==============  ==============
-Diodes after global route       2,926           2,451
-Overflow, first route           21              29
-Hold buffers of the stage       105             7
-Setup after the stage's repair  -0.102 ns       +0.004 ns
-Worst endpoint                  u_solver.stage_issue[11]  u_solver.u_mac.acc_a[53]
-==============================  ==============  ==============
+================================  ========================  ========================
+Global route stage                F08 (10%)                 S02 (0%)
+================================  ========================  ========================
+Diodes after global route         2,926                     2,451
+Overflow, first route             21                        29
+Hold buffers of the stage         105                       7
+Setup after the stage's repair    -0.102 ns                 +0.004 ns
+Worst endpoint                    u_solver.stage_issue[11]  u_solver.u_mac.acc_a[53]
+================================  ========================  ========================
 
 The 475 fewer diodes are 1,190 um2. With the pads, S02's cells come to
 about 5,700 um2 less than F08's at the same stage, which is 0.49 points

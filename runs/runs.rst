@@ -37,7 +37,12 @@ changed nets reports no overflow figure, and its cell count leaves out
 4,747 antenna diodes. F08's figures are sign-off's on the layout of its
 ECO stage, its hold figure is the worst of both modes at ff, its overflow
 is the first global route's, which the detailed router cleared, and its
-cell count leaves out 3,036 antenna diodes.
+cell count leaves out 3,036 antenna diodes. E08's figures are sign-off's on
+the layout of the ECO stage's three passes on F08's route database, its
+hold figure is the worst of both modes at ff, and its cell count leaves
+out 3,037 antenna diodes. S02 stopped at global route: its figures are the
+global route stage's own after its repair, with both corners loaded, and
+its cell count leaves out 2,451 antenna diodes.
 
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 Run    Stage reached               WNS ns       TNS ns      Hold ns     Overflow  DRC count   Cells  Area um2     Record
@@ -56,6 +61,8 @@ F06    final, full route           -0.411       -0.91       +0.017      0       
 F07    final, full route           -0.367       -0.59       +0.072      32        0           61067  528,227      F07_seventh_full_pass.rst
 E03a   final, ECO on F07's route   -0.432       -1.10       +0.072      --        0           61069  528,374      E03_eco_on_f07.rst
 F08    final, full route and ECO   -0.214       -0.32       -0.031      21        0           61520  528,180      F08_eighth_full_pass.rst
+S02    global route, F08 placed    +0.004       0.00        --          29        --          61743  --           S02_balance_pads.rst
+E08    final, ECO passes on F08    +0.035       0.00        +0.044      --        0           61518  528,154      E08_eco_passes_on_f08.rst
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 
 The function runs and the studies are recorded beside them.
