@@ -65,17 +65,22 @@ timing views agree with the block within 0.005 ns on 144 port paths but
 carry no register bus arcs in the func mode, so the comparison and the
 target fail.
 
-Run F09 is under way in build/s02: F08's placement with the leaf balance
-on clkbuf_1 pads and no antenna margin at global route (study S02), which
-leave about 5,700 um2 less than F08 at global route, about half a point of
-utilization. Its ECO stage's main pass left setup at -0.161 ns on its own
-extraction, so it is not the release layout.
+Run F09 (record F09, build/s02) took F08's placement through the tree
+stage with clkbuf_1 balance pads and the global route stage with no
+antenna margin (study S02), detailed route and the three ECO passes. Its
+final layout fills 44.9% of the L (522,491 um2), under the 45% target, but
+its ECO stage's own extraction reads setup at -0.161 ns, on a solver path
+behind a delay cell that the global route stage had put in against a
+detoured clock, and its sign-off had not ended at this commit, so it is
+not the release layout.
 
-The next work follows from records E08 and S02: room at the throat of the
+The next work follows from records E08, S02 and F09: room at the throat of the
 south edge channel under the solver store, where 64 data nets of the
 store's south face enter a 54 um channel and global route detours clock
-nets; the core_clk tree's latest leaves at the band's west end, 1.4 mm of
-trunk from the root; the register bus arcs of the func views.
+nets, and the global route stage then puts delay cells in against the
+late clocks (records E08 and F09); the core_clk tree's latest leaves at
+the band's west end, 1.4 mm of trunk from the root; F09 through sign-off;
+the register bus arcs of the func views.
 
 The table gives every target against the latest measured figure, with the
 run it comes from.
