@@ -10,8 +10,8 @@ Run F09 continues study S02 in build/s02: run F08's placement, the tree
 stage with clkbuf_1 balance pads and the global route stage with no
 antenna margin (record S02), then detailed route on 7 threads and the ECO
 stage's three passes of commit b60855a on 8. Its sign-off was still
-running when this record was written, so only the flow's own figures are
-given here; it is not the release layout.
+running when this record was written; its slack group had ended, and the
+other figures are the flow's own. It is not the release layout.
 
 1. Detailed route
 =================
@@ -42,6 +42,17 @@ global route stage put in (it is in 5_1_grt.odb and not in 4_cts.odb), as
 on F08 against the clock that the global route had detoured. The main
 pass's repair did not take it out.
 
+Sign-off's slack group (from the checkout of commit da5b0dd, build/signoff_f09)
+agrees:
+
+::
+
+    FAIL  slack        44 of 45 items passed, 275 s
+            fail setup/func/ss_100C_1v60: -0.16094 ns (at least 0), u_solver.item[0]$_DFF_PN1_/Q to
+            u_solver.stage_issue[12]$_DFF_PN0_/D; 5 of 13786 endpoints miss, by 0.382 ns in all
+
+Hold passes in both modes at every corner.
+
 3. Layout
 =========
 
@@ -53,8 +64,9 @@ met on this layout. It holds 61,751 cells, taps and diodes left out.
 4. Not checked
 ==============
 
-- Sign-off, the clock report, the own checks after the floorplan check and
-  the hand-off views of F09 had not finished when this record was written.
+- Sign-off's groups other than slack, the clock report, the own checks
+  after the floorplan check and the hand-off views of F09 had not finished
+  when this record was written.
 - Whether a second main pass, or a main pass that removes the delay cells
   that the real clocks no longer need, closes F09's -0.161 ns was not
   tried.

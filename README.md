@@ -29,7 +29,8 @@ density, and the comparison of the func timing views on the register bus
 stand open in signoff/pending with their figures, and the hand-off LEF has
 no sign-off check (a 'tool:' row). The RTL, the bench with coverage and
 mutants, the constraints and the flow through placement run in CI from a
-clean checkout (28 minutes for commit 66920bb). `make signoff` runs every
+clean checkout (32 minutes for commit da5b0dd, a clean clone with an empty
+HOME; the later commits change records and documents). `make signoff` runs every
 stage from synthesis to GDS, the timing ECO stage, the sign-off command,
 the own checks on the final layout and the hand-off views; E08's stages
 ran one by one in work folders, not in one `make signoff` from a clean
@@ -71,8 +72,9 @@ antenna margin (study S02), detailed route and the three ECO passes. Its
 final layout fills 44.9% of the L (522,491 um2), under the 45% target, but
 its ECO stage's own extraction reads setup at -0.161 ns, on a solver path
 behind a delay cell that the global route stage had put in against a
-detoured clock, and its sign-off had not ended at this commit, so it is
-not the release layout.
+detoured clock, which sign-off's slack group confirms (-0.161 ns on 5
+endpoints, hold met); the rest of its sign-off had not ended at this
+commit. It is not the release layout.
 
 The next work follows from records E08, S02 and F09: room at the throat of the
 south edge channel under the solver store, where 64 data nets of the
