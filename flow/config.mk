@@ -225,6 +225,13 @@ export CAL_ECO_SETUP_MARGIN = 0.10
 # The hold pass loads the fast corner alone (flow/scripts/eco_timing.tcl);
 # its margin covers the reroutes of the hold buffers' nets.
 export CAL_ECO_HOLD_MARGIN  = 0.03
+# The main pass makes a delay cell shorter, along this list from the longest
+# delay, where its path misses the setup margin and the shorter cell keeps
+# the relief margin (ns) of hold through it, the route stage's own hold
+# margin (flow/scripts/eco_timing.tcl, record E09).
+export CAL_ECO_RELIEF_CELLS = sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd2_1 \
+                              sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__buf_1
+export CAL_ECO_RELIEF_HOLD_MARGIN = 0.10
 # A clock net whose guides span more than this (um) beyond its pins' box
 # (half perimeter) detoured and is routed again (flow/scripts/eco_timing.tcl).
 # On run F08's route database seven nets span 293 to 1,089 um more, and the

@@ -384,6 +384,64 @@ if {$eco_pass eq "main" && $::env(CAL_ECO_PRUNE_DIODES)} {
     eco_note "antenna diodes: [dict size $diode_pins] nets with diodes, $misses miss without them, $pruned_diodes diodes taken off $pruned_nets nets"
 }
 
+# ------------------------------------------------------------------------------
+# Delay cells that the real clocks no longer need
+# ------------------------------------------------------------------------------
+
+# The route stage repairs hold on the global route's estimate, where a clock
+# net that the global route took round a macro reaches its registers late,
+# and its delay cells stay once the clock pass has routed that net again.
+# On run F09's layout the route stage put a dlygate4sd3_1 (1.33 ns at ss)
+# behind u_solver.item[0] while net_clock_solver_1_3 ran 1,187 um of guides
+# for 182 um of pins; with the clock routed again the path missed setup by
+# 0.161 ns after the main pass's repair, and its hold slack through the
+# delay cell was 0.829 ns (record E09). The main pass gives each delay cell
+# of CAL_ECO_RELIEF_CELLS (longest delay first) on a path that misses the
+# setup margin the shortest cell of the list after it whose hold slack
+# through its output, with both corners loaded, keeps
+# CAL_ECO_RELIEF_HOLD_MARGIN; a cell that no shorter one leaves that margin
+# stays. The hold pass then times every hold with the fast corner alone and
+# the functional SDC, the register bus crossings too, and repairs what is
+# left. Every cell of the list is narrower than the one before it, so the
+# swap leaves each cell on its site.
+proc eco_relieve_delays {} {
+    set ladder $::env(CAL_ECO_RELIEF_CELLS)
+    set margin $::env(CAL_ECO_RELIEF_HOLD_MARGIN)
+    set tried 0
+    set relieved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        set rung [lsearch -exact $ladder $master]
+        if {$rung < 0 || $rung == [llength $ladder] - 1} continue
+        set name [$inst getName]
+        set pin [get_pins $name/X]
+        set setup [get_property $pin slack_max]
+        if {$setup >= $::env(CAL_ECO_SETUP_MARGIN)} continue
+        incr tried
+        set hold [get_property $pin slack_min]
+        set chosen ""
+        for {set i [expr {[llength $ladder] - 1}]} {$i > $rung} {incr i -1} {
+            set cell [lindex $ladder $i]
+            replace_cell $name $cell
+            set new_hold [get_property $pin slack_min]
+            if {$new_hold >= $margin} {
+                set chosen $cell
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            replace_cell $name $master
+            eco_note [format "delay cell %-12s %s kept: setup %.3f ns, hold %.3f ns, no shorter cell keeps %.2f ns" \
+                $name $master $setup $hold $margin]
+            continue
+        }
+        incr relieved
+        eco_note [format "delay cell %-12s %s to %s: setup %.3f to %.3f ns, hold %.3f to %.3f ns" $name \
+            $master $chosen $setup [get_property $pin slack_max] $hold $new_hold]
+    }
+    eco_note "delay cells: $tried on paths under the setup margin, $relieved made shorter"
+}
+
 # The repair runs without the incremental global router. Started on the
 # routed database, it reads its routes from the guides and stopped the setup
 # repair after its first few sizes (GRT-0703). repair_timing also switches a
@@ -401,6 +459,7 @@ cal_keep_sync_nets 1
 if {$eco_pass eq "clock"} {
     # Nothing is repaired before the clock nets are routed again.
 } elseif {$eco_pass eq "main"} {
+    eco_relieve_delays
     repair_design -slew_margin $::env(CAL_ECO_SLEW_MARGIN) -cap_margin $::env(CAL_ECO_CAP_MARGIN) \
         -match_cell_footprint -verbose
     repair_timing -setup -setup_margin $::env(CAL_ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
