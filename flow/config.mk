@@ -232,6 +232,11 @@ export CAL_ECO_HOLD_MARGIN  = 0.03
 export CAL_ECO_RELIEF_CELLS = sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd2_1 \
                               sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__buf_1
 export CAL_ECO_RELIEF_HOLD_MARGIN = 0.10
+# The main pass makes the driver of a clock net whose worst pin slew at the
+# slow corner is over this limit (ns, below the SDC's 0.22 for the reroutes)
+# larger, along the list (flow/scripts/eco_timing.tcl, record E09).
+export CAL_ECO_CLOCK_SLEW   = 0.20
+export CAL_ECO_CLOCK_CELLS  = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
 # A clock net whose guides span more than this (um) beyond its pins' box
 # (half perimeter) detoured and is routed again (flow/scripts/eco_timing.tcl).
 # On run F08's route database seven nets span 293 to 1,089 um more, and the

@@ -385,6 +385,75 @@ if {$eco_pass eq "main" && $::env(CAL_ECO_PRUNE_DIODES)} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock nets over the clock-path slew limit
+# ------------------------------------------------------------------------------
+
+# The requirements have the tree meet the SDC's clock-path slew limit at the
+# slow corner at every pin of the tree, and repair_design leaves clock nets
+# alone. On run F09's layout the leaf balance's clkbuf_1 pads, each driving
+# a clkbuf_16 leaf's input some 20 to 30 um away, gave 0.21 to 0.32 ns there
+# (the own clock check counted 338 pins over 0.22 ns at ss, run E08's
+# clkbuf_4 pads 19). The main pass gives the driver of each clock net whose
+# worst pin slew at the slow corner is over CAL_ECO_CLOCK_SLEW the first
+# cell after its own in CAL_ECO_CLOCK_CELLS that brings the net within it,
+# or the last; on F09's ECO result 287 pads went to clkbuf_2 (0.21 to 0.26
+# ns to 0.10 to 0.13 ns), and 11 trunk nets whose drivers are already
+# clkbuf_16 or clkinv_16 stay over and are listed (record E09). The limit
+# lies below the SDC's 0.22 ns for the routes of the resized cells' nets.
+proc eco_clock_slews {} {
+    set ladder $::env(CAL_ECO_CLOCK_CELLS)
+    set limit $::env(CAL_ECO_CLOCK_SLEW)
+    set over 0
+    set larger 0
+    set left {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+            lappend pins $name
+        }
+        if {$driver eq ""} continue
+        set worst [eco_worst_slew $pins]
+        if {$worst <= $limit} continue
+        incr over
+        set inst [$driver getInst]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set rung [lsearch -exact $ladder $master]
+        if {$rung < 0 || $rung == [llength $ladder] - 1} {
+            lappend left [format "%s %s %.3f" $name $master $worst]
+            continue
+        }
+        set before $worst
+        for {set i [expr {$rung + 1}]} {$i < [llength $ladder]} {incr i} {
+            set cell [lindex $ladder $i]
+            replace_cell $name $cell
+            set worst [eco_worst_slew $pins]
+            if {$worst <= $limit} break
+        }
+        incr larger
+        eco_note [format "clock driver %-32s %s to %s: worst slew on its net %.3f to %.3f ns" \
+            $name $master $cell $before $worst]
+    }
+    foreach item $left { eco_note "clock driver left: $item" }
+    eco_note "clock nets: $over over [format %.3f $limit] ns at the slow corner, $larger drivers made larger, [llength $left] left"
+}
+proc eco_worst_slew {pins} {
+    set worst 0.0
+    foreach name $pins {
+        set pin [get_pins $name]
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $property]
+            if {$slew > $worst} { set worst $slew }
+        }
+    }
+    return $worst
+}
+
+# ------------------------------------------------------------------------------
 # Delay cells that the real clocks no longer need
 # ------------------------------------------------------------------------------
 
@@ -459,6 +528,7 @@ cal_keep_sync_nets 1
 if {$eco_pass eq "clock"} {
     # Nothing is repaired before the clock nets are routed again.
 } elseif {$eco_pass eq "main"} {
+    eco_clock_slews
     eco_relieve_delays
     repair_design -slew_margin $::env(CAL_ECO_SLEW_MARGIN) -cap_margin $::env(CAL_ECO_CAP_MARGIN) \
         -match_cell_footprint -verbose
