@@ -82,9 +82,17 @@ line's last piece, net_clock_solver_1_3, two ddc_clk routes and two solver
 copy routes, 218 to 1,005 um of guides beyond their pins' box), which the
 ECO stage's clock pass routes again.
 
-3. Not checked
-==============
+3. Not checked, and a correction
+================================
 
 S02 was judged at global route only; run F09 continues it through detailed
 route and the ECO stage. The pads' delay at tt and ff against clkbuf_4's
 was not studied apart: the clock report of F09 reads every corner.
+
+Section 1's reason for clkbuf_1 does not hold for the leaf balance pads: a
+pad drives a clkbuf_16 leaf's input 16 to 30 um away, not a few
+femtofarads, and on F09's routed layout its output and that input take
+0.21 to 0.32 ns at ss, over the SDC's clock-path limit of 0.22 ns at 338
+clock-tree pins (E08, with clkbuf_4: 19). The balance at the tree stage
+was as section 1 gives; the slew was not read there (record F09, section
+5). The ECO stage's main pass now makes such pads larger (record E09).

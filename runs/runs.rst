@@ -45,7 +45,11 @@ global route stage's own after its repair, with both corners loaded, and
 its cell count leaves out 2,451 antenna diodes. F09's figures are the ECO
 stage's own on its last extraction (setup at ss with both corners, hold
 at ff with the fast corner alone), since its sign-off had not ended when
-its record was written; its cell count leaves out 2,549 antenna diodes.
+its record was written (sign-off then read the same setup figure); its
+cell count leaves out 2,549 antenna diodes. E09's figures are sign-off's on
+the layout of the ECO stage of commit 882e414 on F09's route database, its
+hold figure is the worst of both modes at ff, and its cell count leaves
+out 2,551 antenna diodes.
 
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 Run    Stage reached               WNS ns       TNS ns      Hold ns     Overflow  DRC count   Cells  Area um2     Record
@@ -67,6 +71,7 @@ F08    final, full route and ECO   -0.214       -0.32       -0.031      21      
 S02    global route, F08 placed    +0.004       0.00        --          29        --          61743  --           S02_balance_pads.rst
 E08    final, ECO passes on F08    +0.035       0.00        +0.044      --        0           61518  528,154      E08_eco_passes_on_f08.rst
 F09    final, full route and ECO   -0.161       -0.38       +0.062      29        0           61751  522,491      F09_ninth_full_pass.rst
+E09    final, ECO passes on F09    +0.094       0.00        +0.035      --        0           61754  522,859      E09_eco_relief_on_f09.rst
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 
 The function runs and the studies are recorded beside them.
