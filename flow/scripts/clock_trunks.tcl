@@ -18,6 +18,9 @@ namespace eval clock_trunks {
     variable large_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
     variable pad_master   [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
     variable balance_pad  [[ord::get_db] findMaster $::env(CAL_BALANCE_PAD)]
+    # The cell of the leaf balance pad that drives a leaf's input where the
+    # balance pad cell would leave it over CAL_BALANCE_PAD_SLEW (0: off)
+    variable pad_driver   [[ord::get_db] findMaster $::env(CAL_BALANCE_PAD_DRIVER)]
     variable leaf_master  [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
     # Trunk segments of each tree: {x0 y0 x1 y1 driving-net}
     variable segments [dict create]
@@ -46,6 +49,16 @@ proc clock_trunks::free_point {x y} {
         lassign [lindex [lsort -real -index 2 $moves] 0] x y
     }
     return [list $x $y]
+}
+
+# Whether a point in um lies inside a macro or the notch
+proc clock_trunks::in_macro {x y} {
+    variable macros
+    foreach box $macros {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+    }
+    return 0
 }
 
 proc clock_trunks::place_cell {master name x y} {
@@ -743,10 +756,55 @@ proc clock_trunks::best_count {tap} {
 # scales its count by the delay it has seen, and it settles on the best
 # count once it would go back to one already tried. Returns the taps after
 # at most eight passes.
+# After the tree builder the last pad of a leaf drives the leaf buffer's
+# input, a clkbuf_16 some 20 to 30 um away on run F08's placement. With
+# clkbuf_1 pads about 390 of the 1,606 leaf pads read 0.17 to 0.27 ns at
+# that input on the tree stage's placement estimate at ss (study S03), and
+# 0.21 to 0.32 ns on the routed layout of run F09 (record F09), against the
+# SDC's clock-path limit of 0.22 ns. Each pass gives the last pad of a leaf
+# the driver cell where the pin it drives is over CAL_BALANCE_PAD_SLEW, and
+# the balance cell back to every other pad of the chain; the pass then
+# times the leaves with the cells that they keep. Returns the swaps.
+proc clock_trunks::drive_leaves {taps} {
+    variable block
+    variable balance_pad
+    variable pad_driver
+    set swaps 0
+    foreach tap $taps {
+        set pads [dict get $tap pads]
+        if {![llength $pads]} continue
+        foreach pad [lrange $pads 0 end-1] {
+            if {[[[$block findInst $pad] getMaster] getName] eq [$pad_driver getName]} {
+                replace_cell $pad [$balance_pad getName]
+                incr swaps
+            }
+        }
+        set last [lindex $pads end]
+        if {[[[$block findInst $last] getMaster] getName] eq [$pad_driver getName]} continue
+        set slew 0.0
+        foreach name [list [dict get $tap pin] $last/X] {
+            foreach property {slew_max_rise slew_max_fall} {
+                set slew [expr {max($slew, [get_property [get_pins $name] $property])}]
+            }
+        }
+        if {$slew > $::env(CAL_BALANCE_PAD_SLEW)} {
+            replace_cell $last [$pad_driver getName]
+            incr swaps
+        }
+    }
+    return $swaps
+}
+
 proc clock_trunks::pad_taps {taps {each 0}} {
+    variable built
     set pad_delay 0.20
     for {set pass 0} {$pass < 8} {incr pass} {
         estimate_parasitics -placement
+        if {$built && $::env(CAL_BALANCE_PAD_SLEW) > 0} {
+            set swaps [drive_leaves $taps]
+            puts "clock_trunks: padding pass $pass, $swaps pads swapped between the balance and driver cells"
+            if {$swaps} { estimate_parasitics -placement }
+        }
         # Incremental arrivals miss the slew of a new pad's input, so every
         # pass times the whole design again before the pads are changed.
         sta::delays_invalid
@@ -1190,7 +1248,12 @@ dict for {port members} $gates {
             set group [lindex $open 0]
             set open [lrange $open 1 end]
             set spot [clock_trunks::spot $group $::env(CAL_GATE_REACH)]
-            if {[llength $group] > 1 && [clock_trunks::farthest $group {*}$spot] > $::env(CAL_GATE_REACH)} {
+            # A group whose spot falls inside a macro has sinks on both sides
+            # of it, and its levels would cross the macro: on run F09's
+            # layout the solver's fifth copy stood south of the solver store
+            # and drove a leaf north of it round the store (record E09).
+            set across [expr {$::env(CAL_COPY_SPLIT_AT_MACROS) && [clock_trunks::in_macro {*}$spot]}]
+            if {[llength $group] > 1 && ($across || [clock_trunks::farthest $group {*}$spot] > $::env(CAL_GATE_REACH))} {
                 set open [concat [clock_trunks::bisect $group 2 0.05] $open]
             } else {
                 lappend groups $group
@@ -1211,6 +1274,7 @@ dict for {port members} $gates {
                     if {[llength $union] > [dict get $::env(CAL_GATE_COPY_FLOPS) $region]} continue
                     set spot [clock_trunks::spot $union $::env(CAL_GATE_REACH)]
                     if {[clock_trunks::farthest $union {*}$spot] > $::env(CAL_GATE_REACH)} continue
+                    if {$::env(CAL_COPY_SPLIT_AT_MACROS) && [clock_trunks::in_macro {*}$spot]} continue
                     set groups [lreplace [lreplace $groups $j $j] $i $i $union]
                     set spots [lreplace [lreplace $spots $j $j] $i $i $spot]
                     set merged 1
