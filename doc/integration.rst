@@ -22,10 +22,10 @@ first layout with the axil_phase pin. The other figures of this document
 come from the layout of run F06 unless a row names another run. F06 took
 the floorplan and placement of run F04, and its RTL is that of commit
 10dfaea, which has no axil_phase pin. The sign-off and clock figures of
-F07 are in its run record. Runs F08 and E08 (the timing ECO stage on
-F08's route database, the delivered layout) keep that outline and those
-pins; the clock figures of section 3.2 are E08's, and its sign-off figures
-are in record E08. The LEF abstract of the delivered run is the reference
+F07 are in its run record. Runs F08, E08, F09 and E09 (the timing ECO
+stage on F09's route database, the delivered layout) keep that outline and
+those pins; the clock figures of section 3.2 are E09's, and its sign-off
+figures are in record E09. The LEF abstract of the delivered run is the reference
 for the chip.
 
 1.1 Outline and keep-out
@@ -184,31 +184,31 @@ taken midway between its early and late value. The axil_clk flops count
 with the core_clk tree. The targets hold in functional mode at
 ss_100C_1v60 (specification, section 7.5).
 
-The table gives the figures of run E08, the delivered layout, in
+The table gives the figures of run E09, the delivered layout, in
 functional mode, measured by scripts/clock_report.py with the SPEF of each
-corner that ``make handoff`` extracts (section 8); runs/E08_clock_report.txt
+corner that ``make handoff`` extracts (section 8); runs/E09_clock_report.txt
 holds the script's summary for both modes. Shift mode gives the same
 figures on both trees, since both pins then carry one clock, apart from
 the axil_clk flops, which the test clock mux then feeds from core_clk
-(3.199 to 3.788 ns at ss). At ss the design misses both insertion limits,
+(3.115 to 3.827 ns at ss). At ss the design misses both insertion limits,
 the core_clk skew limit and the gate window, which stand open on the
 pending list.
 
 ===============================  ============  ================  ==============  ==============
 Region (sinks)                   Limit at ss   ss_100C_1v60      tt_025C_1v80    ff_n40C_1v95
 ===============================  ============  ================  ==============  ==============
-core_clk with axil_clk (4,406)   3.5 ns, skew  3.026 to 4.146,   1.692 to 2.288  1.126 to 1.511
-                                 0.6 ns        skew 0.763        skew 0.398      skew 0.254
-Table write gate (86)                          3.105 to 3.735    1.692 to 2.055  1.126 to 1.362
-Gram gate (2,625)                              3.026 to 3.890    1.702 to 2.135  1.151 to 1.415
-Solver gate (1,065)                            3.228 to 4.146    1.769 to 2.288  1.174 to 1.511
-Coefficient output gate (170)                  3.311 to 3.800    1.824 to 2.098  1.212 to 1.395
-Ungated core_clk (293)                         3.258 to 4.132    1.805 to 2.278  1.200 to 1.508
-axil_clk (167)                                 3.295 to 3.894    1.758 to 2.069  1.155 to 1.356
-ddc_clk (2,299)                  3.0 ns, skew  2.450 to 3.077,   1.368 to 1.722  0.914 to 1.149
-                                 0.5 ns        skew 0.351        skew 0.199      skew 0.132
-Lanes gate (2,116)                             2.450 to 3.020    1.368 to 1.676  0.914 to 1.118
-Ungated ddc_clk (183)                          2.498 to 3.077    1.414 to 1.722  0.942 to 1.149
+core_clk with axil_clk (4,406)   3.5 ns, skew  3.053 to 5.336,   1.715 to 2.874  1.126 to 1.844
+                                 0.6 ns        skew 1.868        skew 0.931      skew 0.571
+Table write gate (86)                          3.091 to 3.896    1.717 to 2.133  1.145 to 1.404
+Gram gate (2,625)                              3.053 to 3.877    1.717 to 2.132  1.153 to 1.434
+Solver gate (1,065)                            3.142 to 5.336    1.744 to 2.874  1.164 to 1.844
+Coefficient output gate (170)                  3.243 to 3.809    1.787 to 2.081  1.185 to 1.378
+Ungated core_clk (293)                         3.234 to 4.168    1.773 to 2.299  1.180 to 1.515
+axil_clk (167)                                 3.215 to 3.938    1.715 to 2.095  1.126 to 1.367
+ddc_clk (2,299)                  3.0 ns, skew  2.463 to 3.041,   1.376 to 1.691  0.919 to 1.127
+                                 0.5 ns        skew 0.304        skew 0.162      skew 0.105
+Lanes gate (2,116)                             2.463 to 3.041    1.376 to 1.691  0.919 to 1.127
+Ungated ddc_clk (183)                          2.483 to 2.992    1.383 to 1.684  0.929 to 1.114
 ===============================  ============  ================  ==============  ==============
 
 Each regional gate is split into copies on its enable net. The clock
@@ -218,33 +218,36 @@ copy, against the window of 1.2 to 1.6 ns at ss.
 ===========================  ======  ==============  ==============  ==============
 Gate                         Copies  ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 ===========================  ======  ==============  ==============  ==============
-Table write (core_clk)       6       1.150 to 1.574  0.647 to 0.898  0.436 to 0.600
-Gram (core_clk)              17      1.241 to 1.575  0.710 to 0.899  0.478 to 0.601
-Solver (core_clk)            11      1.255 to 1.578  0.707 to 0.901  0.472 to 0.602
-Coefficient output           2       1.368 to 1.514  0.784 to 0.868  0.532 to 0.590
+Table write (core_clk)       6       1.158 to 1.555  0.651 to 0.885  0.438 to 0.592
+Gram (core_clk)              17      1.261 to 1.547  0.707 to 0.882  0.472 to 0.597
+Solver (core_clk)            11      1.255 to 1.551  0.707 to 0.884  0.471 to 0.594
+Coefficient output           2       1.388 to 1.536  0.796 to 0.881  0.539 to 0.597
 (core_clk)
-Lanes (ddc_clk)              8       1.253 to 1.443  0.693 to 0.826  0.464 to 0.557
+Lanes (ddc_clk)              8       1.270 to 1.455  0.707 to 0.836  0.473 to 0.564
 ===========================  ======  ==============  ==============  ==============
 
 Behind a regional gate sit 6,050 of the 6,692 flops (90.4%, target 85% or
-more), by scripts/check_gated_flops.py on the final netlist of run E08.
+more), by scripts/check_gated_flops.py on the final netlist of run E09.
 
-The worst clock-path slew is 0.389 ns at ss (clock_solver_5_2/A), against
-the SDC's 0.220 ns, and 19 tree pins are over that limit at ss, 1 at tt
-and none at ff. Sign-off's own check of the register clock pins at tt
-passes (118 ps at most against 150 ps).
+The solver region's latest sinks (5.336 ns at ss) lie behind two nets: a
+leaf pad net that the ECO stage routed again round the solver store's
+north face, and the solver copy's spot net across the store (record E09).
+The worst clock-path slew is 0.989 ns at ss (clock_leaf_119_pad_6788240/A,
+on that pad net), against the SDC's 0.220 ns, and 26 tree pins are over
+that limit at ss, 3 at tt and 3 at ff. Sign-off's own check of the
+register clock pins at tt passes (119 ps at most against 150 ps).
 
 The port budgets count from the mean clock arrival at the block's
-registers, which sign-off gives as below in functional mode (run E08). The
+registers, which sign-off gives as below in functional mode (run E09). The
 Liberty views count their arcs from the edge at the clock pin instead
 (section 8).
 
 ============  ============  ============  ============
 Clock         ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ============  ============  ============  ============
-core_clk      3.542 ns      1.947 ns      1.296 ns
-axil_clk      3.545 ns      1.890 ns      1.243 ns
-ddc_clk       2.753 ns      1.527 ns      1.020 ns
+core_clk      3.534 ns      1.942 ns      1.288 ns
+axil_clk      3.560 ns      1.897 ns      1.243 ns
+ddc_clk       2.758 ns      1.532 ns      1.023 ns
 ============  ============  ============  ============
 
 4. Resets

@@ -1,16 +1,20 @@
 .. ===========================================================================
-.. release_notes.rst    release 1.0 of the hand-off set
+.. release_notes.rst    releases of the hand-off set
 .. ===========================================================================
 
 =========================================
 Calibration Engine Release Notes
 =========================================
 
-1. Release 1.0
+1. Release 1.1
 ==============
 
-Release 1.0 is the commit whose message begins with "Release 1.0"; its
-layout is that of run E08 (record E08). It delivers the calibration and
+Release 1.1 is the commit whose message begins with "Release 1.1"; its
+layout is that of run E09 (record E09), the timing ECO stage of commit
+882e414 on the route database of run F09. Release 1.0 (the commit whose
+message begins with "Release 1.0") had the layout of run E08, whose
+clock trees were better (section 3) and whose utilization missed its
+target. The release delivers the calibration and
 equalizer-fit engine (cal_engine) of the phased-array receiver to chip
 integration. The block is one flat
 L-shaped macro on sky130hd with seven SRAMs, clocked at 83.3 MHz (core_clk),
@@ -20,9 +24,12 @@ the rules of its use, and the Calibration Engine Interface document its
 ports and registers.
 
 The hand-off set is built by ``make handoff`` from the final layout, run
-E08, whose stages ran one by one in a work folder from the commits that
-its record names, not in one ``make signoff`` from a clean checkout. Its
-figures are given in section 3. The sign-off command signs the block off
+E09, whose stages ran in work folders: F08's placement (commit 66920bb's
+flow), the tree stage, global and detailed route of run F09 (commit
+b60855a's flow), and the ECO stage and later stages of commit 882e414. A
+``make signoff`` from a clean clone of commit 882e414 ran up to and
+through the same route stage with the same result (the README names its
+state). Its figures are given in section 3. The sign-off command signs the block off
 (SIGNOFF PASS, also in its release run); the specification's targets that
 it does not judge and that stand open are listed in section 4.
 
@@ -67,40 +74,39 @@ they name, and in section 3 below for the final run.
 ===========================
 
 The table lists the figures that the release is judged by, with their
-targets. The last column gives the figures of run E08, the final layout
-(the timing ECO stage's three passes on the route database of run F08,
-record E08), and the column of run F08 those of that run's own final
-layout, for comparison.
+targets. The last column gives the figures of run E09, the final layout
+(the timing ECO stage of commit 882e414 on the route database of run F09,
+record E09), and the column of run E08 those of release 1.0's layout, for
+comparison.
 
 ============================================  ===================  ========================  =====================
-Figure                                        Target               Run F08                   Run E08 (final)
+Figure                                        Target               Run E08 (release 1.0)     Run E09 (final)
 ============================================  ===================  ========================  =====================
-Sign-off verdict                              SIGNOFF PASS         SIGNOFF OPEN              SIGNOFF PASS
-Setup, worst of both modes and corners        0 ns or better       -0.214 ns (func, ss)      +0.035 ns (func, ss)
-Hold, worst of both modes and corners         0 ns or better       -0.031 ns (ff)            +0.044 ns (shift, ff)
+Sign-off verdict                              SIGNOFF PASS         SIGNOFF PASS              SIGNOFF PASS
+Setup, worst of both modes and corners        0 ns or better       +0.035 ns (func, ss)      +0.094 ns (func, ss)
+Hold, worst of both modes and corners         0 ns or better       +0.044 ns (shift, ff)     +0.035 ns (ff)
 Slew and capacitance misses at ss             none                 none                      none
-core_clk and axil_clk insertion at ss         3.5 ns or less       6.106 ns                  4.146 ns
-core_clk and axil_clk skew at ss              0.6 ns or less       2.629 ns                  0.763 ns
-ddc_clk insertion at ss                       3.0 ns or less       3.200 ns                  3.077 ns
-ddc_clk skew at ss                            0.5 ns or less       0.469 ns                  0.351 ns
-Clock arrival at the regional gates at ss     1.2 to 1.6 ns        1.150 to 2.316 ns         1.150 to 1.578 ns
-Clock-path slew at ss                         0.220 ns or less     0.942 ns, 37 pins over    0.389 ns, 19 pins over
+core_clk and axil_clk insertion at ss         3.5 ns or less       4.146 ns                  5.336 ns
+core_clk and axil_clk skew at ss              0.6 ns or less       0.763 ns                  1.868 ns
+ddc_clk insertion at ss                       3.0 ns or less       3.077 ns                  3.041 ns
+ddc_clk skew at ss                            0.5 ns or less       0.351 ns                  0.304 ns
+Clock arrival at the regional gates at ss     1.2 to 1.6 ns        1.150 to 1.578 ns         1.158 to 1.555 ns
+Clock-path slew at ss                         0.220 ns or less     0.389 ns, 19 pins over    0.989 ns, 26 pins over
 Flops behind a regional gate                  85% or more          90.4%                     90.4%
-Utilization of the L                          45%                  45.4%                     45.4%
+Utilization of the L                          45%                  45.4%                     44.9%
 Static IR drop, worst rail                    2%                   0.041%                    0.041%
-Power at the workload, tt_025C_1v80           none                 83.32 mW                  83.04 mW
+Power at the workload, tt_025C_1v80           none                 83.04 mW                  81.95 mW
 DRC markers, LVS                              none, clean          none, clean               none, clean
-Largest difference of a timing model from     0.050 ns             0.005 ns                  0.005 ns
+Largest difference of a timing model from     0.050 ns             0.005 ns                  0.004 ns
 the block's own port timing
 Port paths not compared                       none                 24                        24
-Time of ``make handoff`` at 2 threads         none                 10 min                    11 min
+Time of ``make handoff`` at 2 threads         none                 11 min                    10 min
 ============================================  ===================  ========================  =====================
 
-The sign-off command ran on E08's layout from the checkout of commit
-b60855a twice after the pending row of slack was removed: with
-``--record`` (SIGNOFF PASS, 29 groups passed) and with ``--release``, in
-which nothing may be open (SIGNOFF PASS, 30 groups passed, the record
-group among them). The release run refused nothing. The targets that
+The sign-off command ran on E09's layout from the checkout of commit
+882e414 with ``--record`` (SIGNOFF PASS, 29 groups passed) and from the
+checkout of the release commit with ``--release``, in which nothing may
+be open (its verdict is in the README). The targets that
 sign-off does not judge and that the project's own scripts measure are
 the open items of section 4.
 
@@ -118,24 +124,28 @@ names.
 ==========================  ======================================================================
 Item                        Limitation
 ==========================  ======================================================================
-Setup and hold margins      Met in both modes at every corner, by 0.035 ns of setup at ss (a
-                            solver path behind one delay cell of the global route stage) and
-                            0.044 ns of hold at ff (a register bus to target-table path), both
-                            small against the 0.36 ns of uncertainty at ss (run E08).
-Clock trees                 core_clk insertion 4.15 ns and 0.763 ns of skew against 3.5 and
-                            0.6 ns, ddc_clk 3.08 ns against 3.0 ns, one table gate copy at
-                            1.150 ns against 1.2 ns, and 19 clock pins over the 0.220 ns
-                            clock-path limit at ss (run E08, record E08).
+Setup and hold margins      Met in both modes at every corner, by 0.094 ns of setup at ss (a
+                            target table read path) and 0.035 ns of hold at ff (a solver
+                            path), both small against the 0.36 ns of uncertainty at ss (run
+                            E09).
+Clock trees                 core_clk insertion 5.34 ns and 1.868 ns of skew against 3.5 and
+                            0.6 ns (release 1.0: 4.15 and 0.763 ns), ddc_clk 3.04 ns against
+                            3.0 ns, one table gate copy at 1.158 ns against 1.2 ns, and 26
+                            clock pins over the 0.220 ns clock-path limit at ss (run E09,
+                            record E09). The solver region's latest sinks lie behind a pad net
+                            that the ECO stage routed round the solver store's north face and
+                            behind the solver copy's net across the store.
 Clock routes                The global route takes clock nets round the solver store where
                             the south edge channel under it overflows; the ECO stage's clock
                             pass routes them again after the detailed route (record E08).
-Timing ECO stage            On by default, in three passes (clock, main, hold). On run F08's
-                            route database (E08) it brought setup from -0.250 to +0.035 ns and
-                            left no slew or capacitance miss; its hold pass reads the
-                            functional mode only (record E08).
-Utilization                 45.4% of the L against 45% (run E08).
+Timing ECO stage            On by default, in three passes (clock, main, hold). The main pass
+                            makes clock drivers over 0.20 ns of slew at ss larger and shortens
+                            delay cells that the real clocks no longer need; on run F09's route
+                            database (E09) the stage brought setup from -0.604 to +0.094 ns
+                            and left no slew or capacitance miss; its hold pass reads the
+                            functional mode only (record E09).
 Lanes region density        14 of the 123 bins of the lanes region over 65% at placement,
-                            76.6% at most (run F08, whose placement E08 keeps).
+                            76.6% at most (run F08, whose placement E09 keeps).
 Bus clock phase input       The axil_clk phase lengths are checked at zero delay only, by the
                             own phase check inside the design; a sliver of the mux cell is
                             not seen.

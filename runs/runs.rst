@@ -49,7 +49,8 @@ its record was written (sign-off then read the same setup figure); its
 cell count leaves out 2,549 antenna diodes. E09's figures are sign-off's on
 the layout of the ECO stage of commit 882e414 on F09's route database, its
 hold figure is the worst of both modes at ff, and its cell count leaves
-out 2,551 antenna diodes.
+out 2,551 antenna diodes. F10 is ``make signoff`` of commit 882e414 in a
+clean clone; its layout is E09's (record F10), whose figures it shows.
 
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 Run    Stage reached               WNS ns       TNS ns      Hold ns     Overflow  DRC count   Cells  Area um2     Record
@@ -72,6 +73,7 @@ S02    global route, F08 placed    +0.004       0.00        --          29      
 E08    final, ECO passes on F08    +0.035       0.00        +0.044      --        0           61518  528,154      E08_eco_passes_on_f08.rst
 F09    final, full route and ECO   -0.161       -0.38       +0.062      29        0           61751  522,491      F09_ninth_full_pass.rst
 E09    final, ECO passes on F09    +0.094       0.00        +0.035      --        0           61754  522,859      E09_eco_relief_on_f09.rst
+F10    final, make signoff         +0.094       0.00        +0.035      29        0           61754  522,859      F10_make_signoff.rst
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 
 The function runs and the studies are recorded beside them.
@@ -137,4 +139,9 @@ A04    xfer3 turned MX, read registers in     read registers' leaves 3.42 to 3.1
        the middle channel, to global route    ns, but the tree's latest leaf stays
                                               3.89 ns (another copy); overflow 21
                                               to 66 edges
+S03    leaf driver pads by slew and gate      every leaf pad at 0.15 ns or less on    S03_leaf_pads_and_copy_cuts.rst
+       copies cut at macros, F08's            the estimate (390 at 0.17 to 0.27 ns
+       placement, to global route             before), +632 um2; detoured clock nets
+                                              at global route 6 to 1, hold buffers
+                                              7 to 2, setup +0.005 ns
 =====  =====================================  ======================================  ==========================
