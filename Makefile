@@ -72,18 +72,23 @@ early: place
 
 # Every stage from synthesis to GDS, then the command and the own checks on
 # the final layout. Every part runs even after a failure, and the target
-# fails at the end if any part failed.
+# fails at the end if any part failed. The hand-off views come before the
+# own checks, so that the clock report reads the SPEF that make handoff
+# extracts for each corner: run F10's make signoff ran the clock report
+# first, on the placement estimate, and read core_clk at 3.17 to 3.97 ns
+# where the extracted parasitics give 3.05 to 5.34 ns (record F10).
 FINAL_DEF = build/flow/results/sky130hd/cal_engine/base/6_final.def
+SIGNOFF_CLOCK_SPEF = $(foreach c,$(HANDOFF_CORNERS),$(c)=$(HANDOFF_DIR)/cal_engine_$(c).spef)
 
 signoff: finish
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory checks CLOCK_SPEF="$(SIGNOFF_CLOCK_SPEF)" || status=1; \
 	$(MAKE) --no-print-directory checks-bad SCAN_NETLIST=build/flow/results/sky130hd/cal_engine/base/6_final.v || status=1; \
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) $(FLOW_CHECK_LEFS) --targets flow/floorplan_targets.json \
 	    --config flow/config.mk --pending signoff/pending --report build/flow/checks/floorplan_final.txt || status=1; \
 	$(MAKE) --no-print-directory floorplan-check-fails || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 ci: model-test signoff-quick place floorplan-check-fails placed-checks early
