@@ -27,9 +27,9 @@ The hand-off set is built by ``make handoff`` from the final layout, run
 E09, whose stages ran in work folders: F08's placement (commit 66920bb's
 flow), the tree stage, global and detailed route of run F09 (commit
 b60855a's flow), and the ECO stage and later stages of commit 882e414. A
-``make signoff`` from a clean clone of commit 882e414 ran up to and
-through the same route stage with the same result (the README names its
-state). Its figures are given in section 3. The sign-off command signs the block off
+``make signoff`` from a clean clone of commit 882e414 (run F10) rebuilt
+the same layout, and ``make signoff`` of the release commit in that clone
+gave SIGNOFF PASS with the same figures (record F10). Its figures are given in section 3. The sign-off command signs the block off
 (SIGNOFF PASS, also in its release run); the specification's targets that
 it does not judge and that stand open are listed in section 4.
 
@@ -104,9 +104,10 @@ Time of ``make handoff`` at 2 threads         none                 11 min       
 ============================================  ===================  ========================  =====================
 
 The sign-off command ran on E09's layout from the checkout of commit
-882e414 with ``--record`` (SIGNOFF PASS, 29 groups passed) and from the
-checkout of the release commit with ``--release``, in which nothing may
-be open (its verdict is in the README). The targets that
+882e414 with ``--record`` (SIGNOFF PASS, 29 groups passed), with
+``--release``, in which nothing may be open (SIGNOFF PASS, 30 groups
+passed, the record group among them, nothing refused), and in ``make
+signoff`` of the release commit (SIGNOFF PASS, record F10). The targets that
 sign-off does not judge and that the project's own scripts measure are
 the open items of section 4.
 

@@ -32,8 +32,8 @@ hand-off LEF has no sign-off check (a 'tool:' row). E09's clock trees are
 worse than E08's (core_clk 3.05 to 5.34 ns with 1.868 ns of skew, against
 3.03 to 4.15 ns and 0.763 ns). The RTL, the bench with coverage and
 mutants, the constraints and the flow through placement run in CI from a
-clean checkout (32 minutes for commit da5b0dd, a clean clone with an empty
-HOME). `make signoff` runs every stage from synthesis to GDS, the timing
+clean checkout (30 minutes for the release commit 2ec41f9, a clean clone
+with an empty HOME). `make signoff` runs every stage from synthesis to GDS, the timing
 ECO stage, the sign-off command, the own checks on the final layout and
 the hand-off views. E09's stages ran in work folders. A `make signoff` of
 commit 882e414 in a clean clone with an empty HOME (run F10) built every
@@ -42,9 +42,19 @@ synthesized netlist, global route (3,592,643 um) and detailed route
 (2,688,122 um, 458,576 vias), the same ECO stage report line for line, a
 final SPEF equal to E09's but for its date line and a GDS of the same size
 that differs only in its timestamps. Its sign-off compared the figures
-with release 1.0's runs/signoff.csv and was stopped; `make signoff` of the
-release commit in that clone, which finds every stage built, gives the
-verdict of the target table's last row.
+with release 1.0's runs/signoff.csv and was stopped. `make signoff` of the
+release commit (2ec41f9) in that clone found every stage built and gave
+SIGNOFF PASS (29 groups, E09's figures to the last digit, the record group
+passed) and exits 2 on two own items only: the clock report and the
+hand-off views' comparison (record F10). That target ran the clock report
+before the hand-off views, on the placement estimate (core_clk 3.16 to
+3.97 ns); commit 5b28c10 runs the views first and gives the report their
+SPEF, and `make checks` with that SPEF in the clone gives the clock
+figures of the table below. The release run was made from the working
+tree of commit 51287b3 with this release's runs/signoff.csv, whose
+sign-off inputs equal the release commit's but for the pending list
+(the utilization row, whose target E09 meets, was taken off during the
+run).
 
 Run E09 is the ECO stage of commit 882e414 on the route database of run
 F09, which took run F08's placement through the tree stage with clkbuf_1
@@ -131,7 +141,7 @@ run it comes from.
 | Hand-off LEF | sign-off's lef check | no sign-off check for a block without a level above (sign-off 1.6d); own LEF check passes | check_lef.py, E09, open (tool) |
 | Timing views against the block | within 0.050 ns | 0.004 ns on 144 port paths; 24 register bus paths of func not in the views | compare_abstract.py, E09, open |
 | Lanes region local density | 65% or less | 14 of 123 bins over, maximum 76.6% | placement of F08 (E09's), open |
-| `make signoff` from a clean checkout | SIGNOFF PASS and every own check | running at this commit (the release commit's `make signoff` in F10's clone) | make signoff, F10 |
+| `make signoff` from a clean checkout | SIGNOFF PASS and every own check | SIGNOFF PASS; exit 2 on the clock report and the views' comparison (both open above) | make signoff of 2ec41f9 in F10's clean clone of 882e414, F10 |
 
 E09 ran in build/e09 on the route database of run F09 (build/s02), whose
 placement is run F08's (scripts of commit 7c1c458 and the read register
