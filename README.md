@@ -21,9 +21,9 @@ into the east leg.
 
 Release 1.1. The sign-off command gives SIGNOFF PASS on the layout of run
 E09 (record E09), in its normal run with `--record` from the checkout of
-commit 882e414 (29 groups) and in the release run (`--release`, 30 groups,
-the record group among them, nothing refused) from the checkout of the
-release commit. E09 fills 44.9% of the L, within the 45% target, which release 1.0
+commit 882e414 (29 groups), in the release run (`--release`, 30 groups,
+the record group among them, nothing refused; inputs below) and in `make
+signoff` of the release commit 2ec41f9 (run F10). E09 fills 44.9% of the L, within the 45% target, which release 1.0
 (run E08, 45.4%) missed. The block is not signed off at every target:
 the clock trees' insertion, skew, gate window and clock-path slew, the
 lanes region's density and the comparison of the func timing views on the
