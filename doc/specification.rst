@@ -917,8 +917,10 @@ trunk at the point nearest its spot whose piece the clock reaches by 1.54
 ns, the window's end less a margin of 0.06 ns for the routed wires, with at
 most five copies on one piece, and a buffer beside it drives a route to the
 spot. A route whose path off the trunk would cross a memory or the notch
-follows the trunk round it. A memory clock pin farther than 400 um from its
-copy's spot gets a copy of its own on the trunk. Below each spot, planned
+follows the trunk round it, and a copy group whose spot falls inside a
+memory or the notch is cut in two at its widest gap, so that each copy
+serves the sinks on one side of it. A memory clock pin farther than 400 um
+from its copy's spot gets a copy of its own on the trunk. Below each spot, planned
 levels cut the sinks into leaves of at most 20 flops within 150 um (half
 perimeter), with middle buffers for up to four leaves, and each leaf drives
 its flops itself, so the tree builder gets no net. Every net below the
@@ -926,8 +928,11 @@ trunk is split until each load pin's slew is at most 0.18 ns at ss with
 placement parasitics, 40 ps below the clock-path limit. The copies are
 padded into 1.33 to 1.54 ns and the test clock mux's core_clk input to the
 divided clock, and after the tree stage every leaf is padded toward 0.2 ns
-before the latest leaf of its tree, a third of the core_clk skew limit. The
-trunks, copies, levels and pads are placed by clock_trunks.tcl.
+before the latest leaf of its tree, a third of the core_clk skew limit.
+Balance pads are clkbuf_1, except the last pad of a leaf, which drives the
+leaf buffer's input and is a clkbuf_2 where a clkbuf_1 would leave that
+input over 0.15 ns at ss with placement parasitics. The trunks, copies,
+levels and pads are placed by clock_trunks.tcl.
 
 The latency budget below splits the insertion limits into the parts of a
 path at ss_100C_1v60 (placement parasitics).

@@ -298,8 +298,8 @@ export CAL_GATE_REACH      = 300
 # piece (study C05, run C05b), so run F07 keeps 300 everywhere.
 export CAL_GATE_COPY_FLOPS = table 300 gram 300 solver 300 coef 300 lanes 300
 # A gate copy group whose spot falls inside a macro (sinks on both sides)
-# is cut in two when 1 (study S03; 0 as in runs F08 and F09).
-export CAL_COPY_SPLIT_AT_MACROS = 0
+# is cut in two when 1 (study S03 and run F11; 0 as in runs F08 and F09).
+export CAL_COPY_SPLIT_AT_MACROS = 1
 # Gate copies that one trunk piece may carry, and the margin (ns) below the
 # window's late end that a piece's driver must meet for a copy to hang on it
 # and that the pads keep. With 0.03 the routed copies of run F07 reached
@@ -350,10 +350,12 @@ export CAL_SRAM_LEAD       = 0.30
 export CAL_BALANCE_PAD     = sky130_fd_sc_hd__clkbuf_1
 # The last pad of a leaf, which drives the leaf buffer's input, takes the
 # driver cell where the balance cell leaves that input over the slew (ns, at
-# ss on the placement estimate; 0 leaves every pad the balance cell). Study
-# S03 (flow/scripts/clock_trunks.tcl).
+# ss on the placement estimate; 0 leaves every pad the balance cell, as in
+# runs F08 and F09). Study S03 and run F11 (flow/scripts/clock_trunks.tcl):
+# at 0.15 ns every leaf pad's load is within 0.15 ns on the estimate, where
+# clkbuf_1 left about 390 of them at 0.17 to 0.27 ns.
 export CAL_BALANCE_PAD_DRIVER = sky130_fd_sc_hd__clkbuf_2
-export CAL_BALANCE_PAD_SLEW = 0
+export CAL_BALANCE_PAD_SLEW = 0.15
 # After the tree builder every leaf is padded toward the latest leaf of its
 # tree less this (ns). A pad takes about 0.2 ns, so a padded leaf can pass
 # the latest by about 0.1 ns. Run F07's trees were balanced with none. In
