@@ -915,8 +915,8 @@ Each regional gate is split into copies of about 300 flops, whose spots are
 the centroids of their sinks within a reach of 300 um. A copy stands on the
 trunk at the point nearest its spot whose piece the clock reaches by 1.54
 ns, the window's end less a margin of 0.06 ns for the routed wires, with at
-most five copies on one piece, and a buffer beside it drives a route to the
-spot. A route whose path off the trunk would cross a memory or the notch
+most five copies on one piece unless a full piece saves more than 300 um of
+route, and a buffer beside it drives a route to the spot. A route whose path off the trunk would cross a memory or the notch
 follows the trunk round it, and a copy group whose spot falls inside a
 memory or the notch is cut in two at its widest gap, so that each copy
 serves the sinks on one side of it. A memory clock pin farther than 400 um

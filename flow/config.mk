@@ -242,6 +242,11 @@ export CAL_ECO_CLOCK_CELLS  = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_
 # On run F08's route database seven nets span 293 to 1,089 um more, and the
 # next largest 161 um.
 export CAL_ECO_CLOCK_DETOUR = 250
+# A clock net that an ECO pass routes again, whose new guides span more than
+# this (um) beyond its pins' box, gets guides along the direct way
+# (flow/scripts/eco_clock_guides.tcl). On run E09's main pass eight leaf
+# pad nets, 11 to 28 um across their pins, got guides 69 to 145 um across.
+export CAL_ECO_CLOCK_GUIDE_DETOUR = 50
 export CAL_ECO_SPLIT_LENGTH = 600
 export CAL_ECO_SPLIT_BUFFER = sky130_fd_sc_hd__buf_8
 export CAL_ECO_DIODE_CELL   = sky130_fd_sc_hd__diode_2
@@ -306,8 +311,16 @@ export CAL_COPY_SPLIT_AT_MACROS = 1
 # 1.632 ns, 0.03 ns later than at the tree stage.
 export CAL_PIECE_COPIES    = 5
 export CAL_COPY_MARGIN     = 0.06
-# Route length (um) that a copy must save to hang on a full piece
-export CAL_PIECE_SAVING    = 500
+# Route length (um) that a copy must save to hang on a full piece. At 500
+# on run F08's placement the Gram copy of the band's west end (41 sinks at
+# x = 387 um) found the band piece full and hung on the south-west branch's
+# corner at x = 0, 467 um more of route, and its leaves were the tree's
+# latest (3.57 ns at the leaf input, balance 3.840 ns); at 300 it stands on
+# the band piece as its sixth copy (1.52 ns, in the window), its leaves
+# come at 3.29 ns and the tree balances to 3.708 ns with 1,121 um2 less
+# pad area (study S04). The read registers beside xfer3's north face, for
+# which the saving was made, save 1 mm.
+export CAL_PIECE_SAVING    = 300
 export CAL_LEAF_SINKS      = 20
 export CAL_LEAF_DIRECT     = 20
 export CAL_LEAF_EXTENT     = 800
