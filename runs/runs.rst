@@ -144,4 +144,14 @@ S03    leaf driver pads by slew and gate      every leaf pad at 0.15 ns or less 
        placement, to global route             before), +632 um2; detoured clock nets
                                               at global route 6 to 1, hold buffers
                                               7 to 2, setup +0.005 ns
+S04    gate copy on a full trunk piece where  band's west-end Gram copy off the       S04_copy_piece_saving.rst
+       that saves 300 um of route, S03's      south-west corner: core_clk balance
+       settings, to global route              3.840 to 3.708 ns, pads 8,019 to 6,898
+                                              um2; overflow 29 to 12, setup +0.013
+                                              ns
+E10    direct guides for clock nets that an   E09's eight detoured pad nets routed    E10_direct_clock_guides.rst
+       ECO pass's global route detours, on    at most 6 um over their pins' half
+       E09's main pass                        perimeter (leaf_119's 228 to 33 um);
+                                              hold after the session -0.815 to
+                                              +0.074 ns at ss
 =====  =====================================  ======================================  ==========================

@@ -668,6 +668,11 @@ if {[llength $short_nets]} {
     error "eco_timing: guides miss a pin on [llength $short_nets] nets, [lrange $short_nets 0 9]"
 }
 
+# A clock net of this pass whose new guides detour gets guides along the
+# direct way (flow/scripts/eco_clock_guides.tcl).
+source $::env(CAL_FLOW_SCRIPTS)/eco_clock_guides.tcl
+eco_direct_clock_guides $unrouted
+
 # The database with the new guides is the route session's input
 # (flow/scripts/eco_route.tcl), so that a route that stops can start again
 # from here.
