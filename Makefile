@@ -58,6 +58,7 @@ placed-checks: place
 	echo "read_db $(PLACED_ODB); write_verilog $(PLACED_NETLIST)" | openroad -no_init -exit
 	$(MAKE) --no-print-directory gated-flops GATED_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) --no-print-directory handover HANDOVER_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) --no-print-directory checks-bad SCAN_NETLIST=$(PLACED_NETLIST)
 
 # ----------------------------------------------------------------------------

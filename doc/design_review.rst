@@ -66,7 +66,7 @@ Engine Verification document describes each bench run named here.
    * - R9
      - axil_rst_n alone moves register outputs that core logic samples.
      - moderate
-     - Target port 0 driven by core flops. Settings copied at the command. Commands and target writes taken only after two edges.
+     - Target port 0 driven by core flops. Settings copied one edge after a command is first sampled. Commands taken after three samples and target writes after two (case C4).
      - Bench run reset_axil, passing.
    * - R10
      - The tone word and group select cross as plain buses.
@@ -114,10 +114,10 @@ A second reading of the plan gave the cases below.
      - Input axil_phase (south edge, core_clk, 7.0 ns budget) carries the master's clock phase. While its last four samples alternate the divider takes the master's next state, and otherwise it toggles, so a realignment lengthens one phase of axil_clk and the clock never stops. The register bus stays in reset until the divider is locked (case P1, specification, section 7.1).
      - Bench runs phase_reset and phase_error, passing, with the joint resets at random points of reset_length and reset_steps and the power-on reset of every run (seven released with the bus clock high, five low). Every transfer outside the windows of the Calibration Engine Interface (section 1.6.2) completes exactly once, and the register bus takes its first request within the edges of the specification (section 7.1), with its outputs changing only at the master's rising edges. The alignment edges and the axil_clk phases are not visible at the ports (Calibration Engine Verification, section 7).
    * - C4
-     - The asynchronous assertion of one reset can clear a strobe and its address at different edges.
+     - The asynchronous assertion of one reset can clear a strobe and its address at different edges, and a register that one reset clears at any instant can reach several flops of a domain that the reset leaves running, so they take different parts of one command.
      - serious
-     - A foreign reset reaches a domain only through a synchronizer. Commands and target writes are taken only after two edges, with the data of the first.
-     - Bench runs reset_axil and reset_ddc for the function, passing. The skew itself cannot be shown in zero-delay simulation.
+     - A foreign reset reaches a domain only through a synchronizer. The core reads cmd_valid, cmd_fit and tgt_valid through one sample flop each, and the register file reads cmd_ack and tgt_ack the same way, so no other flop of the receiving clock sees them clear. Settings are copied one edge after a command is first sampled, and a command is taken after three samples, a target write after two (specification, section 7.3).
+     - Own check check_handover.py on the netlist of every layout stage it is given: each such register reaches the other clock through its sample flop only. It passes on the synthesized netlist of run F12 and fails on that of the RTL before the sample flops, where cmd_valid reaches 67 core_clk flops, tgt_valid 48, and cmd_ack and tgt_ack three register file flops each (127 misses, record F12). Bench runs reset_axil and reset_ddc for the function, passing. A reset inside a setup window cannot be shown in zero-delay simulation.
 
 3. Review of the bus clock phase
 ================================

@@ -452,7 +452,11 @@ synchronous to the clock of its source unit, except where noted. A pulse is
 high for one cycle of that clock.
 
 The register file and the core side use these signals. Paths between them
-are synchronous, because axil_clk is divided from core_clk.
+are synchronous, because axil_clk is divided from core_clk. At an edge that
+both clocks share, each side takes the other's value from before that edge.
+The divider is written with blocking assignments, so that RTL simulation
+behaves as the netlist does and raises axil_clk before any core_clk flop
+takes its new value.
 
 ======================  ===========  ==========================================================
 Signal                  From, to     Function
@@ -691,11 +695,18 @@ register reset values and leaves a running sweep alone, because the sweep
 settings were copied at its start.
 
 Commands and target-table writes from the register file are held until the
-core acknowledges them, and the core takes one only when it has been
-present at two consecutive core_clk edges, with its data captured at the
-first. A command cleared by axil_rst_n or by the lock flag in mid-flight is
-therefore taken whole or dropped. The core takes nothing while its
-synchronized copy of axil_rst_n is asserted.
+core acknowledges them. The register bus reset and the lock flag clear
+cmd_valid, cmd_fit, tgt_valid and the settings at any instant, so the core
+reads cmd_valid, cmd_fit and tgt_valid through one sample flop each and acts
+on those flops alone. The settings are copied one edge after a command is
+first sampled, and the command is taken when it has been sampled at three
+consecutive core_clk edges. The target word, which no reset clears, is
+captured one edge after the write is first sampled, and the write is taken
+when it has been sampled at two consecutive edges. A command or target write
+cut short by axil_rst_n or by the lock flag is therefore taken whole or
+dropped. A core reset clears cmd_ack and tgt_ack at any instant in the same
+way, so the register file reads each of them through one sample flop. The
+core takes nothing while its synchronized copy of axil_rst_n is asserted.
 
 Each reset must be held asserted for at least 48 core_clk periods (576 ns),
 with the clocks running. That covers the two synchronizer stages of every

@@ -256,7 +256,7 @@ reset_axil     axil_rst_n alone twice in a sweep, once in      sweep runs on; an
                each core phase of the bus clock; a DWELL read  reset completes once; reset values; DWELL
                and a SETTLE write in the first bus cycle       reads its reset value and SETTLE the written
                after a release; in each of 12 core cycles of   one; a read cut by the reset returns nothing,
-               a read and of a target write; in a fit          one that completes returns the old value; only
+               a read and 20 of a target write; in a fit       one that completes returns the old value; only
                                                                the addressed word changes (fit exactly)
 reset_length   short case at two tones: core_rst_n alone at a  BUSY clear and no tone after the core reset;    R3, R4, C3; spec 7.3
                random point of the whole command, ddc_rst_n    DDC_ERROR after the ddc reset; after each
@@ -273,22 +273,24 @@ reset_steps    from random register and memory contents:       per reset as in s
                falling; core_rst_n, axil_rst_n, ddc_rst_n and
                all three in each cycle of a CONTROL write
                with the lanes enable rising; all three in
-               each of 12 core cycles of a target write
+               each of 24 core cycles of a target write
 bus            every register, byte strobes, field widths,     values and reset values; unmapped and           R3; interface 1.4, 2,
                unmapped and write-only addresses, AW/W order,  write-only addresses read 0; commands while     5
                reads beside writes; commands, target and       BUSY ignored; dropped target writes set
                configuration writes while BUSY; core_rst_n in  TARGET_DROPPED and change nothing; TONES used
-               each of 12 cycles of a read, a STATUS read, a   at the next command; one response for every
-               write and a target write; target writes with    request; a fit after the masked writes gives
+               each of 12 cycles of a read, a STATUS read and  at the next command; one response for every
+               a write and 16 of a target write; writes with   request; a fit after the masked writes gives
                strobes 0000, 0011 and 1011                     the model's set
 delay          delay case at SETTLE = 0 and at a random        exact set twice; tap 1 = 8192 and every other   R10; spec 2.2, 3.1,
                SETTLE, back-to-back tones; then RESULT_SHIFT   tap 0 within 2 LSB; at the raised shift tap 1   3.3, 4.1, 4.3, 4.4
                raised by 3, so that the fit asks for a tap of  saturated at 32767, the others 0 within 2 LSB;
                8.0; then the fine case and the peak case       the fine and peak sets exactly
-fit_only       random case swept with a zero target, then      zero set, then the model's set; FIT_SPAN 2,052  spec 2.3, 4.4, 4.5
-               START_FIT after the real target is written;     after both; no tone requests in the fit; the
-               then the narrow case (tones in the lowest       narrow case's set (pivots below 0.25 take the
-               tenth of the band, LOAD_SHIFT 16)               normalization shifts kj of 1 to 4)
+fit_only       random case swept with a zero target, then      zero set, then the model's set; FIT_SPAN 2,052  spec 2.3, 4.4, 4.5,
+               START_FIT after the real target is written,     after both; no tone requests in the fit; the    7.3; interface 5
+               words 1 and 0 last, each with core_rst_n        model's set shows that both words written
+               asserted 6 ns after the edge that takes its     before the resets were used; the narrow case's
+               write response; then the narrow case (tones in  set (pivots below 0.25 take the normalization
+               the lowest tenth of the band, LOAD_SHIFT 16)    shifts kj of 1 to 4)
 phase_reset    core_rst_n and axil_rst_n together in back-to-  the first request accepted 24 to 26 edges       C3, P1, P3, P4;
                back traffic, twice in each half of the bus     after the joint release, or 26 to 28 after the  interface 1.5, 1.6;
                clock; joint resets asserted and released at    first alternating sample; nothing accepted      spec 7.1
@@ -333,14 +335,14 @@ Case                      Run            Driven                                 
 core_rst_n, mid-traffic   reset_core,    in mid-dwell with one lane held busy, with a  tready high from 8 ddc_clk cycles after the
                           bus            tone request held, in mid-fit and in mid tap  assertion; links low and quiet; BUSY, DONE and
                                          set; in each of 12 core cycles of a read, a   SENDING clear; settings kept; the beats sent
-                                         STATUS read, a write and a target write       before it; every bus access answered once; the
-                                                                                       next sweep exactly
+                                         STATUS read and a write, 16 of a target       before it; every bus access answered once; the
+                                         write                                         next sweep exactly
 ddc_rst_n, mid-traffic    reset_ddc      in mid-dwell; with a tone request held;       DDC_ERROR and BUSY clear, no tone after; the held
                                          outside a sweep during a tap set              request accepted first at the next command; DONE
                                                                                        kept outside a sweep; every set exactly
 axil_rst_n, mid-traffic   reset_axil     twice in a sweep with an ID read presented    the sweep and the fit run on exactly; the held
                                          in reset; in each of 12 core cycles of a      read completes once; reset values; a cut read
-                                         read and of a target write; in a fit          returns nothing or the old value; only the
+                                         read and 20 of a target write; in a fit       returns nothing or the old value; only the
                                                                                        addressed target word changes
 first cycle, core_rst_n   reset_core     a STATUS read and a SETTLE write, and for     STATUS and SETTLE as above; the CONTROL response
                                          the last release a CONTROL write, presented   comes after the core has taken the command, STATUS
@@ -388,8 +390,8 @@ command, lanes on         reset_steps    core_rst_n, axil_rst_n and the joint re
                                          a CONTROL write past its response and the     as after a joint reset
                                          lanes enable rising
 target write              bus,           core_rst_n, axil_rst_n and the joint reset    every access answered once or cut by the axil
-                          reset_axil,    in each of 12 core_clk cycles of a target     reset; a later fit or sweep exactly, so no other
-                          reset_steps    write                                         word changed
+                          reset_axil,    in each of 16 (bus), 20 (reset_axil) and 24   reset; a later fit or sweep exactly, so no other
+                          reset_steps    (joint) core_clk cycles of a target write     word changed
 ========================  =============  ============================================  ==================================================
 
 

@@ -54,14 +54,16 @@ module cal_clock_div (
     // Divider
     // While the samples alternate, the divider takes the master's next state,
     // which holds a divider in antiphase for one edge. Otherwise it toggles,
-    // so that no input can stop it.
+    // so that no input can stop it. The assignments are blocking, so that in
+    // simulation axil_clk rises before any core_clk flop has taken its new
+    // value and an axil_clk flop samples the core as the netlist does.
     always_ff @(posedge core_clk) begin
         if (joint_reset) begin
-            divider <= 1'b0;
+            divider = 1'b0;
         end else if (phase_steady) begin
-            divider <= ~phase_samples[0];
+            divider = ~phase_samples[0];
         end else begin
-            divider <= ~divider;
+            divider = ~divider;
         end
     end
 

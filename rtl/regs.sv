@@ -85,11 +85,13 @@ module regs #(
     logic        write_go;
     logic        command_issue;
     logic        command_finished;
+    logic        cmd_ack_seen;
+    logic        tgt_ack_seen;
 
-    assign target_busy      = tgt_valid | tgt_ack;
+    assign target_busy      = tgt_valid | tgt_ack_seen;
     assign write_go         = aw_full & w_full;
     assign command_issue    = write_go & (write_word == WORD_CONTROL) & write_strobe[0] & (write_data[0] | write_data[1]);
-    assign command_finished = command_wait & ~cmd_valid & ~cmd_ack;
+    assign command_finished = command_wait & ~cmd_valid & ~cmd_ack_seen;
 
     // Address and data capture
     always_ff @(posedge clk or negedge rst_n) begin
@@ -204,6 +206,18 @@ module regs #(
     // Command and target word handover
     // ========================================================================
 
+    // A core reset clears cmd_ack and tgt_ack at any instant, so only these
+    // two flops read them.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cmd_ack_seen <= 1'b0;
+            tgt_ack_seen <= 1'b0;
+        end else begin
+            cmd_ack_seen <= cmd_ack;
+            tgt_ack_seen <= tgt_ack;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cmd_valid <= 1'b0;
@@ -213,13 +227,13 @@ module regs #(
             if (command_issue) begin
                 cmd_valid <= 1'b1;
                 cmd_fit   <= ~write_data[0];
-            end else if (cmd_ack) begin
+            end else if (cmd_ack_seen) begin
                 cmd_valid <= 1'b0;
             end
 
             if (write_go & (write_word[9:8] == TARGET_WINDOW)) begin
                 tgt_valid <= 1'b1;
-            end else if (tgt_ack) begin
+            end else if (tgt_ack_seen) begin
                 tgt_valid <= 1'b0;
             end
         end

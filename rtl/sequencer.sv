@@ -109,31 +109,48 @@ module sequencer #(
     // Command handshake
     // ========================================================================
 
+    logic cmd_sample;
+    logic cmd_fit_sample;
     logic cmd_seen;
+    logic cmd_held;
     logic cmd_fit_seen;
+    logic cmd_idle;
+    logic first_seen;
     logic take;
     logic start;
 
-    // A command is taken only when seen at two consecutive edges, so that one
-    // cut short by a register bus reset is either taken whole or dropped.
-    assign take  = cmd_valid & cmd_seen & axil_rst_core_n & ~cmd_ack;
-    assign start = take & (state == IDLE);
+    // A register bus reset clears cmd_valid, cmd_fit and the settings at any
+    // instant, so cmd_valid and cmd_fit are read only by the two sample flops.
+    // The settings are copied one edge after the command is first seen, and
+    // the command is taken only when seen at three consecutive edges, so a
+    // reset in mid-handover leaves it taken whole or dropped.
+    assign first_seen = cmd_sample & ~cmd_seen;
+    assign take       = cmd_sample & cmd_seen & cmd_held & axil_rst_core_n & ~cmd_ack;
+    assign start      = take & cmd_idle;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cmd_seen     <= 1'b0;
-            cmd_fit_seen <= 1'b0;
-            cmd_ack      <= 1'b0;
+            cmd_sample     <= 1'b0;
+            cmd_fit_sample <= 1'b0;
+            cmd_seen       <= 1'b0;
+            cmd_held       <= 1'b0;
+            cmd_fit_seen   <= 1'b0;
+            cmd_idle       <= 1'b0;
+            cmd_ack        <= 1'b0;
         end else begin
-            cmd_seen <= cmd_valid & axil_rst_core_n;
+            cmd_sample     <= cmd_valid & axil_rst_core_n;
+            cmd_fit_sample <= cmd_fit;
+            cmd_seen       <= cmd_sample;
+            cmd_held       <= cmd_seen;
 
-            if (cmd_valid & ~cmd_seen) begin
-                cmd_fit_seen <= cmd_fit;
+            if (first_seen) begin
+                cmd_fit_seen <= cmd_fit_sample;
+                cmd_idle     <= (state == IDLE);
             end
 
             if (take) begin
                 cmd_ack <= 1'b1;
-            end else if (~cmd_valid) begin
+            end else if (~cmd_sample) begin
                 cmd_ack <= 1'b0;
             end
         end
@@ -141,12 +158,12 @@ module sequencer #(
 
     // Settings copied at the command
     always_ff @(posedge clk) begin
-        if (start) begin
+        if (first_seen & (state == IDLE)) begin
             fit_tones_m1   <= cfg_tones_m1;
             fit_load_shift <= cfg_load_shift;
         end
 
-        if (start & ~cmd_fit_seen) begin
+        if (first_seen & (state == IDLE) & ~cmd_fit_sample) begin
             settle_cycles <= cfg_settle;
             dwell_len_m1  <= cfg_dwell_m1;
             dwell_shift   <= cfg_result_shift;

@@ -22,36 +22,41 @@ module target_load (
     output logic [31:0] tp0_wdata
 );
 
+    logic valid_sample;
     logic valid_seen;
     logic take;
 
-    // A held word is taken only when seen at two consecutive edges, so that
-    // one cut short by a register bus reset is either taken whole or dropped.
-    assign take = tgt_valid & valid_seen & axil_rst_core_n & ~tgt_ack;
+    // A register bus reset clears tgt_valid at any instant, so only the
+    // sample flop reads it. The word, which no reset clears, is captured one
+    // edge after the write is first seen, and the write is taken at the next
+    // edge if it is still seen there.
+    assign take = valid_sample & valid_seen & axil_rst_core_n & ~tgt_ack;
 
     // Handshake and write strobe
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            valid_sample   <= 1'b0;
             valid_seen     <= 1'b0;
             tgt_ack        <= 1'b0;
             tp0_en         <= 1'b0;
             target_dropped <= 1'b0;
         end else begin
-            valid_seen     <= tgt_valid & axil_rst_core_n;
+            valid_sample   <= tgt_valid & axil_rst_core_n;
+            valid_seen     <= valid_sample;
             tp0_en         <= take & ~busy;
             target_dropped <= take & busy;
 
             if (take) begin
                 tgt_ack <= 1'b1;
-            end else if (~tgt_valid) begin
+            end else if (~valid_sample) begin
                 tgt_ack <= 1'b0;
             end
         end
     end
 
-    // Word capture at the first edge
+    // Word capture
     always_ff @(posedge clk) begin
-        if (tgt_valid & ~valid_seen) begin
+        if (valid_sample & ~valid_seen) begin
             tp0_wmask <= tgt_wmask;
             tp0_addr  <= tgt_addr;
             tp0_wdata <= tgt_data;

@@ -13,6 +13,7 @@ CHECKS_WORK    ?= build/checks
 GATED_NETLIST  ?= $(CHECKS_RESULTS)/6_final.v
 RESET_NETLIST  ?= $(CHECKS_RESULTS)/6_final.v
 SCAN_NETLIST   ?= $(CHECKS_RESULTS)/6_final.v
+HANDOVER_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 CLOCK_DB       ?= $(CHECKS_RESULTS)/6_final.odb
 CLOCK_CTS_DB   ?= $(CHECKS_RESULTS)/4_cts.odb
 CLOCK_SPEF     ?=
@@ -25,11 +26,11 @@ endef
 
 .PHONY: checks checks-bad gated-flops gated-flops-bad reset-sim reset-sim-bad \
         scan-shift scan-shift-bad clock-report clock-report-cts clock-report-bad \
-        axil-phase axil-phase-bad
+        axil-phase axil-phase-bad handover handover-bad
 
-checks: gated-flops reset-sim scan-shift clock-report axil-phase
+checks: gated-flops reset-sim scan-shift clock-report axil-phase handover
 
-checks-bad: gated-flops-bad reset-sim-bad scan-shift-bad clock-report-bad axil-phase-bad
+checks-bad: gated-flops-bad reset-sim-bad scan-shift-bad clock-report-bad axil-phase-bad handover-bad
 
 # ----------------------------------------------------------------------------
 # Gated flops
@@ -119,3 +120,25 @@ axil-phase-bad:
 	@grep -q "$(AXIL_PHASE_MISS)" $(CHECKS_WORK)/axil_phase_short/report.txt || \
 	    { echo "not reported: $(AXIL_PHASE_MISS)"; exit 1; }
 	@echo "run_axil_phase.py rejects the shortened realignment"
+
+# ----------------------------------------------------------------------------
+# Register bus and core handover
+# ----------------------------------------------------------------------------
+
+handover:
+	$(PYTHON) scripts/check_handover.py $(HANDOVER_NETLIST)
+
+# The bad case has the command strobe in the input cone of a core state flop
+# and of the acknowledge, as the sequencer's handshake had before it sampled
+# the strobe first.
+HANDOVER_MISSES = "u_regs.cmd_valid (axil_clk) reaches u_sequencer.state" \
+                  "u_regs.cmd_valid (axil_clk) reaches u_sequencer.cmd_ack"
+
+handover-bad:
+	@mkdir -p $(CHECKS_WORK)/handover_bad
+	$(call expect_miss,$(PYTHON) scripts/check_handover.py tests/cases/handover_bad.v \
+	    > $(CHECKS_WORK)/handover_bad/report.txt)
+	@for miss in $(HANDOVER_MISSES); do \
+	    grep -qF "FAIL $$miss" $(CHECKS_WORK)/handover_bad/report.txt || { echo "not reported: $$miss"; exit 1; }; \
+	done
+	@echo "check_handover.py rejects the bad case with every expected miss"

@@ -1904,7 +1904,7 @@ module cal_engine_tb;
     end
 
     // During target writes, in every core cycle of the write
-    for (int offset = 0; offset < 12; offset++) begin
+    for (int offset = 0; offset < 20; offset++) begin
       fork
         bus_write(ADDRESS_TARGET + 12'(4 * 5), 32'hA5A5_0000 | 32'(offset));
         begin
@@ -2272,7 +2272,7 @@ module cal_engine_tb;
 
     // Target write with all three resets, then a sweep that reads the table
     program_case(CASE_SHORT);
-    for (int cycles = 0; cycles < 12; cycles++) begin
+    for (int cycles = 0; cycles < 24; cycles++) begin
       fork
         bus_write(ADDRESS_TARGET + 12'(4 * 5), 32'hA5A5_0000 | 32'(cycles));
         begin
@@ -2409,7 +2409,7 @@ module cal_engine_tb;
     bus_cycles(2);
 
     // Core reset alone in every cycle of a read and of a write
-    for (int offset = 0; offset < 12; offset++) begin
+    for (int offset = 0; offset < 16; offset++) begin
       fork
         begin
           bus_read_full(ADDRESS_ID, 1'b0, value, completed);
@@ -2522,16 +2522,41 @@ module cal_engine_tb;
   // Run: fit_only
   // ==========================================================================
 
+  // Target write with a core reset asserted at the falling edge of core_clk
+  // just after the edge that takes its response. A word that the core has
+  // not yet taken must stay held in the register file through the reset.
+  task automatic target_write_into_reset(input int word_index, input logic [31:0] value);
+    fork
+      bus_write(ADDRESS_TARGET + 12'(4 * word_index), value);
+      begin
+        forever begin
+          @(negedge core_clk);
+          #0.2;
+          if (!bus_clk && s_axil_bvalid && s_axil_bready) begin
+            break;
+          end
+        end
+        @(posedge core_clk);
+        reset_pulse(1'b1, 1'b0, 1'b0);
+      end
+    join
+    last_bank = -1;
+  endtask
+
   // A zero target gives b = 0 and therefore zero taps whatever the channels.
   task automatic run_fit_only();
     program_target(CASE_RANDOM, 1'b1);
     program_settings(CASE_RANDOM, -1);
     sweep_and_check(CASE_RANDOM, CASE_ZERO, "sweep with a zero target");
     check_fit_span(SPAN_64, "sweep with a zero target");
-    for (int w = 0; w < 128; w++) begin
+
+    // New target, words 1 and 0 last, each followed by a core reset
+    for (int w = 2; w < 128; w++) begin
       bus_write(ADDRESS_TARGET + 12'(4 * w), case_target(CASE_RANDOM, w));
     end
-    fit_and_check(CASE_RANDOM, CASE_RANDOM, "fit with the new target");
+    target_write_into_reset(1, case_target(CASE_RANDOM, 1));
+    target_write_into_reset(0, case_target(CASE_RANDOM, 0));
+    fit_and_check(CASE_RANDOM, CASE_RANDOM, "fit on target words answered before core resets");
     check_fit_span(SPAN_64, "fit with the new target");
 
     // Narrow-band plan, whose small pivots take the normalization steps

@@ -163,11 +163,13 @@ def transfers(group):
             if end is not None:
                 found.append((name, start, end))
 
-    # CONTROL or target write, from AWVALID to the core's acknowledge falling
+    # CONTROL or target write, from AWVALID to the fall of the acknowledge
+    # that answers its own strobe, not that of a write still ending before it
     raised = times("awv", 1)
     for name, valid, acknowledge in (("CONTROL write", "cmdv", "cmda"), ("target write", "tgtv", "tgta")):
-        if raised and times(valid, 1):
-            end = next_after(times(acknowledge, 0), raised[0])
+        strobe = next_after(times(valid, 1), raised[0]) if raised else None
+        if strobe is not None:
+            end = next_after(times(acknowledge, 0), strobe)
             if end is not None:
                 found.append((name, raised[0], end))
     return found
