@@ -277,18 +277,23 @@ core_rst_n  Ends any sweep or fit, with BUSY and SENDING cleared, and closes
             every core gate on the first cycle after it ends. tone_valid and
             tap_valid stay low while it is asserted. Beats on the sample
             stream are accepted and dropped, so the sample instant count
-            keeps running. The register file keeps its contents and
-            axil_clk keeps running. A CONTROL write that issues a command is
-            answered only after the reset ends.
+            keeps running. STATUS and FIT_SPAN are cleared. The register
+            file keeps its other contents and axil_clk keeps running. A
+            CONTROL write that issues a command is answered only after the
+            reset ends, and a target-window write that the core has not yet
+            taken is written after it.
 ddc_rst_n   During the tones of a sweep, ends it with DDC_ERROR set and
             BUSY cleared. During the fit or the tap set, leaves them
             running and sets no DDC_ERROR. s_axis_tready
-            is low while it is asserted and rises on the first ddc_clk edge
-            after it ends. The sample instant count restarts, so the
+            is low while it is asserted and rises at the third rising edge
+            of ddc_clk after it is released (the fourth for a release close
+            to an edge). The sample instant count restarts, so the
             synthesizer's phase reference must restart with it. A tone
-            request that is held stays valid through the reset. The register
-            file keeps its contents.
-axil_rst_n  Restores the register reset values. A running sweep or fit goes
+            request that is held stays valid through the reset. A new
+            sweep sends its tone 0 only after that request has been
+            accepted. The register file keeps its contents.
+axil_rst_n  Restores the reset values of TONES, SETTLE, DWELL and SHIFT and
+            leaves STATUS and FIT_SPAN. A running sweep or fit goes
             on with the settings copied at its start. The register bus
             accepts nothing while it is asserted, and a command or target
             write in flight is taken whole or dropped. The lock flag and

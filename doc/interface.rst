@@ -30,7 +30,8 @@ is open, and every beat is then accepted and dropped. During a dwell, with
 beats in group rotation order (0, 1, 2, 3, 0, ...), it stays high at any
 rate. A beat for a lane that is still busy with the previous beat of its
 group makes it fall for at most 3 cycles. It is low while ddc_rst_n is
-asserted and rises on the first ddc_clk edge after the ddc reset ends.
+asserted and rises at the third rising edge of ddc_clk after ddc_rst_n is
+released (the fourth for a release close to an edge).
 During a core reset alone beats are accepted and dropped, so that the
 instant count, which is the phase reference of the synthesizer, keeps
 running with a source that cannot stall.
@@ -77,9 +78,12 @@ write and one read at a time. AW and W may arrive in either order, and the
 write takes effect when both have been accepted. A CONTROL write that issues
 a command is answered only after the core has taken the command, so that a
 STATUS read issued after the response already shows its effect. While the
-core is in reset, that response waits until the reset has ended. The register
-bus is also held in reset while axil_clk is not locked to the master's clock
-(section 1.6).
+core is in reset, that response waits until the reset has ended. A
+target-window write is answered once the register file holds the word,
+before the core has taken it, and the word stays held until the core takes
+it, through a core reset if one comes between. The register bus is also
+held in reset while axil_clk is not locked to the master's clock (section
+1.6).
 
 1.5 Clocks, resets and test (south edge)
 ----------------------------------------
@@ -247,13 +251,17 @@ Address  Register        Access  Reset   Fields
 0x000    ID              RO      see     [31:8] 0x43414C ('CAL'), [3:0] LANES
 0x004    CONTROL         WO      0       [0] START_SWEEP, [1] START_FIT
 0x008    STATUS          RO      0       [0] BUSY, [1] DONE, [2] DDC_ERROR,
-                                         [3] SENDING, [4] BANK, [5] TARGET_DROPPED
+                                         [3] SENDING, [4] BANK, [5] TARGET_DROPPED.
+                                         Reset by core_rst_n only.
 0x00C    TONES           RW      0x7F    [6:0] TONES_M1 (tones in the sweep, less 1)
 0x010    SETTLE          RW      0x0100  [15:0] settle time in core_clk cycles
 0x014    DWELL           RW      0x007F  [13:0] DWELL_M1 (instants a dwell, less 1)
 0x018    SHIFT           RW      0x0A0E  [4:0] RESULT_SHIFT, [12:8] LOAD_SHIFT
 0x01C    FIT_SPAN        RO      0       [15:0] largest channel fit span of the
-                                         last fit, in core_clk cycles
+                                         last fit, in core_clk cycles. During a
+                                         fit, the largest span of its channels
+                                         finished so far (0 before the first).
+                                         Reset by core_rst_n only.
 0x400    TARGET window   WO      --      word w (0 to 255) at 0x400 + 4w
 =======  ==============  ======  ======  ===========================================
 
@@ -268,7 +276,7 @@ the fit or the tap set sets none. SENDING is set while a tap set is
 being sent or a swap is pending. BANK is the bank whose set was last sent
 or is being sent. TARGET_DROPPED is set when a target-window write arrives
 while BUSY is set. DONE, DDC_ERROR and TARGET_DROPPED are cleared when a
-command is accepted.
+command is accepted. A core reset clears every STATUS field and FIT_SPAN.
 
 Words 0 to 127 of the target window hold the target response T(k) as
 {Q[15:0], I[15:0]}. Words 128 to 255 hold the tone plan, with the tone word
@@ -341,6 +349,14 @@ Bank swap while the tap link is busy       The swap waits until the last beat of
                                            is accepted. The new set is then sent in full. A fit does
                                            not start while a swap is pending.
 Command while BUSY                         Ignored.
+Command or target-window write that meets  The command is taken or ignored (a STATUS read after its
+the end of a fit                           response shows which), and the write is written, or
+                                           discarded with TARGET_DROPPED.
+Target-window write held when a core       Discarded, or written after the reset.
+reset ends a sweep or fit
+Target-window write answered while idle,   Written after the reset.
+then a core reset before the core takes
+the word
 Configuration write while BUSY             Stored at once, used from the next command.
 Register read while the engine runs        Returns the present value. A read that overlaps the
                                            assertion of core_rst_n returns each STATUS bit either as

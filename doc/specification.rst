@@ -88,7 +88,8 @@ A sweep runs as follows.
    swap, clears BUSY and sets DONE.
 
 START_FIT runs steps 5 and 6 alone, on the present contents of the transfer
-tables and of the target table, with the TONES setting copied at the start.
+tables and of the target table, with the TONES and LOAD_SHIFT settings
+copied at the start.
 
 2.4 Dwell
 ---------
@@ -353,7 +354,9 @@ channel 0. fit_cycles is therefore 3,075 in the first fit after a core reset
 (a = 3) and 3,073 in every later fit (a = 1). When T + 2 is not a multiple
 of 5 the 16 channels take every phase, and FIT_SPAN is 16 T + 1028 (2,052
 at 64 tones). Below 58 tones the Gram unit waits for the solver before the
-hand-off, and the span grows by that wait.
+hand-off, so the span no longer follows T. FIT_SPAN is then 1,947 to 1,953
+cycles, the value within that range depending on the phase of the solver
+frame.
 
 5. Units
 ========
@@ -666,7 +669,8 @@ core_rst_n     every core_clk register but those of the divider (section 7.1),
 ddc_rst_n      every ddc_clk register, the ddc side of both crossings at once,
                and the core side of both crossings through a core_clk
                synchronizer
-axil_rst_n     every axil_clk register (the register file), and together with
+axil_rst_n     every axil_clk register (the register file, but not STATUS and
+               FIT_SPAN, which are core registers), and together with
                core_rst_n the divider flop and its lock flag (section 7.1)
 =============  ===================================================================
 
@@ -689,10 +693,13 @@ reaches the sequencer through a two-flop core_clk synchronizer, and that
 edge is not visible at the ports, so a ddc reset near the end of the last
 dwell can give either outcome. A core reset ends any sweep or
 fit and clears the lanes enable, and every core gate closes on the first
-cycle after it ends (section 5.3). The register file
-keeps its contents through a core or ddc reset. An axil reset restores the
-register reset values and leaves a running sweep alone, because the sweep
-settings were copied at its start.
+cycle after it ends (section 5.3). STATUS and FIT_SPAN are core registers:
+core_rst_n clears them, and axil_rst_n and ddc_rst_n leave them (a ddc
+reset during the tones sets DDC_ERROR). The register file keeps its other
+contents through a core or ddc reset. An axil reset restores the reset
+values of TONES, SETTLE, DWELL and SHIFT and leaves a running sweep alone,
+because the sweep settings were copied at its start. No reset changes the
+contents of the memories.
 
 Commands and target-table writes from the register file are held until the
 core acknowledges them. The register bus reset and the lock flag clear
@@ -809,13 +816,18 @@ the ratio is lower and the limit less safe.
 8.1 Size
 --------
 
-The planned size is that of the trial synthesis, about 57,000 cells at
-LANES = 2, which is the lane count nearest the size estimated in the
-requirements. The first estimates (36,000 cells at four lanes) were low by
-about a factor of two in every datapath unit. The table compares the units
-of the trial synthesis (run S01, repeated as P03 after the timing fixes)
-with those estimates. Cells are counted with the first register they feed,
-at LANES = 2, and the estimates' total is for four lanes.
+The requirements plan the block at about 36,000 standard cells with four
+demodulation lanes, about 3,700 cells a lane, and accept two to four lanes
+once trial synthesis gives the area. All of these figures are estimates.
+The trial synthesis gave about 57,000 cells at LANES = 2, the lane count
+nearest the planned size, so the block has two lanes and each tone takes two
+dwells where four lanes would take one. The planned size is missed by a
+factor of about 1.6 at half the lanes, and the miss stands among the open
+items of sign-off. The estimates were low by about a factor of two in every
+datapath unit. The table compares the units of the trial synthesis (run S01,
+repeated as P03 after the timing fixes) with those estimates. Cells are
+counted with the first register they feed, at LANES = 2, and the estimates'
+total is for four lanes.
 
 =====================  ======  =====  ==========  ===========
 Unit                   Cells   Flops  Area um2    Estimate
