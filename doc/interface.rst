@@ -78,7 +78,14 @@ write and one read at a time. AW and W may arrive in either order, and the
 write takes effect when both have been accepted. A CONTROL write that issues
 a command is answered only after the core has taken the command, so that a
 STATUS read issued after the response already shows its effect. While the
-core is in reset, that response waits until the reset has ended. A
+core is in reset, that response waits until the reset has ended. Counted
+from the rising edge of axil_clk that accepts the later of AW and W, with
+BREADY held high, the response is taken at the second edge for every other
+write and at the ninth for a CONTROL write that issues a command with the
+core out of reset. A zero-delay simulation of the netlist shows that ninth
+edge as the seventh, because there the divided clock rises only after the
+core_clk flops have taken their new values, so the register file sees each
+of the two changes of the core's acknowledge one bus cycle early. A
 target-window write is answered once the register file holds the word,
 before the core has taken it, and the word stays held until the core takes
 it, through a core reset if one comes between. The register bus is also

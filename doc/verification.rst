@@ -165,6 +165,10 @@ spec 7.3                  no register bus handshake and no valid response during
                           edges after axil_rst_n rises
 interface 1.4             BVALID and RVALID only for an outstanding request, held
                           until accepted, OKAY only
+interface 1.4, 2          a write answered at the second bus clock edge after the
+                          edge that accepts the later of AW and W, a CONTROL write
+                          that issues a command at the ninth, or at the seventh
+                          in a zero-delay simulation of the netlist
 interface 1.4, 1.6.2      every transfer that completes outside a phase event
                           window has exactly one handshake on each of its
                           channels at the port (AW, W and B or AR and R)
@@ -210,6 +214,14 @@ at its start is at risk. Its outcome is not judged, and the master gives it
 up at the cut, two edges after the change or after the end of such a run,
 when the register bus is in reset. The monitor counts nothing from the
 start of the window to the cut, and its counts start again there.
+
+A write response is timed only where the rule of the interface document
+(section 1.4) applies. BREADY must be high from the edge that accepts the
+write, every reset must be released at that edge, and no reset may be
+asserted and no phase event may begin before the response. A CONTROL write
+issues a command when bit 0 or 1 is written as 1 with strobe bit 0 set,
+whether BUSY is set or not. Each run prints the number of plain writes and
+commands that it timed just before its last line.
 
 4. Runs
 =======
@@ -739,30 +751,33 @@ table_write.sv 46              a last dwell with fewer groups than lanes, which 
 9. Surviving mutants
 ====================
 
-The mutant run of sign-off passes both bars, with 28 of 30 mutants caught
-over all modules and 14 of 20 in control logic. Three mutants were set
-aside without proof by the sign-off rule for changes that reach only idle
-memory pins, unused reads or scan mode, and redrawn. They are two SRAM read
-enables and the missing reset of bit 3 of the result FIFO's write pointer
-synchronizer, which survived the previous draw. One mutant of control logic
-was proved equivalent. The eight mutants below survive.
+The mutant run of sign-off passes both bars, with 29 of 30 mutants caught
+over all modules and 14 of 20 in control logic (run F12's checkout). The
+divider module is kept out of the draw and simulated as written, because
+Yosys's reading of its blocking assignments would raise axil_clk after the
+core_clk flops have updated. Three mutants were set aside without proof by
+the sign-off rule for changes that reach only idle memory pins, unused
+reads or scan mode, and redrawn. They are two SRAM read enables and the
+missing reset of bit 3 of the result FIFO's write pointer synchronizer. One
+mutant of control logic, the lanes' result_half condition stuck at 0, was
+proved equivalent. The seven mutants below survive.
 
-With each of them switched on in turn, each of the twelve present runs,
-phase_reset and phase_error among them, gave the same value at every output
-port at every rising edge of core_clk and ddc_clk after the power-on reset
-as the unmutated design. The runs were made from a start state of all ones,
-as in the mutant check, and again from zeros. The values were compared by a
-hash of the port values in a separate build of the testbench on the mutant
-netlist of the mutant check. Seven of the survivors change no port under
-any sequence that the specification allows, and acc_b needs solver values
-that no vector case produces. The reason given for each is reasoning from
-the RTL, not a proof.
+With each of the six survivors that the previous draw also had switched on
+in turn, each of the twelve runs of that time, phase_reset and phase_error
+among them, gave the same value at every output port at every rising edge
+of core_clk and ddc_clk after the power-on reset as the unmutated design.
+The runs were made from a start state of all ones, as in the mutant check,
+and again from zeros. The values were compared by a hash of the port
+values in a separate build of the testbench on the mutant netlist of the
+mutant check. That comparison was not repeated for the present bench, and
+the new survivor in target_load was not run through it. The reason given
+for each survivor is reasoning from the RTL, not a proof.
 
-The solver's hazard compare, inverted, survived the earlier draw because
-it only lengthens FIT_SPAN (3,199 cycles in the workload run against
-3,075). The exact spans of the fit schedule (specification, section 4.5)
-now catch it in the fit_only run, where FIT_SPAN reads 2,198 against 2,052,
-and the workload run fails on it as well.
+The sequencer's cmd_held, inverted, takes a command after two samples of
+cmd_valid in place of three. It survived the first draw after the
+handover change, and the exact response edge of a command write (Interface
+section 1.4, the ninth bus clock edge, where that mutant answers at the
+eighth) now catches it in every run.
 
 The table gives each survivor with that reason.
 
@@ -774,10 +789,6 @@ u_solver.u_mac.acc_b bit 7 inverted                  The bit lies far below the 
                                                      additions, by a few hundred units of 2^-60 at most. A tap
                                                      changes only when a reduction boundary and then a tap
                                                      rounding boundary both fall inside that error.
-lanes gate enable with ~ddc_rst_n_x stuck at 0       The lanes gate stays open at all times. The lanes, the
-                                                     beat data register and the write side of the result FIFO
-                                                     then clock while idle, but nothing loads them outside a
-                                                     window, so only power changes.
 u_sequencer.lanes_on stuck at 1 after an abort       The lanes gate stays open from a ddc reset that ends a
                                                      sweep until the next sweep ends, which changes power only.
 u_solver.pending_row condition stuck at 1            The register is also loaded at the end of other items and
@@ -796,8 +807,11 @@ u_sequencer.tw_start without the acknowledge term    DWELL_START is entered from
                                                      acknowledge is always low there.
 u_solver.chan_done without reset                     The flop clears at the first edge in reset, as above,
                                                      while the sequencer that reads it is held in reset.
-u_solver.tap_i_ready stuck at 1                      tap_i then follows the result register in every cycle.
-                                                     That register loads only at the last step of each tap
-                                                     part, and the I part is the last load before the Q part,
-                                                     so the tap word holds the same I part.
+u_target_load word capture enable stuck at 1         The capture registers then load tgt_addr, tgt_data and
+                                                     tgt_wmask at every edge. The register file changes those
+                                                     only when it accepts a new target-window write, which
+                                                     waits until the core has taken the previous word and its
+                                                     acknowledge has fallen, so every macro write carries the
+                                                     same word. Only the target table's port 0 pins change
+                                                     while it is idle.
 ===================================================  ==========================================================

@@ -45,6 +45,17 @@ name   = ["u_xfer*.u_macro/addr*", "u_xfer*.u_macro/wmask*", "u_target.u_macro/a
 reason = "the kit's SRAM Liberty sets a 0.04 ns slew limit on address and mask pins that no standard cell meets; held to the SDC's max transition"
 
 # ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+
+# Yosys reads the divider's blocking assignments as a plain flop, whose
+# output then rises after the core_clk flops have updated, so the register
+# file would take core values one bus cycle early in every mutant run.
+[[mutants.keep]]
+module = "cal_clock_div"
+reason = "its blocking divider assignments raise axil_clk before any core_clk flop updates, as the chip and timing do, and Yosys's reading loses that order"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -180,6 +180,7 @@ module cal_engine_tb;
   task automatic finish_run();
     if (!finished) begin
       finished = 1'b1;
+      $display("write responses timed: %0d plain, %0d with a command", timed_writes, timed_commands);
       if (errors == 0) begin
         $display("run %s ends at %s", test_name, now_text());
         $display("BENCH PASS");
@@ -744,6 +745,15 @@ module cal_engine_tb;
     axil_reset_count = axil_reset_count + 1;
   end
 
+  // Write response timing
+  int          reset_events;
+  int          timed_writes;
+  int          timed_commands;
+
+  always @(negedge core_rst_n or negedge axil_rst_n or negedge ddc_rst_n) begin
+    reset_events = reset_events + 1;
+  end
+
   // Handshakes as the master's flops take them, from the values just before
   // each rising edge of its clock, which the monitor samples, with the count
   // of register bus resets at that edge. A reset of the register bus can
@@ -801,6 +811,10 @@ module cal_engine_tb;
     bit aw_accept;
     bit w_accept;
     bit b_accept;
+    bit timed;
+    bit command;
+    int reset_mark;
+    int run_mark;
     aw_wait = 0;
     w_wait = 0;
     b_wait = 0;
@@ -855,6 +869,15 @@ module cal_engine_tb;
     s_axil_awvalid = 1'b0;
     s_axil_wvalid = 1'b0;
 
+    // The response is timed from the edge just passed, which accepted the
+    // later of AW and W. Only a write with BREADY high at once and every
+    // reset released is timed, and a reset or a phase event before its
+    // response leaves it untimed.
+    timed = b_wait == 0 && core_rst_n && axil_rst_n && ddc_rst_n && phase_run_right;
+    command = address[11:2] == ADDRESS_CONTROL[11:2] && strobe[0] && data[1:0] != 2'b00;
+    reset_mark = reset_events;
+    run_mark = phase_run_edge;
+
     // Response
     cycle = 0;
     forever begin
@@ -880,6 +903,22 @@ module cal_engine_tb;
     done = core_edge;
     write_epoch = edge_epoch;
     completed = 1'b1;
+
+    // Response edge. A command is also passed at the seventh edge, because a
+    // zero-delay netlist answers there. The eighth still fails, as it marks a
+    // command taken one core_clk edge early.
+    if (timed && reset_events == reset_mark && phase_run_edge == run_mark) begin
+      if (command && cycle + 1 != 9 && cycle + 1 != 7) begin
+        fail($sformatf("command write to %03h answered at bus clock edge %0d after its acceptance, expected 9 (7 on a zero-delay netlist)",
+                       address, cycle + 1));
+      end
+      else if (!command && cycle + 1 != 2) begin
+        fail($sformatf("write to %03h answered at bus clock edge %0d after its acceptance, expected 2",
+                       address, cycle + 1));
+      end
+      timed_writes = timed_writes + int'(!command);
+      timed_commands = timed_commands + int'(command);
+    end
   endtask
 
   task automatic read_transaction(input logic [11:0] address, input bit through_reset,
@@ -3220,6 +3259,9 @@ module cal_engine_tb;
     bus_order = 0;
     bus_stall = 1'b0;
     axil_reset_count = 0;
+    reset_events = 0;
+    timed_writes = 0;
+    timed_commands = 0;
     bus_edge_reset = 1'b0;
     risk_low = -1;
     risk_high = -1;
