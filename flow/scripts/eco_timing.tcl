@@ -52,10 +52,10 @@ if {$eco_pass eq "clock"} {
     load_design 6_1_fill.odb 6_0_eco_hold.sdc
 }
 
-# Port budgets follow the built trees, as in post_cts.tcl. The hold pass
-# reads its SDC once the parasitics are in (below).
+# Port budgets follow the built trees, as in post_cts.tcl. The main and hold
+# passes read their SDC once the parasitics are in (below).
 set ::clock_tree_built 1
-if {$eco_pass ne "hold"} {
+if {$eco_pass eq "clock"} {
     read_sdc $::env(CAL_FLOW_SDC)
     set_propagated_clock [all_clocks]
 }
@@ -98,8 +98,14 @@ if {$eco_pass ne "clock"} {
 # trees marked built; load_design read a placeholder. Read before them, the
 # inputs counted from the ideal edge and the first attempt read -1.095 ns of
 # hold at tap_ready (run E08b).
+# The main pass does the same. Read before the parasitics, its SDC chose the
+# port budgets' reference pins on estimated trees, and the pass read
+# +0.103 ns of setup where sign-off read -0.019 ns at tone_ready (run F12).
 if {$eco_pass eq "hold"} {
     read_sdc $::env(CAL_ECO_HOLD_SDC)
+    set_propagated_clock [all_clocks]
+} elseif {$eco_pass eq "main"} {
+    read_sdc $::env(CAL_FLOW_SDC)
     set_propagated_clock [all_clocks]
 }
 
