@@ -751,16 +751,19 @@ table_write.sv 46              a last dwell with fewer groups than lanes, which 
 9. Surviving mutants
 ====================
 
-The mutant run of sign-off passes both bars, with 29 of 30 mutants caught
-over all modules and 14 of 20 in control logic (run F12's checkout). The
+The mutant run of sign-off passes both bars, with 28 of 30 mutants caught
+over all modules and 14 of 20 in control logic (run F12's sign-off). The
 divider module is kept out of the draw and simulated as written, because
 Yosys's reading of its blocking assignments would raise axil_clk after the
-core_clk flops have updated. Three mutants were set aside without proof by
-the sign-off rule for changes that reach only idle memory pins, unused
-reads or scan mode, and redrawn. They are two SRAM read enables and the
-missing reset of bit 3 of the result FIFO's write pointer synchronizer. One
-mutant of control logic, the lanes' result_half condition stuck at 0, was
-proved equivalent. The seven mutants below survive.
+core_clk flops have updated. Two mutants, both SRAM read enables, were set
+aside without proof by the sign-off rule for changes that reach only idle
+memory pins, unused reads or scan mode, and redrawn. One mutant of control
+logic, the lanes' result_half condition stuck at 0, was proved equivalent.
+The eight mutants below survive. The missing reset of bit 3 of the result
+FIFO's write pointer synchronizer survived in this run, and the run on the
+first ECO stage's layout of F12, from the same RTL and bench, set it
+aside: sign-off's analysis of a survivor need not finish on a design of
+this size.
 
 With each of the six survivors that the previous draw also had switched on
 in turn, each of the twelve runs of that time, phase_reset and phase_error
@@ -770,7 +773,7 @@ The runs were made from a start state of all ones, as in the mutant check,
 and again from zeros. The values were compared by a hash of the port
 values in a separate build of the testbench on the mutant netlist of the
 mutant check. That comparison was not repeated for the present bench, and
-the new survivor in target_load was not run through it. The reason given
+the survivors in target_load and the result FIFO were not run through it. The reason given
 for each survivor is reasoning from the RTL, not a proof.
 
 The sequencer's cmd_held, inverted, takes a command after two samples of
@@ -814,4 +817,11 @@ u_target_load word capture enable stuck at 1         The capture registers then 
                                                      acknowledge has fallen, so every macro write carries the
                                                      same word. Only the target table's port 0 pins change
                                                      while it is idle.
+u_result_fifo write pointer synchronizer, bit 3,     A core reset opens the table write gate, so the second
+second stage without reset                           stage takes the cleared first stage in reset. A ddc reset
+                                                     alone leaves the gate closed and the stale bit held (the
+                                                     reset_ddc run makes this case after a one-tone sweep),
+                                                     but the bit is replaced at the first edge of the next
+                                                     sweep, and the table writer pops the FIFO only after its
+                                                     dwell start, many cycles later.
 ===================================================  ==========================================================

@@ -53,7 +53,10 @@ out 2,551 antenna diodes. F10 is ``make signoff`` of commit 882e414 in a
 clean clone; its layout is E09's (record F10), whose figures it shows. F11's figures are those
 that its sign-off run with ``--record`` wrote, whose verdict was not read,
 and its overflow is the first global route's; its cell count and area were
-not read (record F11).
+not read (record F11). F12's figures are sign-off's on the layout of its
+second ECO stage, its hold figure is the worst of both modes at ff, its
+overflow is the global route's after 13 extra iterations (the log gives no
+count before them), and its cell count leaves out 2,485 antenna diodes.
 
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 Run    Stage reached               WNS ns       TNS ns      Hold ns     Overflow  DRC count   Cells  Area um2     Record
@@ -78,6 +81,7 @@ F09    final, full route and ECO   -0.161       -0.38       +0.062      29      
 E09    final, ECO passes on F09    +0.094       0.00        +0.035      --        0           61754  522,859      E09_eco_relief_on_f09.rst
 F10    final, make signoff         +0.094       0.00        +0.035      29        0           61754  522,859      F10_make_signoff.rst
 F11    final, full route and ECO   +0.125       0.00        +0.033      12        0           --     --           F11_eleventh_full_pass.rst
+F12    final, full route and ECO   +0.172       0.00        +0.036      0         0           61299  518,983      F12_handover_rtl.rst
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 
 The function runs and the studies are recorded beside them.
