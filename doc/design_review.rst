@@ -117,7 +117,7 @@ A second reading of the plan gave the cases below.
      - The asynchronous assertion of one reset can clear a strobe and its address at different edges, and a register that one reset clears at any instant can reach several flops of a domain that the reset leaves running, so they take different parts of one command.
      - serious
      - A foreign reset reaches a domain only through a synchronizer. The core reads cmd_valid, cmd_fit and tgt_valid through one sample flop each, and the register file reads cmd_ack and tgt_ack the same way, so no other flop of the receiving clock sees them clear. Settings are copied one edge after a command is first sampled, and a command is taken after three samples, a target write after two (specification, section 7.3).
-     - Own check check_handover.py on the netlist of every layout stage it is given: each such register reaches the other clock through its sample flop only. It passes on the synthesized netlist of run F12 and fails on that of the RTL before the sample flops, where cmd_valid reaches 67 core_clk flops, tgt_valid 48, and cmd_ack and tgt_ack three register file flops each (127 misses, record F12). Bench runs reset_axil and reset_ddc for the function, passing. A reset inside a setup window cannot be shown in zero-delay simulation.
+     - Own check check_handover.py on the netlist of every layout stage it is given: each such register reaches the other clock through its sample flop only. It passes on the synthesized, placed and final netlists of run F12 and fails on the synthesized netlist of the RTL before the sample flops, where cmd_valid reaches 67 core_clk flops, tgt_valid 48, and cmd_ack and tgt_ack three register file flops each (127 misses, record F12). Bench runs reset_axil and reset_ddc for the function, passing. A reset inside a setup window cannot be shown in zero-delay simulation.
 
 3. Review of the bus clock phase
 ================================

@@ -22,10 +22,9 @@ first layout with the axil_phase pin. The other figures of this document
 come from the layout of run F06 unless a row names another run. F06 took
 the floorplan and placement of run F04, and its RTL is that of commit
 10dfaea, which has no axil_phase pin. The sign-off and clock figures of
-F07 are in its run record. Runs F08, E08, F09 and E09 (the timing ECO
-stage on F09's route database, the delivered layout) keep that outline and
-those pins; the clock figures of section 3.2 are E09's, and its sign-off
-figures are in record E09. The LEF abstract of the delivered run is the reference
+F07 are in its run record. Runs F08, E08, F09, E09 and F12 keep that
+outline and those pins. F12 is the delivered layout; the clock figures of
+section 3.2 are its own, and its sign-off figures are in record F12. The LEF abstract of the delivered run is the reference
 for the chip.
 
 1.1 Outline and keep-out
@@ -184,31 +183,31 @@ taken midway between its early and late value. The axil_clk flops count
 with the core_clk tree. The targets hold in functional mode at
 ss_100C_1v60 (specification, section 7.5).
 
-The table gives the figures of run E09, the delivered layout, in
+The table gives the figures of run F12, the delivered layout, in
 functional mode, measured by scripts/clock_report.py with the SPEF of each
-corner that ``make handoff`` extracts (section 8); runs/E09_clock_report.txt
+corner that ``make handoff`` extracts (section 8); runs/F12_clock_report.txt
 holds the script's summary for both modes. Shift mode gives the same
 figures on both trees, since both pins then carry one clock, apart from
 the axil_clk flops, which the test clock mux then feeds from core_clk
-(3.115 to 3.827 ns at ss). At ss the design misses both insertion limits,
-the core_clk skew limit and the gate window, which stand open on the
-pending list.
+(3.118 to 3.725 ns at ss). At ss the design misses both insertion limits
+and the gate window, which stand open on the pending list. Both skew
+limits are met.
 
 ===============================  ============  ================  ==============  ==============
 Region (sinks)                   Limit at ss   ss_100C_1v60      tt_025C_1v80    ff_n40C_1v95
 ===============================  ============  ================  ==============  ==============
-core_clk with axil_clk (4,406)   3.5 ns, skew  3.053 to 5.336,   1.715 to 2.874  1.126 to 1.844
-                                 0.6 ns        skew 1.868        skew 0.931      skew 0.571
-Table write gate (86)                          3.091 to 3.896    1.717 to 2.133  1.145 to 1.404
-Gram gate (2,625)                              3.053 to 3.877    1.717 to 2.132  1.153 to 1.434
-Solver gate (1,065)                            3.142 to 5.336    1.744 to 2.874  1.164 to 1.844
-Coefficient output gate (170)                  3.243 to 3.809    1.787 to 2.081  1.185 to 1.378
-Ungated core_clk (293)                         3.234 to 4.168    1.773 to 2.299  1.180 to 1.515
-axil_clk (167)                                 3.215 to 3.938    1.715 to 2.095  1.126 to 1.367
-ddc_clk (2,299)                  3.0 ns, skew  2.463 to 3.041,   1.376 to 1.691  0.919 to 1.127
-                                 0.5 ns        skew 0.304        skew 0.162      skew 0.105
-Lanes gate (2,116)                             2.463 to 3.041    1.376 to 1.691  0.919 to 1.127
-Ungated ddc_clk (183)                          2.483 to 2.992    1.383 to 1.684  0.929 to 1.114
+core_clk with axil_clk (4,413)   3.5 ns, skew  3.010 to 3.857,   1.667 to 2.112  1.106 to 1.422
+                                 0.6 ns        skew 0.504        skew 0.256      skew 0.190
+Table write gate (86)                          3.010 to 3.691    1.667 to 2.028  1.112 to 1.334
+Gram gate (2,625)                              3.089 to 3.722    1.699 to 2.112  1.130 to 1.422
+Solver gate (1,065)                            3.052 to 3.658    1.674 to 2.028  1.106 to 1.359
+Coefficient output gate (170)                  3.205 to 3.645    1.772 to 2.013  1.176 to 1.337
+Ungated core_clk (298)                         3.140 to 3.769    1.713 to 2.079  1.135 to 1.382
+axil_clk (169)                                 3.237 to 3.857    1.728 to 2.054  1.129 to 1.338
+ddc_clk (2,299)                  3.0 ns, skew  2.480 to 3.091,   1.380 to 1.730  0.921 to 1.159
+                                 0.5 ns        skew 0.333        skew 0.195      skew 0.135
+Lanes gate (2,116)                             2.494 to 3.091    1.380 to 1.730  0.921 to 1.159
+Ungated ddc_clk (183)                          2.480 to 3.030    1.397 to 1.699  0.941 to 1.128
 ===============================  ============  ================  ==============  ==============
 
 Each regional gate is split into copies on its enable net. The clock
@@ -218,36 +217,38 @@ copy, against the window of 1.2 to 1.6 ns at ss.
 ===========================  ======  ==============  ==============  ==============
 Gate                         Copies  ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 ===========================  ======  ==============  ==============  ==============
-Table write (core_clk)       6       1.158 to 1.555  0.651 to 0.885  0.438 to 0.592
-Gram (core_clk)              17      1.261 to 1.547  0.707 to 0.882  0.472 to 0.597
-Solver (core_clk)            11      1.255 to 1.551  0.707 to 0.884  0.471 to 0.594
-Coefficient output           2       1.388 to 1.536  0.796 to 0.881  0.539 to 0.597
+Table write (core_clk)       6       1.143 to 1.553  0.643 to 0.883  0.434 to 0.590
+Gram (core_clk)              18      1.257 to 1.562  0.704 to 0.889  0.471 to 0.597
+Solver (core_clk)            12      1.246 to 1.563  0.702 to 0.889  0.466 to 0.599
+Coefficient output           1       1.372 to 1.516  0.789 to 0.872  0.535 to 0.591
 (core_clk)
-Lanes (ddc_clk)              8       1.270 to 1.455  0.707 to 0.836  0.473 to 0.564
+Lanes (ddc_clk)              8       1.251 to 1.463  0.709 to 0.837  0.475 to 0.565
 ===========================  ======  ==============  ==============  ==============
 
-Behind a regional gate sit 6,050 of the 6,692 flops (90.4%, target 85% or
-more), by scripts/check_gated_flops.py on the final netlist of run E09.
+Behind a regional gate sit 6,050 of the 6,699 flops (90.3%, target 85% or
+more), by scripts/check_gated_flops.py on the final netlist of run F12.
 
-The solver region's latest sinks (5.336 ns at ss) lie behind two nets: a
-leaf pad net that the ECO stage routed again round the solver store's
-north face, and the solver copy's spot net across the store (record E09).
-The worst clock-path slew is 0.989 ns at ss (clock_leaf_119_pad_6788240/A,
-on that pad net), against the SDC's 0.220 ns, and 26 tree pins are over
-that limit at ss, 3 at tt and 3 at ff. Sign-off's own check of the
-register clock pins at tt passes (119 ps at most against 150 ps).
+The tree stage balances every core_clk leaf to the latest one, 3.721 ns on
+its estimate, and every ddc_clk leaf to 3.034 ns, so the latest sinks of
+every region lie near the limit or over it. The deepest core_clk trunk
+taps are reached at 2.3 to 2.7 ns. The table write copy u_cell_4 takes its
+clock at 1.143 ns. The worst clock-path slew is 0.232 ns at ss
+(clock_ddc_west_1_pre/A), against the SDC's 0.220 ns, and 4 tree pins on
+the ddc_clk west trunk piece are over that limit at ss, none at tt or ff.
+Sign-off's own check of the register clock pins at tt passes (121 ps at
+most against 150 ps).
 
-The port budgets count from the mean clock arrival at the block's
-registers, which sign-off gives as below in functional mode (run E09). The
-Liberty views count their arcs from the edge at the clock pin instead
-(section 8).
+The port budgets count from the mean clock arrival at the block's port
+registers, which sign-off's clock check gives as below in functional mode
+(run F12). The Liberty views count their arcs from the edge at the clock
+pin instead (section 8).
 
 ============  ============  ============  ============
 Clock         ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ============  ============  ============  ============
-core_clk      3.534 ns      1.942 ns      1.288 ns
-axil_clk      3.560 ns      1.897 ns      1.243 ns
-ddc_clk       2.758 ns      1.532 ns      1.023 ns
+core_clk      3.393 ns      1.872 ns      1.246 ns
+axil_clk      3.521 ns      1.878 ns      1.225 ns
+ddc_clk       2.771 ns      1.542 ns      1.030 ns
 ============  ============  ============  ============
 
 4. Resets
