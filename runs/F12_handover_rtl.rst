@@ -236,7 +236,7 @@ four pins over the slew limit lie on the ddc_clk west trunk piece
 pass cannot make larger. The skew limits of both trees are met.
 
 ``make handoff`` wrote every view and passed the LEF check. The timing
-views agree with the block within 0.004 ns on 144 port paths, and the 24
+views agree with the block within 0.007 ns on 144 port paths, and the 24
 register bus paths of the func mode are not in the views, as on E09, so
 the comparison exits 2.
 

@@ -59,7 +59,7 @@ report: core_clk 3.010 to 3.857 ns with 0.504 ns of skew (limits 3.5 and
 against 0.220 ns at ss. The tree stage balances every core_clk leaf to
 the latest one, 3.721 ns on its estimate, so no region ends under
 3.645 ns. `make handoff` writes every view; the timing views agree with
-the block within 0.004 ns on 144 port paths but carry no register bus arcs
+the block within 0.007 ns on 144 port paths but carry no register bus arcs
 in the func mode, so the comparison fails.
 
 The RTL, the bench with coverage and mutants, the constraints and the flow
@@ -115,7 +115,7 @@ run it comes from.
 | LVS | clean | clean (SRAMs as the kit's black boxes) | signoff lvs, F12 |
 | DRC | clean | no marker | signoff drc, F12 |
 | Hand-off LEF | sign-off's lef check | no sign-off check for a block without a level above (sign-off 1.6d); own LEF check passes | check_lef.py, F12, open (tool) |
-| Timing views against the block | within 0.050 ns | 0.004 ns on 144 port paths; 24 register bus paths of func not in the views | compare_abstract.py, F12, open |
+| Timing views against the block | within 0.050 ns | 0.007 ns on 144 port paths; 24 register bus paths of func not in the views | compare_abstract.py, F12, open |
 | Lanes region local density | 65% or less | 20 of 129 bins over, maximum 78.8% | placement of F12, open |
 | `make signoff` from a clean checkout | SIGNOFF PASS and every own check | not run on F12's commits; on release 1.1 SIGNOFF PASS and exit 2 on the clock report and the views' comparison | F10 |
 
