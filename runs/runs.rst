@@ -162,4 +162,8 @@ E10    direct guides for clock nets that an   E09's eight detoured pad nets rout
        E09's main pass                        perimeter (leaf_119's 228 to 33 um);
                                               hold after the session -0.815 to
                                               +0.074 ns at ss
+S05    middle levels below gate copies, tree  Gram copy 0's leaves 3.29 to 3.03 ns    S05_middle_levels.rst
+       stage alone on F12's placement:        at fanout 3, but xfer3's copy 3.43 to
+       fanout 3, equal middles                3.70 ns and balance 3.721 to 3.964 ns;
+                                              equal middles 3.28 ns; no change made
 =====  =====================================  ======================================  ==========================
