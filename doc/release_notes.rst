@@ -6,32 +6,35 @@
 Calibration Engine Release Notes
 =========================================
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
-Release 1.1 is the commit whose message begins with "Release 1.1"; its
-layout is that of run E09 (record E09), the timing ECO stage of commit
-882e414 on the route database of run F09. Release 1.0 (the commit whose
-message begins with "Release 1.0") had the layout of run E08, whose
-clock trees were better (section 3) and whose utilization missed its
-target. The release delivers the calibration and
-equalizer-fit engine (cal_engine) of the phased-array receiver to chip
-integration. The block is one flat
-L-shaped macro on sky130hd with seven SRAMs, clocked at 83.3 MHz (core_clk),
-41.7 MHz (axil_clk, divided from core_clk) and 61.44 MHz (ddc_clk), with two
-timed modes, func and shift. The Calibration Engine Integration Notes give
-the rules of its use, and the Calibration Engine Interface document its
-ports and registers.
+Release 1.2 is the commit whose message begins with "Release 1.2"; its
+layout is that of run F12 (record F12), built by ``make finish`` from an
+empty build folder with the RTL of commit 324b0da and the ECO stage of
+commit 11a1534. The release delivers the calibration and equalizer-fit
+engine (cal_engine) of the phased-array receiver to chip integration. The
+block is one flat L-shaped macro on sky130hd with seven SRAMs, clocked at
+83.3 MHz (core_clk), 41.7 MHz (axil_clk, divided from core_clk) and
+61.44 MHz (ddc_clk), with two timed modes, func and shift. The Calibration
+Engine Integration Notes give the rules of its use, and the Calibration
+Engine Interface document its ports and registers.
 
-The hand-off set is built by ``make handoff`` from the final layout, run
-E09, whose stages ran in work folders: F08's placement (commit 66920bb's
-flow), the tree stage, global and detailed route of run F09 (commit
-b60855a's flow), and the ECO stage and later stages of commit 882e414. A
-``make signoff`` from a clean clone of commit 882e414 (run F10) rebuilt
-the same layout, and ``make signoff`` of the release commit in that clone
-gave SIGNOFF PASS with the same figures (record F10). Its figures are given in section 3. The sign-off command signs the block off
-(SIGNOFF PASS, also in its release run); the specification's targets that
-it does not judge and that stand open are listed in section 4.
+Release 1.2 changes the register bus and core handover. Each side reads
+the other's handshake registers, which its own reset clears at any
+instant, through one sample flop, so that an axil_rst_n or core_rst_n
+assertion at any instant takes a command or a target word whole or drops
+it (specification, section 7.3). The Interface (section 1.4) now gives
+the bus clock edge at which each write is answered, the ninth for a
+CONTROL write that issues a command. The documents also state
+what each reset does to STATUS and FIT_SPAN, the settings that START_FIT
+copies, and the outcome of requests that meet the end of BUSY.
+
+Release 1.1 (the commit whose message begins with "Release 1.1") had the
+layout of run E09, and release 1.0 that of run E08. Both carry the earlier
+handover. The sign-off command signs the block off (SIGNOFF PASS, also in
+its release run); the specification's targets that it does not judge and
+that stand open are listed in section 4.
 
 2. Hand-off set
 ===============
@@ -74,42 +77,42 @@ they name, and in section 3 below for the final run.
 ===========================
 
 The table lists the figures that the release is judged by, with their
-targets. The last column gives the figures of run E09, the final layout
-(the timing ECO stage of commit 882e414 on the route database of run F09,
-record E09), and the column of run E08 those of release 1.0's layout, for
+targets. The last column gives the figures of run F12, the final layout
+(record F12), and the column of run E09 those of release 1.1's layout, for
 comparison.
 
 ============================================  ===================  ========================  =====================
-Figure                                        Target               Run E08 (release 1.0)     Run E09 (final)
+Figure                                        Target               Run E09 (release 1.1)     Run F12 (final)
 ============================================  ===================  ========================  =====================
 Sign-off verdict                              SIGNOFF PASS         SIGNOFF PASS              SIGNOFF PASS
-Setup, worst of both modes and corners        0 ns or better       +0.035 ns (func, ss)      +0.094 ns (func, ss)
-Hold, worst of both modes and corners         0 ns or better       +0.044 ns (shift, ff)     +0.035 ns (ff)
+Setup, worst of both modes and corners        0 ns or better       +0.094 ns (func, ss)      +0.172 ns (func, ss)
+Hold, worst of both modes and corners         0 ns or better       +0.035 ns (ff)            +0.036 ns (shift, ff)
 Slew and capacitance misses at ss             none                 none                      none
-core_clk and axil_clk insertion at ss         3.5 ns or less       4.146 ns                  5.336 ns
-core_clk and axil_clk skew at ss              0.6 ns or less       0.763 ns                  1.868 ns
-ddc_clk insertion at ss                       3.0 ns or less       3.077 ns                  3.041 ns
-ddc_clk skew at ss                            0.5 ns or less       0.351 ns                  0.304 ns
-Clock arrival at the regional gates at ss     1.2 to 1.6 ns        1.150 to 1.578 ns         1.158 to 1.555 ns
-Clock-path slew at ss                         0.220 ns or less     0.389 ns, 19 pins over    0.989 ns, 26 pins over
-Flops behind a regional gate                  85% or more          90.4%                     90.4%
-Utilization of the L                          45%                  45.4%                     44.9%
+core_clk and axil_clk insertion at ss         3.5 ns or less       5.336 ns                  3.857 ns
+core_clk and axil_clk skew at ss              0.6 ns or less       1.868 ns                  0.504 ns
+ddc_clk insertion at ss                       3.0 ns or less       3.041 ns                  3.091 ns
+ddc_clk skew at ss                            0.5 ns or less       0.304 ns                  0.333 ns
+Clock arrival at the regional gates at ss     1.2 to 1.6 ns        1.158 to 1.555 ns         1.143 to 1.563 ns
+Clock-path slew at ss                         0.220 ns or less     0.989 ns, 26 pins over    0.232 ns, 4 pins over
+Flops behind a regional gate                  85% or more          90.4%                     90.3%
+Utilization of the L                          45%                  44.9%                     44.6%
 Static IR drop, worst rail                    2%                   0.041%                    0.041%
-Power at the workload, tt_025C_1v80           none                 83.04 mW                  81.95 mW
+Power at the workload, tt_025C_1v80           none                 81.95 mW                  81.13 mW
 DRC markers, LVS                              none, clean          none, clean               none, clean
-Largest difference of a timing model from     0.050 ns             0.005 ns                  0.004 ns
+Largest difference of a timing model from     0.050 ns             0.004 ns                  0.007 ns
 the block's own port timing
 Port paths not compared                       none                 24                        24
-Time of ``make handoff`` at 2 threads         none                 11 min                    10 min
+Time of ``make handoff`` at 4 threads         none                 --                        7 min
 ============================================  ===================  ========================  =====================
 
-The sign-off command ran on E09's layout from the checkout of commit
-882e414 with ``--record`` (SIGNOFF PASS, 29 groups passed), with
+The sign-off command ran on F12's layout from the working tree that
+became commit 11a1534 with ``--record`` (SIGNOFF PASS, 29 groups passed) and with
 ``--release``, in which nothing may be open (SIGNOFF PASS, 30 groups
-passed, the record group among them, nothing refused), and in ``make
-signoff`` of the release commit (SIGNOFF PASS, record F10). The targets that
-sign-off does not judge and that the project's own scripts measure are
-the open items of section 4.
+passed, the record group among them, from the checkout of commit 2e64370,
+whose sign-off inputs equal the release commit's but for the wording of
+one pending row). The targets
+that sign-off does not judge and that the project's own scripts measure
+are the open items of section 4.
 
 The clock figures use the SPEF that ``make handoff`` extracts for each
 corner. Every timing, power and drop figure rests on the SRAMs'
@@ -125,28 +128,32 @@ names.
 ==========================  ======================================================================
 Item                        Limitation
 ==========================  ======================================================================
-Setup and hold margins      Met in both modes at every corner, by 0.094 ns of setup at ss (a
-                            target table read path) and 0.035 ns of hold at ff (a solver
-                            path), both small against the 0.36 ns of uncertainty at ss (run
-                            E09).
-Clock trees                 core_clk insertion 5.34 ns and 1.868 ns of skew against 3.5 and
-                            0.6 ns (release 1.0: 4.15 and 0.763 ns), ddc_clk 3.04 ns against
-                            3.0 ns, one table gate copy at 1.158 ns against 1.2 ns, and 26
-                            clock pins over the 0.220 ns clock-path limit at ss (run E09,
-                            record E09). The solver region's latest sinks lie behind a pad net
-                            that the ECO stage routed round the solver store's north face and
-                            behind the solver copy's net across the store.
-Clock routes                The global route takes clock nets round the solver store where
-                            the south edge channel under it overflows; the ECO stage's clock
-                            pass routes them again after the detailed route (record E08).
-Timing ECO stage            On by default, in three passes (clock, main, hold). The main pass
-                            makes clock drivers over 0.20 ns of slew at ss larger and shortens
-                            delay cells that the real clocks no longer need; on run F09's route
-                            database (E09) the stage brought setup from -0.604 to +0.094 ns
-                            and left no slew or capacitance miss; its hold pass reads the
-                            functional mode only (record E09).
-Lanes region density        14 of the 123 bins of the lanes region over 65% at placement,
-                            76.6% at most (run F08, whose placement E09 keeps).
+Setup and hold margins      Met in both modes at every corner, by 0.172 ns of setup at ss (the
+                            tone_ready input into the sequencer's state register) and 0.036 ns
+                            of hold at ff (a target word register into target_load), both
+                            small against the 0.36 ns of uncertainty at ss (run F12).
+Clock trees                 core_clk insertion 3.857 ns against 3.5 ns (skew 0.504 ns, met),
+                            ddc_clk 3.091 ns against 3.0 ns (skew 0.333 ns, met), one table
+                            gate copy at 1.143 ns against 1.2 ns, and 4 clock pins on the
+                            ddc_clk west trunk piece at 0.230 to 0.232 ns against the 0.220 ns
+                            clock-path limit at ss (run F12, record F12). The tree stage pads
+                            every leaf to the latest one, the read registers of xfer3 at the
+                            north edge of the west leg.
+Timing ECO stage            On by default, in three passes (clock, main, hold). The main and
+                            hold passes read their SDC after the extracted parasitics, so that
+                            the port budgets take their reference pins on the routed trees; on
+                            F12's route database its main pass read -0.017 ns of setup before
+                            its repair, and sign-off read +0.172 ns after it (record F12).
+Size                        Two demodulation lanes, 57,202 synthesized cells, against the
+                            requirements' estimate of about 36,000 cells with four lanes; each
+                            tone takes two dwells. The locked ceiling of 72,000 cells and the
+                            die-area goal are met (specification, section 8.1).
+Lanes region density        20 of the 129 bins of the lanes region over 65% at placement,
+                            78.8% at most (run F12).
+Netlist simulation of the   In a zero-delay simulation of a netlist the divided clock rises
+register bus                after the core_clk flops, so a command write is answered at the
+                            seventh bus clock edge instead of the ninth. The RTL and the timed
+                            chip answer at the ninth (Interface, section 1.4).
 Bus clock phase input       The axil_clk phase lengths are checked at zero delay only, by the
                             own phase check inside the design; a sliver of the mux cell is
                             not seen.

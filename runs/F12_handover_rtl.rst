@@ -162,7 +162,7 @@ pass read +0.045 ns at ff and changed nothing.
 ===========
 
 ``signoff run signoff/cal_engine.toml --record`` on the final layout of the
-second ECO stage, from the checkout of commit 11a1534, ended at 04:17
+second ECO stage, from the working tree that became commit 11a1534, ended at 04:17
 (UTC, 2026-12-29):
 
 .. code-block:: text
@@ -227,7 +227,11 @@ Clock pins over 0.220 ns, ss           26                      4 (0.230 to 0.232
 
 The clock report fails on four items at ss (runs/F12_clock_report.txt).
 Every core_clk region ends between 3.645 and 3.857 ns, because the tree
-stage balanced the leaves to 3.721 ns on its own estimate. The
+stage balanced the leaves to 3.721 ns on its own estimate. Its latest
+leaves without pads (leaf_214 to leaf_217, inputs at 3.433 ns) clock
+u_xfer3's read registers at the north edge of the west leg, and their
+Gram gate copy (u_cell_4, 1.495 ns) stands at the notch corner, about
+1.1 mm east and 0.8 mm south of them. The
 latest sink is an axil_clk register of the register file (3.857 ns). The
 ddc_clk leaves were balanced to 3.034 ns and end at 3.091 ns. One table
 write copy (u_cell_4) takes its clock at 1.143 ns, under the window. The
@@ -245,4 +249,7 @@ the comparison exits 2.
 
 The layout of the first ECO stage had no own checks beyond the clock
 report and the hand-off views. ``make signoff`` was not run from a clean
-checkout for F12. The release run was not made.
+checkout for F12 when this record was written. The release run
+(``--release``) from the checkout of commit 2e64370 gave SIGNOFF PASS, 30
+groups passed, the record group among them, with the same figures and
+the same eight mutant survivors.

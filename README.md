@@ -19,18 +19,21 @@ into the east leg.
 
 ## Status
 
-The sign-off command gives SIGNOFF PASS (29 groups) on the layout of run
+Release 1.2. The sign-off command gives SIGNOFF PASS (29 groups) on the layout of run
 F12 (record F12), made by `make finish` from an empty build folder with
 the RTL of commit 324b0da and the ECO stage of commit 11a1534, and judged
-from the checkout of 11a1534 with `--record`. Every later commit changes
-only documents and records. The block is not signed off at every target.
+from the working tree that became commit 11a1534 with `--record`, and in the release run
+(`--release`, 30 groups, nothing refused) from the checkout of 2e64370.
+Every later commit changes only documents, records and the wording of
+the pending list. The block is not signed off at every target.
 The core_clk and ddc_clk insertion delays, one table write gate copy's
 clock arrival, four clock-tree pins over the clock-path slew limit, the
 lanes region's density, the planned size and the comparison of the func
 timing views on the register bus stand open in signoff/pending with their
 figures. The hand-off LEF has no sign-off check (a 'tool:' row). Both
-trees meet their skew limits. Release 1.1 (commit 2ec41f9) is the layout
+trees meet their skew limits. Release 1.1 (commit 2ec41f9) was the layout
 of run E09, whose core_clk tree was 3.05 to 5.34 ns with 1.868 ns of skew.
+The release notes give the changes and the known limitations.
 
 F12 carries the register bus and core handover of commit 324b0da. Each
 side reads the other's handshake registers, which its own reset clears at
@@ -69,10 +72,15 @@ the hand-off views and the own checks on the final layout. It has not
 been run from a clean checkout on F12's commits; run F10 did so for
 release 1.1 (3 h 16 min, E09's layout reproduced).
 
-The next work is the clock trees: the core_clk trunk reaches its deepest
-taps at 2.3 to 2.7 ns, which leaves too little for the local trees under
-3.5 ns, the table write copy that takes its clock early, and the ddc_clk
-west trunk piece. The register bus arcs of the func views and, for the
+The next work is the clock trees. The tree stage pads every core_clk leaf
+to the latest one. Only 10 of its 390 leaves have inputs later than
+2.97 ns: the four of u_xfer3's read registers at the north edge of the
+west leg (3.433 ns), reached from a Gram gate copy at the notch corner
+over about 1.1 mm west and 0.8 mm north, and six of the Gram copy at the
+band's west end (3.25 to 3.29 ns), whose second middle buffer the split
+pass gave one more level than its sibling (2.969 ns). Study A04 turned
+xfer3 MX and brought its read leaves 0.31 ns earlier. The table write
+copy that takes its clock early and the ddc_clk west trunk piece follow. The register bus arcs of the func views and, for the
 netlist simulation, bus-facing core copies that change only off the shared
 edges follow.
 
@@ -82,7 +90,7 @@ run it comes from.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 groups | signoff, F12 |
-| Release run | SIGNOFF PASS, nothing open | not run on F12; release 1.1 on E09 passed | signoff --release, E09 |
+| Release run | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 groups, nothing refused | signoff --release, F12 |
 | Bench runs on RTL | all pass | 16 of 16 items (12 runs) | signoff bench, F12 |
 | Bench on the synthesized and final netlists | all pass | 24 of 24 items | signoff gatesim, F12 |
 | Coverage of lines and branches | 90% | 99.5% and 99.3% | signoff coverage, F12 |
