@@ -99,6 +99,11 @@ export CAL_FACE_DEPTH      = 0
 export CAL_HOT_SITES       = 65
 export CAL_READ_FACE_DEPTH = 0
 export CAL_NOTCH_BOX       = 60 80
+# Share of sites (%) that global placement may use in the lanes band, from
+# the west edge to the lower west-leg row's east end (100: no blockage).
+# Without it 20 of the lanes region's 129 bins of 50 um were placed above
+# 65% (run F12); at 90% 4 of 128, at 85% 7 of 130 (study P08).
+export CAL_LANES_SITES     = 90
 
 # Timing repair before placement only sees unbuffered reset and scan enable
 # nets of thousands of sinks; the flow removes synthesis buffers instead.
@@ -297,11 +302,11 @@ export CAL_TRUNK_FIRST     = 350
 export CAL_GATE_REACH      = 300
 # Flops per gate copy, by region. With 80 on every gate the trunk pieces
 # carried up to six copies each and the core_clk copies arrived up to
-# 0.03 ns past the window; with 80 on the lanes alone, which then drive
-# their four leaves without a middle level, the ddc_clk leaves balanced
-# 0.12 ns earlier and the core_clk ones 0.14 ns later with six copies a
-# piece (study C05, run C05b), so run F07 keeps 300 everywhere.
-export CAL_GATE_COPY_FLOPS = table 300 gram 300 solver 300 coef 300 lanes 300
+# 0.03 ns past the window (study C05). A lanes copy of 300 flops drives six
+# middles over up to 260 um, and its latest leaf input came 1.31 ns after
+# its clock pin; with 150 the ddc_clk leaves balance to 2.715 ns instead of
+# 3.034 ns on run F12's placement, and core_clk stays at 3.721 ns (study S06).
+export CAL_GATE_COPY_FLOPS = table 300 gram 300 solver 300 coef 300 lanes 150
 # A gate copy group whose spot falls inside a macro (sinks on both sides)
 # is cut in two when 1 (study S03 and run F11; 0 as in runs F08 and F09).
 export CAL_COPY_SPLIT_AT_MACROS = 1
@@ -351,6 +356,11 @@ export CAL_GATE_ARRIVAL    = table 1.46 gram 1.46 solver 1.46 coef 1.46 lanes 1.
 # OCV derates) at 1.2 ns or more and its late one at 1.6 ns or less
 export CAL_GATE_WINDOW     = 1.33 1.60
 export CAL_LEAF_ARRIVAL    = core_clk 2.15 ddc_clk 1.90
+# A gate copy earlier than its target by more than the step (ns) has one
+# pad changed to the trim cell that brings it nearest (flow/scripts/clock_trunks.tcl).
+export CAL_PAD_TRIM_STEP   = 0.05
+export CAL_PAD_TRIM_CELLS  = sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1 \
+                             sky130_fd_sc_hd__clkbuf_16
 export CAL_SRAM_LEAD       = 0.30
 # Cell of the pads with which the leaf balance after the tree builder
 # delays leaves toward the latest; the taps' pads before it are clkbuf_4.

@@ -129,6 +129,16 @@ foreach {row side} {south north lower south} {
     }
 }
 
+# Lanes band
+
+# The global placer takes one target density for the whole core, and its
+# timing-driven passes raise it with the buffers they add (0.65 to 0.68 in
+# run F12), so the lanes, which fill the band under the lower west-leg row,
+# were placed above the 65% that the plan allows. The band from the west
+# edge to the lower row's east end keeps a share of its sites.
+lassign [macro_box [lindex [dict get $row_names lower] end]] x0 y0 x1 y1
+sparse_box $core_x0 $band_y0 $x1 $band_y1 $::env(CAL_LANES_SITES)
+
 # The solver store's write face lies on the south edge channel.
 lassign [macro_box [lindex [dict get $row_names south] end]] x0 y0 x1 y1
 sparse_box $x0 $core_y0 $core_x1 $y0

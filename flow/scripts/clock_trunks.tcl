@@ -1510,6 +1510,62 @@ foreach tap $clock_trunks::taps {
     }
 }
 set clock_trunks::taps [concat [clock_trunks::pad_taps $again] $rest]
+
+# Pad trim
+
+# A clkbuf_4 pad adds about 0.21 ns at ss, as much as the window is wide, so
+# a copy can settle most of a pad from its target. In run F12 a table write
+# copy settled at 1.370 ns against 1.46 ns, and the routed tree put it
+# 0.106 ns earlier, under 1.2 ns at its early arrival. The window's late
+# end keeps a margin for the routed wires and its early end none, so a copy
+# earlier than its target by more than the trim step has one pad changed to
+# the trim cell that brings it nearest the target inside its window, with
+# the pad's output slew at most the clock slew target.
+set trim_step $::env(CAL_PAD_TRIM_STEP)
+set trimmed {}
+foreach tap $clock_trunks::taps {
+    if {![dict exists $tap window] || ![llength [dict get $tap pads]]} {
+        lappend trimmed $tap
+        continue
+    }
+    lassign [dict get $tap window] low high
+    set target [dict get $tap target]
+    set pin [lindex [dict get $tap measure] 0]
+    sta::delays_invalid
+    set late [clock_trunks::arrival $pin]
+    if {$target - $late <= $trim_step} {
+        lappend trimmed $tap
+        continue
+    }
+    set best [list [expr {abs($late - $target)}] {} {} $late]
+    foreach pad [dict get $tap pads] {
+        set kept [[$clock_trunks::block findInst $pad] getMaster]
+        foreach cell $::env(CAL_PAD_TRIM_CELLS) {
+            replace_cell $pad $cell
+            estimate_parasitics -placement
+            sta::delays_invalid
+            set time [clock_trunks::arrival $pin]
+            set slew 0.0
+            foreach property {slew_max_rise slew_max_fall} {
+                set slew [expr {max($slew, [get_property [get_pins $pad/X] $property])}]
+            }
+            if {$time >= $low && $time <= $high && $slew <= $::env(CAL_CLOCK_SLEW_TARGET) &&
+                abs($time - $target) < [lindex $best 0]} {
+                set best [list [expr {abs($time - $target)}] $pad $cell $time]
+            }
+            replace_cell $pad [$kept getName]
+        }
+    }
+    estimate_parasitics -placement
+    lassign $best miss pad cell time
+    if {$pad ne ""} {
+        replace_cell $pad $cell
+        estimate_parasitics -placement
+        puts [format "clock_trunks: %s trimmed from %.3f to %.3f ns with %s" [dict get $tap name] $late $time $cell]
+    }
+    lappend trimmed $tap
+}
+set clock_trunks::taps $trimmed
 detailed_placement
 estimate_parasitics -placement
 
