@@ -1521,8 +1521,12 @@ set clock_trunks::taps [concat [clock_trunks::pad_taps $again] $rest]
 # earlier than its target by more than the trim step has one pad changed to
 # the trim cell that brings it nearest the target inside its window, with
 # the pad's output slew at most the clock slew target.
+
+# A trial swap keeps the pad's place and nets, so the placement parasitics
+# stay and the timer updates the swap alone.
 set trim_step $::env(CAL_PAD_TRIM_STEP)
 set trimmed {}
+sta::delays_invalid
 foreach tap $clock_trunks::taps {
     if {![dict exists $tap window] || ![llength [dict get $tap pads]]} {
         lappend trimmed $tap
@@ -1531,7 +1535,6 @@ foreach tap $clock_trunks::taps {
     lassign [dict get $tap window] low high
     set target [dict get $tap target]
     set pin [lindex [dict get $tap measure] 0]
-    sta::delays_invalid
     set late [clock_trunks::arrival $pin]
     if {$target - $late <= $trim_step} {
         lappend trimmed $tap
@@ -1542,8 +1545,6 @@ foreach tap $clock_trunks::taps {
         set kept [[$clock_trunks::block findInst $pad] getMaster]
         foreach cell $::env(CAL_PAD_TRIM_CELLS) {
             replace_cell $pad $cell
-            estimate_parasitics -placement
-            sta::delays_invalid
             set time [clock_trunks::arrival $pin]
             set slew 0.0
             foreach property {slew_max_rise slew_max_fall} {
@@ -1556,11 +1557,9 @@ foreach tap $clock_trunks::taps {
             replace_cell $pad [$kept getName]
         }
     }
-    estimate_parasitics -placement
     lassign $best miss pad cell time
     if {$pad ne ""} {
         replace_cell $pad $cell
-        estimate_parasitics -placement
         puts [format "clock_trunks: %s trimmed from %.3f to %.3f ns with %s" [dict get $tap name] $late $time $cell]
     }
     lappend trimmed $tap
