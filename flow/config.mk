@@ -357,10 +357,11 @@ export CAL_GATE_ARRIVAL    = table 1.46 gram 1.46 solver 1.46 coef 1.46 lanes 1.
 export CAL_GATE_WINDOW     = 1.33 1.60
 export CAL_LEAF_ARRIVAL    = core_clk 2.15 ddc_clk 1.90
 # A gate copy earlier than its target by more than the step (ns) has one
-# pad changed to the trim cell that brings it nearest (flow/scripts/clock_trunks.tcl).
+# pad changed to the trim cell where that brings it nearer
+# (flow/scripts/clock_trunks.tcl). On a clkbuf_4 pad's place a
+# clkdlybuf4s15_1 adds about 0.135 ns at ss (study S06).
 export CAL_PAD_TRIM_STEP   = 0.05
-export CAL_PAD_TRIM_CELLS  = sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1 \
-                             sky130_fd_sc_hd__clkbuf_16
+export CAL_PAD_TRIM_CELLS  = sky130_fd_sc_hd__clkdlybuf4s15_1
 export CAL_SRAM_LEAD       = 0.30
 # Cell of the pads with which the leaf balance after the tree builder
 # delays leaves toward the latest; the taps' pads before it are clkbuf_4.

@@ -1522,8 +1522,15 @@ set clock_trunks::taps [concat [clock_trunks::pad_taps $again] $rest]
 # the trim cell that brings it nearest the target inside its window, with
 # the pad's output slew at most the clock slew target.
 
-# A trial swap keeps the pad's place and nets, so the placement parasitics
-# stay and the timer updates the swap alone.
+# The resizer drops the parasitics of the nets on a swapped cell, so every
+# trial swap is timed on parasitics estimated again.
+proc clock_trunks::swap_time {pad cell pin} {
+    replace_cell $pad $cell
+    estimate_parasitics -placement
+    sta::delays_invalid
+    return [arrival $pin]
+}
+
 set trim_step $::env(CAL_PAD_TRIM_STEP)
 set trimmed {}
 sta::delays_invalid
@@ -1544,8 +1551,7 @@ foreach tap $clock_trunks::taps {
     foreach pad [dict get $tap pads] {
         set kept [[$clock_trunks::block findInst $pad] getMaster]
         foreach cell $::env(CAL_PAD_TRIM_CELLS) {
-            replace_cell $pad $cell
-            set time [clock_trunks::arrival $pin]
+            set time [clock_trunks::swap_time $pad $cell $pin]
             set slew 0.0
             foreach property {slew_max_rise slew_max_fall} {
                 set slew [expr {max($slew, [get_property [get_pins $pad/X] $property])}]
@@ -1557,9 +1563,11 @@ foreach tap $clock_trunks::taps {
             replace_cell $pad [$kept getName]
         }
     }
+    estimate_parasitics -placement
+    sta::delays_invalid
     lassign $best miss pad cell time
     if {$pad ne ""} {
-        replace_cell $pad $cell
+        clock_trunks::swap_time $pad $cell $pin
         puts [format "clock_trunks: %s trimmed from %.3f to %.3f ns with %s" [dict get $tap name] $late $time $cell]
     }
     lappend trimmed $tap
