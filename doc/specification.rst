@@ -900,7 +900,12 @@ write faces. Data faces get channels of 50 um or more, side faces 30 um, and
 no face lies on the core edge. Soft placement blockages cover the narrow
 channels, the west leg's two memory rows with their channels up to the north
 edge, and the south edge channel under xfer0 and xfer1, so that global
-placement keeps the band's logic out of them.
+placement keeps the band's logic out of them. The global placer takes one
+target density for the whole core, which its timing-driven passes raise
+to about 0.68, so the band from the west edge to the lower row's east end,
+where the lanes are placed, keeps 90% of its sites for global placement
+and holds the lanes region at 65% local density or less in most of its
+bins of 50 um.
 
 8.4 Clock trunks and gates
 --------------------------
@@ -934,7 +939,8 @@ first repeater of a line stands 350 um from the clkbuf_16 that starts it
 and the others 550 um apart. The inverters drive only trunk and route
 pieces, never a register clock pin.
 
-Each regional gate is split into copies of about 300 flops, whose spots are
+Each regional gate is split into copies of about 300 flops (150 for the
+lanes, whose copies then drive three middle levels or fewer), whose spots are
 the centroids of their sinks within a reach of 300 um. A copy stands on the
 trunk at the point nearest its spot whose piece the clock reaches by 1.54
 ns, the window's end less a margin of 0.06 ns for the routed wires, with at
@@ -949,8 +955,11 @@ perimeter), with middle buffers for up to four leaves, and each leaf drives
 its flops itself, so the tree builder gets no net. Every net below the
 trunk is split until each load pin's slew is at most 0.18 ns at ss with
 placement parasitics, 40 ps below the clock-path limit. The copies are
-padded into 1.33 to 1.54 ns and the test clock mux's core_clk input to the
-divided clock, and after the tree stage every leaf is padded toward 0.2 ns
+padded with clkbuf_4 cells into 1.33 to 1.54 ns, and a copy that one pad
+(about 0.21 ns) leaves more than 0.05 ns short of its target has one pad
+changed to a clkdlybuf4s15_1 where that brings it nearer, because the
+window's early end keeps no margin for the routed wires. The test clock
+mux's core_clk input is padded to the divided clock, and after the tree stage every leaf is padded toward 0.2 ns
 before the latest leaf of its tree, a third of the core_clk skew limit.
 Balance pads are clkbuf_1, except the last pad of a leaf, which drives the
 leaf buffer's input and is a clkbuf_2 where a clkbuf_1 would leave that

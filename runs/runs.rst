@@ -57,6 +57,8 @@ not read (record F11). F12's figures are sign-off's on the layout of its
 second ECO stage, its hold figure is the worst of both modes at ff, its
 overflow is the global route's after 13 extra iterations (the log gives no
 count before them), and its cell count leaves out 2,485 antenna diodes.
+F13 is ``make signoff`` of commit d8f8c70 in a clean clone; its final
+database is F12's bit for bit (record F13), whose figures it shows.
 
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 Run    Stage reached               WNS ns       TNS ns      Hold ns     Overflow  DRC count   Cells  Area um2     Record
@@ -82,6 +84,7 @@ E09    final, ECO passes on F09    +0.094       0.00        +0.035      --      
 F10    final, make signoff         +0.094       0.00        +0.035      29        0           61754  522,859      F10_make_signoff.rst
 F11    final, full route and ECO   +0.125       0.00        +0.033      12        0           --     --           F11_eleventh_full_pass.rst
 F12    final, full route and ECO   +0.172       0.00        +0.036      0         0           61299  518,983      F12_handover_rtl.rst
+F13    final, make signoff         +0.172       0.00        +0.036      0         0           61299  518,983      F13_make_signoff.rst
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 
 The function runs and the studies are recorded beside them.
@@ -166,4 +169,11 @@ S05    middle levels below gate copies, tree  Gram copy 0's leaves 3.29 to 3.03 
        stage alone on F12's placement:        at fanout 3, but xfer3's copy 3.43 to
        fanout 3, equal middles                3.70 ns and balance 3.721 to 3.964 ns;
                                               equal middles 3.28 ns; no change made
+P08    lanes band at 90% and 85% of its       lanes bins over 65% at placement 20     P08_lanes_band.rst
+       sites, and an overflow target of       of 129 (78.8%) to 4 of 128 (72.9%) at
+       0.05, on F12's synthesis               90%; other bins over 65% 53 to 88;
+                                              overflow 0.05 diverged
+S06    lanes copies of 150 flops and the      ddc_clk balance 3.034 to 2.715 ns,      S06_lanes_copies_and_pad_trim.rst
+       gate pad trim, tree stage alone on     core_clk 3.721 ns kept; table write
+       F12's placement                        copy 1.370 to 1.505 ns
 =====  =====================================  ======================================  ==========================
