@@ -138,7 +138,9 @@ Clock trees                 core_clk insertion 3.857 ns against 3.5 ns (skew 0.5
                             ddc_clk west trunk piece at 0.230 to 0.232 ns against the 0.220 ns
                             clock-path limit at ss (run F12, record F12). The tree stage pads
                             every leaf to the latest one, the read registers of xfer3 at the
-                            north edge of the west leg.
+                            north edge of the west leg. Run F14, with smaller lanes gate
+                            copies, a pad trim and the lanes band blockage, met the ddc_clk
+                            limit (2.812 ns) but took core_clk to 4.118 ns (record F14).
 Timing ECO stage            On by default, in three passes (clock, main, hold). The main and
                             hold passes read their SDC after the extracted parasitics, so that
                             the port budgets take their reference pins on the routed trees; on
@@ -149,7 +151,8 @@ Size                        Two demodulation lanes, 57,202 synthesized cells, ag
                             tone takes two dwells. The locked ceiling of 72,000 cells and the
                             die-area goal are met (specification, section 8.1).
 Lanes region density        20 of the 129 bins of the lanes region over 65% at placement,
-                            78.8% at most (run F12).
+                            78.8% at most (run F12). The lanes band blockage of run F14 gave 4
+                            of 128 and 72.9% on a layout that is not delivered (record F14).
 Netlist simulation of the   In a zero-delay simulation of a netlist the divided clock rises
 register bus                after the core_clk flops, so a command write is answered at the
                             seventh bus clock edge instead of the ninth. The RTL and the timed
@@ -185,7 +188,8 @@ IR-drop share               The block takes 0.5% of the supply of the 2% limit a
 
 The whole set is rebuilt from a clean checkout with the command below,
 which runs every stage to GDS, the sign-off command, the project's own
-checks on the final layout and the hand-off views.
+checks on the final layout and the hand-off views. From a clean checkout
+of commit d8f8c70 it rebuilt F12's final database bit for bit (run F13).
 
 ::
 

@@ -902,10 +902,12 @@ channels, the west leg's two memory rows with their channels up to the north
 edge, and the south edge channel under xfer0 and xfer1, so that global
 placement keeps the band's logic out of them. The global placer takes one
 target density for the whole core, which its timing-driven passes raise
-to about 0.68, so the band from the west edge to the lower row's east end,
-where the lanes are placed, keeps 90% of its sites for global placement
-and holds the lanes region at 65% local density or less in most of its
-bins of 50 um.
+to about 0.68, and the lanes fill the band under the lower row, so the
+lanes region is placed above 65% local density in about one bin of 50 um
+in six. A soft blockage that leaves global placement 90% of the band's
+sites from the west edge to the lower row's east end (CAL_LANES_SITES)
+brings that to one in thirty, but the layout built with it had a later
+core_clk tree (run F14), so it is off.
 
 8.4 Clock trunks and gates
 --------------------------
@@ -939,8 +941,7 @@ first repeater of a line stands 350 um from the clkbuf_16 that starts it
 and the others 550 um apart. The inverters drive only trunk and route
 pieces, never a register clock pin.
 
-Each regional gate is split into copies of about 300 flops (150 for the
-lanes, whose copies then drive three middle levels or fewer), whose spots are
+Each regional gate is split into copies of about 300 flops, whose spots are
 the centroids of their sinks within a reach of 300 um. A copy stands on the
 trunk at the point nearest its spot whose piece the clock reaches by 1.54
 ns, the window's end less a margin of 0.06 ns for the routed wires, with at
@@ -955,16 +956,22 @@ perimeter), with middle buffers for up to four leaves, and each leaf drives
 its flops itself, so the tree builder gets no net. Every net below the
 trunk is split until each load pin's slew is at most 0.18 ns at ss with
 placement parasitics, 40 ps below the clock-path limit. The copies are
-padded with clkbuf_4 cells into 1.33 to 1.54 ns, and a copy that one pad
-(about 0.21 ns) leaves more than 0.05 ns short of its target has one pad
-changed to a clkdlybuf4s15_1 where that brings it nearer, because the
-window's early end keeps no margin for the routed wires. The test clock
+padded with clkbuf_4 cells into 1.33 to 1.54 ns, and the test clock
 mux's core_clk input is padded to the divided clock, and after the tree stage every leaf is padded toward 0.2 ns
 before the latest leaf of its tree, a third of the core_clk skew limit.
 Balance pads are clkbuf_1, except the last pad of a leaf, which drives the
 leaf buffer's input and is a clkbuf_2 where a clkbuf_1 would leave that
 input over 0.15 ns at ss with placement parasitics. The trunks, copies,
-levels and pads are placed by clock_trunks.tcl.
+levels and pads are placed by clock_trunks.tcl. A pad adds about 0.21 ns,
+as much as the window is wide, so a copy can settle a large part of a pad
+early of its target, where the window's early end keeps no margin for
+the routed wires. Two settings act on this and on the lanes copies, whose
+300 flops sit below six middle buffers: lanes copies of 150 flops, and a
+trim that changes one pad of a copy early of its target by more than
+0.05 ns to a clkdlybuf4s15_1 (about 0.135 ns). Run F14 used both. They
+brought ddc_clk to 2.812 ns and the table write copies into the window
+at their early end, and they are off in the delivered layout with the
+lanes band blockage of section 8.3.
 
 The latency budget below splits the insertion limits into the parts of a
 path at ss_100C_1v60 (placement parasitics).

@@ -102,8 +102,10 @@ export CAL_NOTCH_BOX       = 60 80
 # Share of sites (%) that global placement may use in the lanes band, from
 # the west edge to the lower west-leg row's east end (100: no blockage).
 # Without it 20 of the lanes region's 129 bins of 50 um were placed above
-# 65% (run F12); at 90% 4 of 128, at 85% 7 of 130 (study P08).
-export CAL_LANES_SITES     = 90
+# 65% (run F12); at 90% 4 of 128, at 85% 7 of 130 (study P08). Run F14
+# placed at 90%, and its core_clk tree came out later (record F14), so the
+# delivered layout's setting stands.
+export CAL_LANES_SITES     = 100
 
 # Timing repair before placement only sees unbuffered reset and scan enable
 # nets of thousands of sinks; the flow removes synthesis buffers instead.
@@ -305,8 +307,9 @@ export CAL_GATE_REACH      = 300
 # 0.03 ns past the window (study C05). A lanes copy of 300 flops drives six
 # middles over up to 260 um, and its latest leaf input came 1.31 ns after
 # its clock pin; with 150 the ddc_clk leaves balance to 2.715 ns instead of
-# 3.034 ns on run F12's placement, and core_clk stays at 3.721 ns (study S06).
-export CAL_GATE_COPY_FLOPS = table 300 gram 300 solver 300 coef 300 lanes 150
+# 3.034 ns on run F12's placement, and core_clk stays at 3.721 ns (study
+# S06). Run F14 took 150 on its own placement (record F14).
+export CAL_GATE_COPY_FLOPS = table 300 gram 300 solver 300 coef 300 lanes 300
 # A gate copy group whose spot falls inside a macro (sinks on both sides)
 # is cut in two when 1 (study S03 and run F11; 0 as in runs F08 and F09).
 export CAL_COPY_SPLIT_AT_MACROS = 1
@@ -357,11 +360,12 @@ export CAL_GATE_ARRIVAL    = table 1.46 gram 1.46 solver 1.46 coef 1.46 lanes 1.
 export CAL_GATE_WINDOW     = 1.33 1.60
 export CAL_LEAF_ARRIVAL    = core_clk 2.15 ddc_clk 1.90
 # A gate copy earlier than its target by more than the step (ns) has one
-# pad changed to the trim cell where that brings it nearer
-# (flow/scripts/clock_trunks.tcl). On a clkbuf_4 pad's place a
-# clkdlybuf4s15_1 adds about 0.135 ns at ss (study S06).
+# pad changed to a trim cell where that brings it nearer
+# (flow/scripts/clock_trunks.tcl; no cell: no trim). On a clkbuf_4 pad's
+# place a clkdlybuf4s15_1 adds about 0.135 ns at ss (study S06). Run F14
+# trimmed five copies with it (record F14).
 export CAL_PAD_TRIM_STEP   = 0.05
-export CAL_PAD_TRIM_CELLS  = sky130_fd_sc_hd__clkdlybuf4s15_1
+export CAL_PAD_TRIM_CELLS  =
 export CAL_SRAM_LEAD       = 0.30
 # Cell of the pads with which the leaf balance after the tree builder
 # delays leaves toward the latest; the taps' pads before it are clkbuf_4.

@@ -249,7 +249,8 @@ the comparison exits 2.
 
 The layout of the first ECO stage had no own checks beyond the clock
 report and the hand-off views. ``make signoff`` was not run from a clean
-checkout for F12 when this record was written. The release run
+checkout for F12 when this record was written; run F13 later did so and
+rebuilt F12's final database bit for bit (record F13). The release run
 (``--release``) from the checkout of commit 2e64370 gave SIGNOFF PASS, 30
 groups passed, the record group among them, with the same figures and
 the same eight mutant survivors.

@@ -52,6 +52,9 @@ diverge (GPL-0305 after iteration 2,690 of pA, overflow stalled at 0.057).
 2. Outcome
 ==========
 
-CAL_LANES_SITES is 90 (commit a979287). The cells that the box keeps out
-of the band go to the notch corner and the east leg, where 88 bins pass
-65% against 53, so the first global route of run F14 judges the change.
+Commit a979287 set CAL_LANES_SITES to 90, and run F14 placed with it.
+The cells that the box keeps out of the band go to the notch corner and
+the east leg, where 88 bins pass 65% against 53. F14's global route kept
+28 overflowing edges, which the detailed router cleared, and its core_clk
+tree came out later than F12's (record F14), so the setting is 100 again
+by default.

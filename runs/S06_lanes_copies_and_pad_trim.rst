@@ -76,5 +76,9 @@ gram_16 (1.371 to 1.387 ns to 1.490 to 1.527 ns). The tree script took
 ==========
 
 Lanes copies of 150 flops and the trim with clkdlybuf4s15_1 (step
-0.05 ns) are in the flow from commit 3b89960, and run F14 builds its trees
-with them on its own placement (study P08).
+0.05 ns) are in the flow from commit 3b89960, and run F14 built its trees
+with them on the placement of study P08. Its ddc_clk tree met its limit
+and its core_clk tree did not keep F12's figures (record F14), so both
+are off by default (lanes copies of 300 flops, no trim cell). Whether the
+two settings alone, on F12's placement, keep F12's routed core_clk tree
+was not run.

@@ -1535,7 +1535,7 @@ set trim_step $::env(CAL_PAD_TRIM_STEP)
 set trimmed {}
 sta::delays_invalid
 foreach tap $clock_trunks::taps {
-    if {![dict exists $tap window] || ![llength [dict get $tap pads]]} {
+    if {![dict exists $tap window] || ![llength [dict get $tap pads]] || ![llength $::env(CAL_PAD_TRIM_CELLS)]} {
         lappend trimmed $tap
         continue
     }

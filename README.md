@@ -24,8 +24,10 @@ F12 (record F12), made by `make finish` from an empty build folder with
 the RTL of commit 324b0da and the ECO stage of commit 11a1534, and judged
 from the working tree that became commit 11a1534 with `--record`, and in the release run
 (`--release`, 30 groups, nothing refused) from the checkout of 2e64370.
-Every later commit changes only documents, records and the wording of
-the pending list. The block is not signed off at every target.
+Later commits add flow settings that are off by default (the lanes band
+blockage, smaller lanes gate copies and the gate pad trim), records and
+documents. With those defaults the head rebuilds F12's placed and tree
+stage databases bit for bit (record F14), and F13 rebuilt the rest. The block is not signed off at every target.
 The core_clk and ddc_clk insertion delays, one table write gate copy's
 clock arrival, four clock-tree pins over the clock-path slew limit, the
 lanes region's density, the planned size and the comparison of the func
@@ -68,9 +70,23 @@ in the func mode, so the comparison fails.
 The RTL, the bench with coverage and mutants, the constraints and the flow
 through placement run in CI from a clean checkout. `make signoff` runs
 every stage from synthesis to GDS, the ECO stage, the sign-off command,
-the hand-off views and the own checks on the final layout. It has not
-been run from a clean checkout on F12's commits; run F10 did so for
-release 1.1 (3 h 16 min, E09's layout reproduced).
+the hand-off views and the own checks on the final layout. Run F13 ran it
+from a clean checkout of commit d8f8c70 and rebuilt F12's final database
+bit for bit in 2 h 28 min (SIGNOFF PASS, exit 2 on the clock report and
+the views' comparison).
+
+Run F14 built a new layout with the lanes band at 90% of its sites for
+global placement, lanes gate copies of 150 flops and a pad trim that
+lifts gate copies left early of their target (records P08, S06 and F14).
+It brought the lanes region to 4 of 128 bins over 65% at placement
+(72.9% at most), ddc_clk to 2.249 to 2.812 ns and the table write copies
+into the window at their early end, but its core_clk tree reached
+4.118 ns with 0.673 ns of skew, 14 clock pins passed the slew limit, and
+seven gate copies came up to 0.011 ns past 1.6 ns, so F12 stays the
+delivered layout and those settings are off by default. On F12's own
+placement the smaller lanes copies and the trim keep the core_clk
+estimate at 3.721 ns and balance ddc_clk to 2.715 ns (study S06); that
+layout has not been routed.
 
 The next work is the clock trees. The tree stage pads every core_clk leaf
 to the latest one. Only 10 of its 390 leaves have inputs later than
@@ -79,10 +95,13 @@ west leg (3.433 ns), reached from a Gram gate copy at the notch corner
 over about 1.1 mm west and 0.8 mm north, and six of the Gram copy at the
 band's west end (3.25 to 3.29 ns), whose second middle buffer the split
 pass gave one more level than its sibling (2.969 ns). Study A04 turned
-xfer3 MX and brought its read leaves 0.31 ns earlier. The table write
-copy that takes its clock early and the ddc_clk west trunk piece follow. The register bus arcs of the func views and, for the
-netlist simulation, bus-facing core copies that change only off the shared
-edges follow.
+xfer3 MX and brought its read leaves 0.31 ns earlier. F14's settings
+then follow, once the solver and Gram copies at the notch corner reach
+their leaves in time on the placement that the lanes band gives, with the
+band trunk's copies kept under the window's late end and the ddc_clk west
+trunk piece within the slew limit. The register bus arcs of the func
+views and, for the netlist simulation, bus-facing core copies that change
+only off the shared edges follow.
 
 The table gives every target against the latest measured figure, with the
 run it comes from.
@@ -124,8 +143,8 @@ run it comes from.
 | DRC | clean | no marker | signoff drc, F12 |
 | Hand-off LEF | sign-off's lef check | no sign-off check for a block without a level above (sign-off 1.6d); own LEF check passes | check_lef.py, F12, open (tool) |
 | Timing views against the block | within 0.050 ns | 0.007 ns on 144 port paths; 24 register bus paths of func not in the views | compare_abstract.py, F12, open |
-| Lanes region local density | 65% or less | 20 of 129 bins over, maximum 78.8% | placement of F12, open |
-| `make signoff` from a clean checkout | SIGNOFF PASS and every own check | not run on F12's commits; on release 1.1 SIGNOFF PASS and exit 2 on the clock report and the views' comparison | F10 |
+| Lanes region local density | 65% or less | 20 of 129 bins over, maximum 78.8% (F14's lanes band: 4 of 128, 72.9%) | placement of F12, open |
+| `make signoff` from a clean checkout | SIGNOFF PASS and every own check | F12's final database rebuilt bit for bit, SIGNOFF PASS, exit 2 on the clock report and the views' comparison | F13 |
 
 The clock figures use the SPEF that `make handoff` extracts for each
 corner with the kit's rules. Timing figures rest on the SRAMs'
