@@ -49,10 +49,12 @@ slew on its extracted route and made its driver a clkbuf_4 (0.219 ns).
 2. Clock trees
 ==============
 
-The clock report (scripts/clock_report.py) ran on the final database in
-functional mode with the ECO stage's last slow-corner SPEF, extracted
-before the hold pass changed two cells. The table compares it with F12's
-report on its hand-off SPEF.
+The clock report (scripts/clock_report.py) of ``make signoff`` ran on the
+final database with the hand-off SPEF of each corner. The table compares
+its functional mode at ss with F12's. A run of the report on the ECO
+stage's last slow-corner SPEF, before the hand-off, gave the same
+figures. In shift mode core_clk reaches 3.055 to 4.118 ns, with 0.705 ns
+of skew.
 
 =====================================  ======================  ======================
 Figure at ss, func                     F12                     F14
@@ -74,7 +76,8 @@ in every respect that the target table lists. Its estimate balanced the
 leaves to 3.756 ns, with the latest leaves below the solver copy u_cell_3
 (204 sinks, 297 um to the farthest, leaf inputs at 3.29 to 3.44 ns) and
 the Gram copy of xfer3's read registers (3.415 ns), and the routed tree
-then put 63 sinks past F12's latest, to 4.118 ns in the solver. Seven gate
+then put 63 sinks past F12's latest (3.857 ns), to 4.118 ns in the
+solver (on the ECO stage's SPEF). Seven gate
 copies on the band trunk, none of them trimmed, came 0.006 to 0.011 ns
 past 1.6 ns. The pins over the slew limit lie on the ddc_clk west trunk
 piece, which now carries more lanes copies, and on the divided clock's
@@ -115,10 +118,23 @@ Every other group passed: setup +0.100 ns at ss, hold +0.032 ns at ff,
 started beside it and stopped, since F14 does not become the delivered
 layout.
 
-5. Not checked
+5. Own checks and hand-off
+==========================
+
+``make signoff`` ended at 18:27 after 11,207 s with exit 2. ``make
+handoff`` wrote every view and passed the LEF check; its comparison
+cannot run on the 24 register bus rows of the func views, as on F12
+(144 rows within 0.05 ns). On the final layout the gated-flop check
+(6,050 of 6,699 flops behind a gate, 15 lanes copies), the reset
+simulation on the RTL and the final netlist, and the scan shift pass,
+and the floorplan check passes at 44.8% utilization (521,388 um2). The
+clock report fails as in section 2, and each own check fails on its bad
+input.
+
+6. Not checked
 ==============
 
-The clock figures of section 2 use the ECO stage's SPEF of the slow corner
-in functional mode; the hand-off SPEF, the shift mode and the other own
-checks of ``make signoff`` had not been read when this record was
-written.
+``make checks`` stopped at the clock report, so the axil_clk phase check
+and the handover check did not run on F14's final layout. The trials of
+studies P08 and S06, a CI run and the stopped ``--record`` run shared the
+machine with F14.

@@ -79,6 +79,9 @@ Lanes copies of 150 flops and the trim with clkdlybuf4s15_1 (step
 0.05 ns) are in the flow from commit 3b89960, and run F14 built its trees
 with them on the placement of study P08. Its ddc_clk tree met its limit
 and its core_clk tree did not keep F12's figures (record F14), so both
-are off by default (lanes copies of 300 flops, no trim cell). Whether the
-two settings alone, on F12's placement, keep F12's routed core_clk tree
-was not run.
+are off by default (lanes copies of 300 flops, no trim cell). The global
+route stage on c6's tree database left no overflow after 15 extra
+iterations (3,517,316 um; F12: none after 13, 3,511,285 um), with setup
++0.003 ns after its repair and 53 hold buffers. Whether the two settings
+alone, on F12's placement, keep F12's routed core_clk tree was not run to
+detailed route.

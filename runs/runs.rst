@@ -62,8 +62,8 @@ database is F12's bit for bit (record F13), whose figures it shows. F14's
 figures are sign-off's on the layout of its ECO stage (its verdict failed
 only on the record of F12's figures), its hold figure is the worst of
 both modes at ff, its overflow is the first global route's after 30 extra
-iterations, which the detailed router cleared, and its cell count and
-area were not read.
+iterations, which the detailed router cleared, and its cell count was
+not read.
 
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 Run    Stage reached               WNS ns       TNS ns      Hold ns     Overflow  DRC count   Cells  Area um2     Record
@@ -90,7 +90,7 @@ F10    final, make signoff         +0.094       0.00        +0.035      29      
 F11    final, full route and ECO   +0.125       0.00        +0.033      12        0           --     --           F11_eleventh_full_pass.rst
 F12    final, full route and ECO   +0.172       0.00        +0.036      0         0           61299  518,983      F12_handover_rtl.rst
 F13    final, make signoff         +0.172       0.00        +0.036      0         0           61299  518,983      F13_make_signoff.rst
-F14    final, make signoff         +0.100       0.00        +0.032      28        0           --     --           F14_lanes_band_and_copies.rst
+F14    final, make signoff         +0.100       0.00        +0.032      28        0           --     521,388      F14_lanes_band_and_copies.rst
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 
 The function runs and the studies are recorded beside them.
