@@ -32,7 +32,7 @@ Engine Verification document describes each bench run named here.
      - At 45% utilization the west leg leaves too little room between macro columns, so the lanes would sit at about 70% local density.
      - serious
      - Outline computed from the first synthesis at 45%. The macro arrangement is the main floorplan task, with the lanes region at 65% or less.
-     - Runs P01 to P03, A02 and A03: the fourth arrangement routes at the 45% outline once every memory top edge lies within 0.4 um above a global-route tile boundary, and run F03 leaves 76 overflowing edges after the trees. Run F04, with the outline computed for 45% routed utilization (45.6% measured) and thinned channel mouths, has none (study P06). Run F05 took F04's placement over and routes with no detailed router violation. The lanes region still has 18 of its 52 bins of 50 um above 65% in the placement of F03 and F04, maximum 73%, and thinning the router's hot spots raised it to 85% (record F05, open).
+     - Runs P01 to P03, A02 and A03: the fourth arrangement routes at the 45% outline once every memory top edge lies within 0.4 um above a global-route tile boundary, and run F03 leaves 76 overflowing edges after the trees. Run F04, with the outline computed for 45% routed utilization (45.6% measured) and thinned channel mouths, has none (study P06). Run F05 took F04's placement over and routes with no detailed router violation. The delivered layout (F12) has 20 of the lanes region's 129 bins of 50 um above 65% at placement, maximum 78.8%; a soft blockage over the lanes band gave 4 of 128 and 72.9% in run F14, whose clock tree was not kept (study P08, record F14, open).
    * - R3
      - A core reset alone stops axil_clk in mid-transfer and restarts it at an arbitrary phase.
      - serious

@@ -86,9 +86,11 @@ seven gate copies came up to 0.011 ns past 1.6 ns, so F12 stays the
 delivered layout and those settings are off by default. On F12's own
 placement the smaller lanes copies and the trim keep the core_clk
 estimate at 3.721 ns and balance ddc_clk to 2.715 ns (study S06); that
-layout has not been routed.
+layout was taken to global route (no overflow) and no further.
 
-The next work is the clock trees. The tree stage pads every core_clk leaf
+The next work is the clock trees. The first run takes study S06's
+settings to a routed layout on F12's placement, which leaves the lanes
+density as it is. The tree stage pads every core_clk leaf
 to the latest one. Only 10 of its 390 leaves have inputs later than
 2.97 ns: the four of u_xfer3's read registers at the north edge of the
 west leg (3.433 ns), reached from a Gram gate copy at the notch corner
