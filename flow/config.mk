@@ -299,19 +299,22 @@ export CAL_FLOW_SDC        = $(SDC_FILE)
 # Trunk and route repeaters are clkinv_8 and clkinv_16 pairs, the first at
 # the first distance (um) from a line's start, since a clkbuf_16 drives that
 # piece, and then at the spacing. A clkbuf_16 at ss reaches the 0.220 ns
-# clock-path limit at about 128 fF, and 350 um of met3 with a repeater's
-# input comes to about 95 fF; a pair's clkinv_16 drives 550 um and the next
-# pair (about 140 fF) at about 0.16 ns. At 800 um between clkbuf_16 (run
-# F06) the routed trunk pins reached up to 0.53 ns. A gate copy's spot is
-# its sinks' centroid, moved toward their middle until no sink lies farther
-# than the reach where that is possible. A gate is split into copies of
+# clock-path limit at about 128 fF, and 250 um of met3 with a repeater's
+# input comes to about 70 fF, which leaves room for the gate copies on the
+# piece; a pair's clkinv_16 drives 550 um and the next pair (about 140 fF)
+# at about 0.16 ns. At 800 um between clkbuf_16 (run F06) the routed trunk
+# pins reached up to 0.53 ns. With first pieces of 350 um the core_clk east
+# and north pieces carried five copies each and read 0.207 and 0.204 ns on
+# the estimate (run F16), and with 250 um the latest piece reads 0.197 ns
+# (study S07). A gate copy's spot is its sinks' centroid, moved toward their
+# middle until no sink lies farther than the reach where that is possible. A gate is split into copies of
 # about the copy count, and a copy is halved while a sink lies beyond the
 # reach. The copy itself stands on the trunk, so its reach only bounds the
 # levels below its spot. Below each copy and each ungated tap, planned
 # levels cut the sinks down to leaves of at most the leaf count, and a leaf
 # of at most the direct count drives its flops itself.
 export CAL_TRUNK_SPACING   = 550
-export CAL_TRUNK_FIRST     = 350
+export CAL_TRUNK_FIRST     = 250
 # The ddc_clk band lines carry most of the lanes copies on their first
 # pieces. With copies of 150 flops the east piece took four copies and a
 # tap, 0.197 ns at its pins on the estimate, where run F12's west piece,
@@ -361,6 +364,11 @@ export CAL_LEVEL_FANOUT    = 4
 # the clock-path limit for the routes' detours and the antenna diodes,
 # which placement parasitics do not see.
 export CAL_CLOCK_SLEW_TARGET = 0.18
+# Nets of several loads are split to this target instead. In run F16 a split
+# buffer drove two middle buffers 389 um away at 0.177 ns on the estimate,
+# and the global route took the net 586 um across, up to x = 1,607 um and
+# back, so that its loads read 0.375 ns at ss on the routed layout.
+export CAL_CLOCK_SLEW_SPREAD = 0.15
 # A memory clock pin farther than this from its gate copy's spot (um) gets a
 # copy of its own on the trunk.
 export CAL_SRAM_REACH      = 400

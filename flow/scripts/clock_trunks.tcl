@@ -972,9 +972,12 @@ proc clock_trunks::tree_nets {ports} {
 # buffer for each half of its loads, on the way to the half's centroid but
 # at most a quarter of the trunk spacing from the driver, so that the
 # driver's own wire stays short and the next pass can split again. A split
-# leaf hands its place in the leaf list to the new buffers. Returns the
-# leaves.
-proc clock_trunks::split_slow_nets {leaves ports target passes} {
+# leaf hands its place in the leaf list to the new buffers. A net of one
+# load is held to the target, and a net of several loads to the spread
+# target, because the router takes such a net through the logic band and
+# its route can run far from the straight lines of the estimate. Returns
+# the leaves.
+proc clock_trunks::split_slow_nets {leaves ports target spread_target passes} {
     variable trunk_master
     variable serial
     variable dbu
@@ -997,9 +1000,11 @@ proc clock_trunks::split_slow_nets {leaves ports target passes} {
                 set slew [expr {max($slew, [get_property $pin slew_max])}]
             }
             set worst [expr {max($worst, $slew)}]
-            if {$slew > $target} { lappend slow [list $net $slew] }
+            set limit [expr {[llength [sinks_of $net]] > 1 ? $spread_target : $target}]
+            if {$slew > $limit} { lappend slow [list $net $slew] }
         }
-        puts [format "clock_trunks: split pass %d, %d nets over %.3f ns, worst %.3f ns" $pass [llength $slow] $target $worst]
+        puts [format "clock_trunks: split pass %d, %d nets over %.3f or %.3f ns, worst %.3f ns" $pass [llength $slow] \
+            $target $spread_target $worst]
         if {![llength $slow]} break
         set split 0
         foreach entry $slow {
@@ -1420,7 +1425,8 @@ set axil_leaves [clock_trunks::levels clock_axil $axil_drive $axil_sinks $dx $dy
 # margin below the clock-path limit for the routes' detours and the
 # antenna diodes.
 set leaves [concat $leaves [lmap leaf $axil_leaves {list core_clk {*}$leaf}]]
-set leaves [clock_trunks::split_slow_nets $leaves {core_clk ddc_clk} $::env(CAL_CLOCK_SLEW_TARGET) 6]
+set leaves [clock_trunks::split_slow_nets $leaves {core_clk ddc_clk} $::env(CAL_CLOCK_SLEW_TARGET) \
+    $::env(CAL_CLOCK_SLEW_SPREAD) 6]
 
 # Synchronizers: both stages hang on the first stage's leaf, so that the
 # tree builder's part below one leaf is all the skew between them, and the
