@@ -133,14 +133,32 @@ Setup and hold margins      Met in both modes at every corner, by 0.172 ns of se
                             of hold at ff (a target word register into target_load), both
                             small against the 0.36 ns of uncertainty at ss (run F12).
 Clock trees                 core_clk insertion 3.857 ns against 3.5 ns (skew 0.504 ns, met),
-                            ddc_clk 3.091 ns against 3.0 ns (skew 0.333 ns, met), one table
-                            gate copy at 1.143 ns against 1.2 ns, and 4 clock pins on the
-                            ddc_clk west trunk piece at 0.230 to 0.232 ns against the 0.220 ns
-                            clock-path limit at ss (run F12, record F12). The tree stage pads
-                            every leaf to the latest one, the read registers of xfer3 at the
-                            north edge of the west leg. Run F14, with smaller lanes gate
-                            copies, a pad trim and the lanes band blockage, met the ddc_clk
-                            limit (2.812 ns) but took core_clk to 4.118 ns (record F14).
+                            ddc_clk 3.091 ns against 3.0 ns (skew 0.333 ns, met) and one table
+                            gate copy at 1.143 ns against 1.2 ns (run F12, record F12). The
+                            tree stage pads every leaf to the latest one, the read registers
+                            of xfer3 at the north edge of the west leg. Run F14, with smaller
+                            lanes gate copies, a pad trim and the lanes band blockage, met the
+                            ddc_clk limit (2.812 ns) but took core_clk to 4.118 ns (record
+                            F14).
+Clock-path slew             Misses of the SDC's clock-path limit of 0.22 ns, under the names
+                            below. On the delivered layout (run F12):
+                            cal_engine:electrical:slew/func/ss_100C_1v60 and
+                            cal_engine:electrical:slew/shift/ss_100C_1v60, 4 pins over, worst
+                            clock_ddc_west_1_pre/A 0.232 ns, all on the ddc_clk west trunk
+                            piece; none at tt or ff (record F12). On the full build of commit
+                            d1db642 from a clean checkout, whose layout is not delivered:
+                            both ss names, 12 pins over, worst clock_ddc_3_2/A 0.3752 ns and
+                            clock_ddc_3_3/A 0.3738 ns; and
+                            cal_engine:electrical:slew/func/tt_025C_1v80 and
+                            cal_engine:electrical:slew/shift/tt_025C_1v80, 3 pins over,
+                            worst clock_ddc_3_2/A 0.234 ns. Run F16 rebuilt that
+                            layout to detailed route, where 11 pins read over 0.22 ns at ss
+                            (0.375 ns at most, record F16). The tree stage now splits nets of
+                            several loads to 0.15 ns on its estimate and starts every trunk
+                            line's repeaters at 250 um. No routed layout of that tree stage
+                            has been measured: on run F16's placement its global route reads
+                            0.215 ns at most on the estimate where F16's read 0.297 ns, with
+                            13 pins still over 0.20 ns there (record F16).
 Timing ECO stage            On by default, in three passes (clock, main, hold). The main and
                             hold passes read their SDC after the extracted parasitics, so that
                             the port budgets take their reference pins on the routed trees; on

@@ -942,10 +942,10 @@ reaches them at about 1.0 ns.
 Trunk and route repeaters are pairs of a clkinv_8 and a clkinv_16. A pair
 drives 550 um of met3 and the next pair (about 140 fF) at about 0.30 ns and
 0.16 ns of slew at ss, where a clkbuf_16 takes 0.33 ns over 400 um, so the
-first repeater of a line stands 350 um from the clkbuf_16 that starts it
-and the others 550 um apart. The ddc_clk lines, whose first pieces carry
-most of the lanes copies, have their first repeater at 250 um. The inverters drive only trunk and route
-pieces, never a register clock pin.
+first repeater of a line stands 250 um from the clkbuf_16 that starts it,
+which leaves room for the gate copies on that piece, and the others 550 um
+apart. The inverters drive only trunk and route pieces, never a register
+clock pin.
 
 Each regional gate is split into copies of about 300 flops (150 in the
 lanes region, where a copy of 300 needed six middle buffers), whose spots are
@@ -961,8 +961,11 @@ from its copy's spot gets a copy of its own on the trunk. Below each spot, plann
 levels cut the sinks into leaves of at most 20 flops within 150 um (half
 perimeter), with middle buffers for up to four leaves, and each leaf drives
 its flops itself, so the tree builder gets no net. Every net below the
-trunk is split until each load pin's slew is at most 0.18 ns at ss with
-placement parasitics, 40 ps below the clock-path limit. The copies are
+trunk is split until each load pin's slew at ss with placement parasitics
+is at most 0.18 ns on a net of one load, 40 ps below the clock-path limit,
+and at most 0.15 ns on a net of several loads. The router takes a net of
+several loads through the logic band, where its route can run far from
+the straight lines of the estimate. The copies are
 padded with clkbuf_4 cells into 1.33 to 1.54 ns, and the test clock
 mux's core_clk input is padded to the divided clock, and after the tree stage every leaf is padded toward 0.2 ns
 before the latest leaf of its tree, a third of the core_clk skew limit.

@@ -63,7 +63,9 @@ figures are sign-off's on the layout of its ECO stage (its verdict failed
 only on the record of F12's figures), its hold figure is the worst of
 both modes at ff, its overflow is the first global route's after 30 extra
 iterations, which the detailed router cleared, and its cell count was
-not read.
+not read. F15 (commit 364361e) and F16 (commit d1db642) are ``make
+signoff`` in clean clones; (1) is the setup figure of the repair after
+global route, and neither reached sign-off (record F16).
 
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 Run    Stage reached               WNS ns       TNS ns      Hold ns     Overflow  DRC count   Cells  Area um2     Record
@@ -91,6 +93,8 @@ F11    final, full route and ECO   +0.125       0.00        +0.033      12      
 F12    final, full route and ECO   +0.172       0.00        +0.036      0         0           61299  518,983      F12_handover_rtl.rst
 F13    final, make signoff         +0.172       0.00        +0.036      0         0           61299  518,983      F13_make_signoff.rst
 F14    final, make signoff         +0.100       0.00        +0.032      28        0           --     521,388      F14_lanes_band_and_copies.rst
+F15    ECO stage, stopped          0.000 (1)    0.00        --          0         0           --     --           F16_clock_path_slew.rst
+F16    detailed route, stopped     0.000 (1)    0.00        --          0         0           --     --           F16_clock_path_slew.rst
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 
 The function runs and the studies are recorded beside them.
@@ -187,4 +191,9 @@ P09    lanes band at 95%, a lanes density     cap of 0.63: 0 of 129 lanes bins o
        first pieces of 250 um and a late      ns (F12's placement 3.796), ddc_clk
        trim, to the tree stage                2.812 ns, clock pins 0.207 ns; band
                                               at 95%: core_clk 4.615 ns
+S07    clock nets of several loads split to   split net of F16 0.375 ns routed;       F16_clock_path_slew.rst
+       0.15 ns, trunk lines' first repeater   core_clk balance 3.733 to 3.662 ns,
+       at 250 um, on F16's placement          ddc_clk 2.811 to 2.916 ns, worst trunk
+                                              piece 0.207 to 0.197 ns on the
+                                              estimate; all nets to 0.15 ns: 4.6 ns
 =====  =====================================  ======================================  ==========================

@@ -28,12 +28,17 @@ Later commits change the flow: a lanes density cap after legalization,
 lanes gate copies of 150 flops, shorter first pieces on the ddc_clk lines
 and pad trims of the gate copies are on by default (study P09), so the
 head no longer rebuilds F12, whose layout commit d8f8c70 rebuilds (run
-F13). Run F15 takes the head's flow through every stage. The block is not signed off at every target.
-The core_clk and ddc_clk insertion delays, one table write gate copy's
-clock arrival, four clock-tree pins over the clock-path slew limit, the
-lanes region's density, the planned size and the comparison of the func
-timing views on the register bus stand open in signoff/pending with their
-figures. The hand-off LEF has no sign-off check (a 'tool:' row). Both
+F13). The tree stage of the head also splits nets of several loads to
+0.15 ns and starts every trunk line's repeaters at 250 um (record F16).
+No routed layout of the head's tree stage has been measured. The block is not
+signed off at every target. The core_clk and ddc_clk insertion delays, one
+table write gate copy's clock arrival, the lanes region's density, the
+planned size and the comparison of the func timing views on the register
+bus stand open in signoff/pending with their figures. The clock-tree pins
+over the clock-path slew limit are known issues, named
+cal_engine:electrical:slew/MODE/CORNER (release notes, section 4): 4 pins at ss on F12, and on the build of
+commit d1db642 from a clean checkout 12 at ss (0.3752 ns at most) and 3
+at tt (0.234 ns). The hand-off LEF has no sign-off check (a 'tool:' row). Both
 trees meet their skew limits. Release 1.1 (commit 2ec41f9) was the layout
 of run E09, whose core_clk tree was 3.05 to 5.34 ns with 1.868 ns of skew.
 The release notes give the changes and the known limitations.
@@ -135,7 +140,8 @@ run it comes from.
 | Insertion delay and skew, core_clk | 3.5 and 0.6 ns | 3.010 to 3.857 ns, 0.504 ns (E09: 3.05 to 5.34 ns, 1.868 ns) | clock report, F12, open |
 | Insertion delay and skew, ddc_clk | 3.0 and 0.5 ns | 2.480 to 3.091 ns, 0.333 ns | clock report, F12, open |
 | Gate clock arrival | 1.2 to 1.6 ns | 1.143 to 1.563 ns | clock report, F12, open |
-| Clock-path slew at ss | 0.220 ns | 0.232 ns, 4 pins over (none at tt or ff; E09: 26 at ss) | clock report, F12, open |
+| Clock-path slew at ss | 0.220 ns | 0.232 ns, 4 pins over (none at tt or ff; E09: 26 at ss) | clock report, F12, known issue |
+| Clock-path slew, head's flow | 0.220 ns at every corner | commit d1db642: 12 pins over at ss (0.3752 ns), 3 at tt (0.234 ns); F16 at detailed route: 11 at ss (0.375 ns); head's tree stage not routed | F16, known issue |
 | Gated flops | 85% or more | 90.3% | gated-flops check, F12 |
 | Scan chains | 8, none across a domain, no synchronizer split | 8 chains shift their patterns | scan-shift and floorplan checks, F12 |
 | Control outputs after reset, four-state | none unknown | none unknown, RTL and final netlist | reset simulation, F12 |
