@@ -903,16 +903,19 @@ edge, and the south edge channel under xfer0 and xfer1, so that global
 placement keeps the band's logic out of them. The global placer takes one
 target density for the whole core, which its timing-driven passes raise
 to about 0.68, and the lanes fill the band under the lower row at that
-density, with peaks near 79% in bins of 50 um. After legalization each
-bin in which lanes flops are the majority and whose cells take more than
-63% of its row area gives logic cells with at least 2 ns of setup slack
-to the nearest bins within 150 um that stay under 61% of the area that
-the soft blockages leave, and the legalizer settles them again, in up to
-four passes (lanes_spread.tcl). The lanes region is then placed at 65%
-local density or less. A soft blockage over the band (CAL_LANES_SITES)
-stays as a setting and is off, because the cells that it kept out went to
-the notch corner and the east leg and the core_clk tree came out later
-(run F14).
+density, with peaks near 79% in bins of 50 um, above the 65% that the
+plan allows (run F12). Two settings that lower it are in the flow and off
+by default, because no layout built with either meets the other targets
+of the delivered one. A density cap after legalization
+(CAL_LANES_DENSITY, lanes_spread.tcl) has each bin in which lanes flops
+are the majority and whose cells take more than 63% of its row area give
+logic cells with at least 2 ns of setup slack to the nearest bins within
+150 um that stay under 61% of the area that the soft blockages leave, and
+the legalizer settles them again, in up to four passes; on F12's
+placement no lanes bin is then over 65% (study P09), but its routed layout
+(run F18) has more clock-path slew misses than F12. A soft blockage over
+the band (CAL_LANES_SITES) sent the cells that it kept out to the notch
+corner and the east leg, and the core_clk tree came out later (run F14).
 
 8.4 Clock trunks and gates
 --------------------------
@@ -942,13 +945,14 @@ reaches them at about 1.0 ns.
 Trunk and route repeaters are pairs of a clkinv_8 and a clkinv_16. A pair
 drives 550 um of met3 and the next pair (about 140 fF) at about 0.30 ns and
 0.16 ns of slew at ss, where a clkbuf_16 takes 0.33 ns over 400 um, so the
-first repeater of a line stands 250 um from the clkbuf_16 that starts it,
-which leaves room for the gate copies on that piece, and the others 550 um
-apart. The inverters drive only trunk and route pieces, never a register
+first repeater of a line stands 350 um from the clkbuf_16 that starts it
+and the others 550 um apart. Settings that are off by default start the
+lines at 250 um (CAL_TRUNK_FIRST, CAL_DDC_TRUNK_FIRST), which leaves more
+room for the gate copies on a first piece, and set the spacing
+(CAL_TRUNK_SPACING). The inverters drive only trunk and route pieces, never a register
 clock pin.
 
-Each regional gate is split into copies of about 300 flops (150 in the
-lanes region, where a copy of 300 needed six middle buffers), whose spots are
+Each regional gate is split into copies of about 300 flops, whose spots are
 the centroids of their sinks within a reach of 300 um. A copy stands on the
 trunk at the point nearest its spot whose piece the clock reaches by 1.54
 ns, the window's end less a margin of 0.06 ns for the routed wires, with at
@@ -961,13 +965,12 @@ from its copy's spot gets a copy of its own on the trunk. Below each spot, plann
 levels cut the sinks into leaves of at most 20 flops within 150 um (half
 perimeter), with middle buffers for up to four leaves, and each leaf drives
 its flops itself, so the tree builder gets no net. Every net below the
-trunk is split until each load pin's slew at ss with placement parasitics
-is at most 0.18 ns on a net of one load, 40 ps below the clock-path limit,
-and at most 0.15 ns on a net of several loads. The router takes a net of
-several loads through the logic band, where its route can run far from
-the straight lines of the estimate. The copies are
-padded with clkbuf_4 cells into 1.33 to 1.54 ns, and the test clock
-mux's core_clk input is padded to the divided clock, and after the tree stage every leaf is padded toward 0.2 ns
+trunk is split until each load pin's slew is at most 0.18 ns at ss with
+placement parasitics, 40 ps below the clock-path limit (a setting that is
+off by default, CAL_CLOCK_SLEW_SPREAD, holds nets of several loads to a
+lower figure). The copies are padded with clkbuf_4 cells into 1.33 to
+1.54 ns, and the test clock mux's core_clk input is padded to the divided
+clock, and after the tree stage every leaf is padded toward 0.2 ns
 before the latest leaf of its tree, a third of the core_clk skew limit.
 Balance pads are clkbuf_1, except the last pad of a leaf, which drives the
 leaf buffer's input and is a clkbuf_2 where a clkbuf_1 would leave that
@@ -975,13 +978,13 @@ input over 0.15 ns at ss with placement parasitics. The trunks, copies,
 levels and pads are placed by clock_trunks.tcl. A pad adds about 0.21 ns,
 as much as the window is wide, so a copy can settle a large part of a pad
 from its target, and the window's early end keeps no margin for the
-routed wires. A copy earlier than its target by more than 0.05 ns
-therefore has one pad changed to a clkdlybuf4s15_1 (about 0.135 ns
-later), and a lanes copy later than its target by as much has one pad
-changed to a clkbuf_2 or clkbuf_1 (about 0.05 ns earlier). Only the
-ddc_clk tree is trimmed toward earlier arrivals, because the core_clk
-copies on the south-west trunk route up to 0.18 ns earlier than their
-estimate.
+routed wires. Settings that are off by default change that: lanes copies
+of 150 flops (CAL_GATE_COPY_FLOPS), and a pad trim that gives a copy
+earlier than its target by more than 0.05 ns a clkdlybuf4s15_1 in one
+pad's place (about 0.135 ns later) and a lanes copy later than its target
+by as much a clkbuf_2 or clkbuf_1 (about 0.05 ns earlier)
+(CAL_PAD_TRIM_CELLS, CAL_PAD_LATE_TRIM_TREES). Runs F14 and F18 built
+layouts with them (records F14 and F18).
 
 The latency budget below splits the insertion limits into the parts of a
 path at ss_100C_1v60 (placement parasitics).
