@@ -145,20 +145,13 @@ Clock-path slew             Misses of the SDC's clock-path limit of 0.22 ns, und
                             cal_engine:electrical:slew/func/ss_100C_1v60 and
                             cal_engine:electrical:slew/shift/ss_100C_1v60, 4 pins over, worst
                             clock_ddc_west_1_pre/A 0.232 ns, all on the ddc_clk west trunk
-                            piece; none at tt or ff (record F12). On the full build of commit
-                            d1db642 from a clean checkout, whose layout is not delivered:
-                            both ss names, 12 pins over, worst clock_ddc_3_2/A 0.3752 ns and
-                            clock_ddc_3_3/A 0.3738 ns; and
-                            cal_engine:electrical:slew/func/tt_025C_1v80 and
-                            cal_engine:electrical:slew/shift/tt_025C_1v80, 3 pins over,
-                            worst clock_ddc_3_2/A 0.234 ns. Run F16 rebuilt that
-                            layout to detailed route, where 11 pins read over 0.22 ns at ss
-                            (0.375 ns at most, record F16). The tree stage now splits nets of
-                            several loads to 0.15 ns on its estimate and starts every trunk
-                            line's repeaters at 250 um. No routed layout of that tree stage
-                            has been measured: on run F16's placement its global route reads
-                            0.215 ns at most on the estimate where F16's read 0.297 ns, with
-                            13 pins still over 0.20 ns there (record F16).
+                            piece; cal_engine:electrical:slew/func/tt_025C_1v80 and
+                            cal_engine:electrical:slew/shift/tt_025C_1v80, no pin over; none
+                            at ff (record F12). The settings of the later flow, off by
+                            default, gave more: the route database of run F18 has 10 pins
+                            over at ss, 8 of them on a core_clk trunk piece that a clkinv_16
+                            drives, 0.221 to 0.225 ns, which the ECO stage cannot repair
+                            (record F18).
 Timing ECO stage            On by default, in three passes (clock, main, hold). The main and
                             hold passes read their SDC after the extracted parasitics, so that
                             the port budgets take their reference pins on the routed trees; on
@@ -170,7 +163,9 @@ Size                        Two demodulation lanes, 57,202 synthesized cells, ag
                             die-area goal are met (specification, section 8.1).
 Lanes region density        20 of the 129 bins of the lanes region over 65% at placement,
                             78.8% at most (run F12). The lanes band blockage of run F14 gave 4
-                            of 128 and 72.9% on a layout that is not delivered (record F14).
+                            of 128 and 72.9%, and the density cap after legalization of run F18
+                            none of 129 (64.3% at most), on layouts that are not delivered
+                            (records F14 and F18).
 Netlist simulation of the   In a zero-delay simulation of a netlist the divided clock rises
 register bus                after the core_clk flops, so a command write is answered at the
                             seventh bus clock edge instead of the ninth. The RTL and the timed

@@ -65,7 +65,10 @@ both modes at ff, its overflow is the first global route's after 30 extra
 iterations, which the detailed router cleared, and its cell count was
 not read. F15 (commit 364361e) and F16 (commit d1db642) are ``make
 signoff`` in clean clones; (1) is the setup figure of the repair after
-global route, and neither reached sign-off (record F16).
+global route, and neither reached sign-off (record F16). F18 is ``make
+signoff`` of commit c4fa804 in a clean clone; its setup figure is that of
+the repair after global route, and its DRC count the detailed route's
+(record F18).
 
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 Run    Stage reached               WNS ns       TNS ns      Hold ns     Overflow  DRC count   Cells  Area um2     Record
@@ -95,6 +98,8 @@ F13    final, make signoff         +0.172       0.00        +0.036      0       
 F14    final, make signoff         +0.100       0.00        +0.032      28        0           --     521,388      F14_lanes_band_and_copies.rst
 F15    ECO stage, stopped          0.000 (1)    0.00        --          0         0           --     --           F16_clock_path_slew.rst
 F16    detailed route, stopped     0.000 (1)    0.00        --          0         0           --     --           F16_clock_path_slew.rst
+F18    detailed route and antenna  +0.005 (1)   0.00        --          0         0           --     --           F18_head_tree_routed.rst
+       rounds, read before ECO
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 
 The function runs and the studies are recorded beside them.
@@ -196,4 +201,7 @@ S07    clock nets of several loads split to   split net of F16 0.375 ns routed; 
        at 250 um, on F16's placement          ddc_clk 2.811 to 2.916 ns, worst trunk
                                               piece 0.207 to 0.197 ns on the
                                               estimate; all nets to 0.15 ns: 4.6 ns
+S08    trunk repeaters 500 um apart on F18's  worst pin on the estimate 0.197 to      F18_head_tree_routed.rst
+       placement; the defaults set back to    0.184 ns, core_clk 3.662 to 3.652 ns;
+       F12's against commit d8f8c70 (V1, V2)  V1 and V2 equal through the tree stage
 =====  =====================================  ======================================  ==========================

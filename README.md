@@ -24,21 +24,25 @@ F12 (record F12), made by `make finish` from an empty build folder with
 the RTL of commit 324b0da and the ECO stage of commit 11a1534, and judged
 from the working tree that became commit 11a1534 with `--record`, and in the release run
 (`--release`, 30 groups, nothing refused) from the checkout of 2e64370.
-Later commits change the flow: a lanes density cap after legalization,
-lanes gate copies of 150 flops, shorter first pieces on the ddc_clk lines
-and pad trims of the gate copies are on by default (study P09), so the
-head no longer rebuilds F12, whose layout commit d8f8c70 rebuilds (run
-F13). The tree stage of the head also splits nets of several loads to
-0.15 ns and starts every trunk line's repeaters at 250 um (record F16).
-No routed layout of the head's tree stage has been measured. The block is not
+The flow's defaults are F12's: with them the floorplan, placement and
+tree stages build the same databases as the flow of commit d8f8c70
+(trials V1 and V2, record F18), from which run F13 rebuilt F12's final
+database bit for bit. The settings of later attempts stay in the flow,
+off by default: a lanes density cap after legalization, lanes gate copies
+of 150 flops, first trunk pieces of 250 um, nets of several loads split
+to 0.15 ns and pad trims (specification, sections 8.3 and 8.4). Run F18,
+`make signoff` of commit c4fa804 with those settings on, placed the lanes
+region with no bin over 65%, but its route database has 10 clock pins
+over 0.220 ns at ss, 8 of them on a trunk piece that a clkinv_16 drives,
+which the ECO stage cannot make larger (record F18), so F12 stays the
+delivered layout. The block is not
 signed off at every target. The core_clk and ddc_clk insertion delays, one
 table write gate copy's clock arrival, the lanes region's density, the
 planned size and the comparison of the func timing views on the register
 bus stand open in signoff/pending with their figures. The clock-tree pins
 over the clock-path slew limit are known issues, named
-cal_engine:electrical:slew/MODE/CORNER (release notes, section 4): 4 pins at ss on F12, and on the build of
-commit d1db642 from a clean checkout 12 at ss (0.3752 ns at most) and 3
-at tt (0.234 ns). The hand-off LEF has no sign-off check (a 'tool:' row). Both
+cal_engine:electrical:slew/MODE/CORNER (release notes, section 4): 4 pins
+at ss on F12 (0.232 ns at most), none at tt or ff. The hand-off LEF has no sign-off check (a 'tool:' row). Both
 trees meet their skew limits. Release 1.1 (commit 2ec41f9) was the layout
 of run E09, whose core_clk tree was 3.05 to 5.34 ns with 1.868 ns of skew.
 The release notes give the changes and the known limitations.
@@ -94,9 +98,12 @@ placement the smaller lanes copies and the trim keep the core_clk
 estimate at 3.721 ns and balance ddc_clk to 2.715 ns (study S06); that
 layout was taken to global route (no overflow) and no further.
 
-The next work is the clock trees. The first run takes study S06's
-settings to a routed layout on F12's placement, which leaves the lanes
-density as it is. The tree stage pads every core_clk leaf
+The next work is the clock trees. Study S08 puts the trunk repeaters
+500 um apart instead of 550 um on F18's placement: the west piece that
+routed over the limit reads 0.184 ns on the estimate instead of 0.197 ns,
+and core_clk balances to 3.652 ns. The next run takes that spacing, with
+the later settings, to a routed layout and sets it against F12 on the
+figures of record F18, section 3. The tree stage pads every core_clk leaf
 to the latest one. Only 10 of its 390 leaves have inputs later than
 2.97 ns: the four of u_xfer3's read registers at the north edge of the
 west leg (3.433 ns), reached from a Gram gate copy at the notch corner
@@ -141,7 +148,7 @@ run it comes from.
 | Insertion delay and skew, ddc_clk | 3.0 and 0.5 ns | 2.480 to 3.091 ns, 0.333 ns | clock report, F12, open |
 | Gate clock arrival | 1.2 to 1.6 ns | 1.143 to 1.563 ns | clock report, F12, open |
 | Clock-path slew at ss | 0.220 ns | 0.232 ns, 4 pins over (none at tt or ff; E09: 26 at ss) | clock report, F12, known issue |
-| Clock-path slew, head's flow | 0.220 ns at every corner | commit d1db642: 12 pins over at ss (0.3752 ns), 3 at tt (0.234 ns); F16 at detailed route: 11 at ss (0.375 ns); head's tree stage not routed | F16, known issue |
+| Clock-path slew, later settings (off by default) | 0.220 ns at every corner | 10 pins over at ss (0.235 ns) on the route database before the ECO stage, 8 of them on a clkinv_16 trunk piece (0.221 to 0.225 ns) | F18, not delivered |
 | Gated flops | 85% or more | 90.3% | gated-flops check, F12 |
 | Scan chains | 8, none across a domain, no synchronizer split | 8 chains shift their patterns | scan-shift and floorplan checks, F12 |
 | Control outputs after reset, four-state | none unknown | none unknown, RTL and final netlist | reset simulation, F12 |
@@ -152,8 +159,8 @@ run it comes from.
 | DRC | clean | no marker | signoff drc, F12 |
 | Hand-off LEF | sign-off's lef check | no sign-off check for a block without a level above (sign-off 1.6d); own LEF check passes | check_lef.py, F12, open (tool) |
 | Timing views against the block | within 0.050 ns | 0.007 ns on 144 port paths; 24 register bus paths of func not in the views | compare_abstract.py, F12, open |
-| Lanes region local density | 65% or less | 20 of 129 bins over, maximum 78.8% (F14's lanes band: 4 of 128, 72.9%) | placement of F12, open |
-| `make signoff` from a clean checkout | SIGNOFF PASS and every own check | F12's final database rebuilt bit for bit, SIGNOFF PASS, exit 2 on the clock report and the views' comparison | F13 |
+| Lanes region local density | 65% or less | 20 of 129 bins over, maximum 78.8% (density cap, off by default: 0 of 129, 64.3%, F18) | placement of F12, open |
+| `make signoff` from a clean checkout | SIGNOFF PASS and every own check | F12's final database rebuilt bit for bit by commit d8f8c70, SIGNOFF PASS, exit 2 on the clock report and the views' comparison; the head's defaults build d8f8c70's placed and tree databases | F13, V1 and V2 |
 
 The clock figures use the SPEF that `make handoff` extracts for each
 corner with the kit's rules. Timing figures rest on the SRAMs'
