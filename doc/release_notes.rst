@@ -148,10 +148,10 @@ Clock-path slew             Misses of the SDC's clock-path limit of 0.22 ns, und
                             piece; cal_engine:electrical:slew/func/tt_025C_1v80 and
                             cal_engine:electrical:slew/shift/tt_025C_1v80, no pin over; none
                             at ff (record F12). The settings of the later flow, off by
-                            default, gave more: the route database of run F18 has 10 pins
-                            over at ss, 8 of them on a core_clk trunk piece that a clkinv_16
-                            drives, 0.221 to 0.225 ns, which the ECO stage cannot repair
-                            (record F18).
+                            default, gave more: after the ECO stage's main pass run F18 has 8
+                            pins over at ss in func, all on a core_clk trunk piece that a
+                            clkinv_16 drives, 0.2205 to 0.2249 ns, which the ECO stage cannot
+                            repair (record F18).
 Timing ECO stage            On by default, in three passes (clock, main, hold). The main and
                             hold passes read their SDC after the extracted parasitics, so that
                             the port budgets take their reference pins on the routed trees; on

@@ -160,8 +160,8 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/pre_detail_place.tcl
 # +2.321 ns and core_clk's unchanged (study P09). With 1.0 ns of slack the
 # moves cost a ddc_clk path 3.1 ns. Off by default, with the tree settings
 # below that came with it, so that make signoff rebuilds the delivered
-# layout of run F12: the layout built with them (run F18) has more
-# clock-path slew misses than F12.
+# layout of run F12: the layout built with them (run F18) has 8 clock pins
+# over 0.220 ns at ss after the ECO stage's main pass, against F12's 4.
 export CAL_LANES_DENSITY   = 0
 export CAL_LANES_SPREAD_SLACK = 2.0
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl

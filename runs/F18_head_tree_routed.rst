@@ -56,9 +56,21 @@ west line's third piece runs 554 um from x = 899 um to x = 345 um along
 the logic band and carries six gate copies, the leg branch's repeater and
 the next repeater. Its driver is a clkinv_16, the largest clock cell of
 the ECO stage's list, so the ECO stage cannot repair those eight pins; the
-two pads are clkbuf_1, which its clock pass makes larger. F18 therefore
-ends with about eight clock pins over 0.220 ns at ss, twice F12's four,
-and is not delivered.
+two pads are clkbuf_1. The ECO stage's main pass made both pads clkbuf_2
+(0.235 and 0.226 ns to 0.116 and 0.112 ns on its extraction) and listed
+clock_core_west_3 (0.225 ns) and clock_core_west_2 (0.209 ns) as drivers
+it cannot make larger. The layout after the main pass's route session
+(6_1_fill.odb), extracted and timed as above, has 8 clock load pins over
+0.220 ns at ss, all on clock_core_west_3, 0.2205 to 0.2249 ns, twice
+F12's four, though under F12's worst of 0.232 ns. F18 is not delivered.
+
+The ECO stage then stopped in the hold pass's route session, after the
+extraction of both corners, with ``[ERROR ORD-2018] Pin is not ITerm or
+BTerm or modITerm`` thrown from the timer's seeding of input delays that
+name a reference pin (sta::ArrivalVisitor::enqueueRefPinInputDelays), the
+message with which run F15 stopped in the first route session. The
+fault was not looked into further, so F18 has no final database,
+sign-off, hand-off views or own checks.
 
 2. Study S08
 ============
@@ -93,16 +105,16 @@ with those defaults, each from a clean clone through the tree stage at
 and 4_cts.odb 21770ee7db8ddd362784 in both. The later settings stay in
 the flow, off.
 
-The table sets F12's figures against F18's. The F18 figures of the clock
-trees and of timing come from its tree stage and its route database, not
-from a finished layout (section 4).
+The table sets F12's figures against F18's. The F18 figures come from its
+tree stage, its placement and the layout after the ECO stage's main pass,
+not from a finished layout (section 1).
 
 =====================================  ==================  ======================  ===================
 Figure                                 Target              F12 (delivered)         F18
 =====================================  ==================  ======================  ===================
-Clock-tree pins over 0.220 ns, ss      none                4 (0.232 ns)            10 before the ECO
-                                                                                   stage (0.235 ns),
-                                                                                   8 of them on a
+Clock-tree pins over 0.220 ns, ss      none                4 (0.232 ns)            8 after the ECO
+                                                                                   main pass
+                                                                                   (0.2249 ns), on a
                                                                                    clkinv_16 piece
 ddc_clk insertion delay, ss            3.0 ns or less      2.480 to 3.091 ns       2.916 ns balance
                                                                                    on the estimate
@@ -115,8 +127,9 @@ core_clk insertion delay, ss           3.5 ns              3.010 to 3.857 ns    
 4. Not run
 ==========
 
-This record was written while F18's ECO stage ran; its ECO stage,
-sign-off, hand-off views and own checks were not read for it. T4 was not
-routed. The next layout takes T4's spacing, or a load limit on the trunk
+F18's hold pass did not finish (section 1), and its finish stage,
+sign-off, hand-off views, own checks and the clock report at tt and ff
+did not run. The clock pins were timed at ss in the func mode only. T4
+was not routed. The next layout takes T4's spacing, or a load limit on the trunk
 pieces that carry gate copies, to a routed layout with the head's other
 settings.

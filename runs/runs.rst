@@ -67,8 +67,8 @@ not read. F15 (commit 364361e) and F16 (commit d1db642) are ``make
 signoff`` in clean clones; (1) is the setup figure of the repair after
 global route, and neither reached sign-off (record F16). F18 is ``make
 signoff`` of commit c4fa804 in a clean clone; its setup figure is that of
-the repair after global route, and its DRC count the detailed route's
-(record F18).
+the repair after global route, its DRC count the detailed route's, and it
+stopped in the ECO stage's hold route session (record F18).
 
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 Run    Stage reached               WNS ns       TNS ns      Hold ns     Overflow  DRC count   Cells  Area um2     Record
@@ -98,8 +98,8 @@ F13    final, make signoff         +0.172       0.00        +0.036      0       
 F14    final, make signoff         +0.100       0.00        +0.032      28        0           --     521,388      F14_lanes_band_and_copies.rst
 F15    ECO stage, stopped          0.000 (1)    0.00        --          0         0           --     --           F16_clock_path_slew.rst
 F16    detailed route, stopped     0.000 (1)    0.00        --          0         0           --     --           F16_clock_path_slew.rst
-F18    detailed route and antenna  +0.005 (1)   0.00        --          0         0           --     --           F18_head_tree_routed.rst
-       rounds, read before ECO
+F18    ECO stage, stopped in the   +0.005 (1)   0.00        --          0         0           --     --           F18_head_tree_routed.rst
+       hold route (ORD-2018)
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 
 The function runs and the studies are recorded beside them.

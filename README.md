@@ -32,10 +32,12 @@ off by default: a lanes density cap after legalization, lanes gate copies
 of 150 flops, first trunk pieces of 250 um, nets of several loads split
 to 0.15 ns and pad trims (specification, sections 8.3 and 8.4). Run F18,
 `make signoff` of commit c4fa804 with those settings on, placed the lanes
-region with no bin over 65%, but its route database has 10 clock pins
-over 0.220 ns at ss, 8 of them on a trunk piece that a clkinv_16 drives,
-which the ECO stage cannot make larger (record F18), so F12 stays the
-delivered layout. The block is not
+region with no bin over 65%, but after the ECO stage's main pass 8 clock
+pins are over 0.220 ns at ss (0.2249 ns at most), all on a trunk piece
+that a clkinv_16 drives, which the ECO stage cannot make larger, and the
+run stopped in the ECO stage's hold route session with ORD-2018, the
+fault of run F15, not looked into (record F18). F12 stays the delivered
+layout. The block is not
 signed off at every target. The core_clk and ddc_clk insertion delays, one
 table write gate copy's clock arrival, the lanes region's density, the
 planned size and the comparison of the func timing views on the register
@@ -148,7 +150,7 @@ run it comes from.
 | Insertion delay and skew, ddc_clk | 3.0 and 0.5 ns | 2.480 to 3.091 ns, 0.333 ns | clock report, F12, open |
 | Gate clock arrival | 1.2 to 1.6 ns | 1.143 to 1.563 ns | clock report, F12, open |
 | Clock-path slew at ss | 0.220 ns | 0.232 ns, 4 pins over (none at tt or ff; E09: 26 at ss) | clock report, F12, known issue |
-| Clock-path slew, later settings (off by default) | 0.220 ns at every corner | 10 pins over at ss (0.235 ns) on the route database before the ECO stage, 8 of them on a clkinv_16 trunk piece (0.221 to 0.225 ns) | F18, not delivered |
+| Clock-path slew, later settings (off by default) | 0.220 ns at every corner | 8 pins over at ss in func (0.2249 ns) after the ECO stage's main pass, all on a clkinv_16 trunk piece; tt, ff and shift not read | F18, not delivered |
 | Gated flops | 85% or more | 90.3% | gated-flops check, F12 |
 | Scan chains | 8, none across a domain, no synchronizer split | 8 chains shift their patterns | scan-shift and floorplan checks, F12 |
 | Control outputs after reset, four-state | none unknown | none unknown, RTL and final netlist | reset simulation, F12 |
