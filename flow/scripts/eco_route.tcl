@@ -9,7 +9,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 # The database of the pass before (CAL_ECO_ROUTE_INPUT, default the main pass's)
 set route_input [expr {[info exists ::env(CAL_ECO_ROUTE_INPUT)] ? $::env(CAL_ECO_ROUTE_INPUT) : "6_0_eco_main_before_route.odb"}]
-load_design $route_input 5_route.sdc
+# A placeholder SDC, and then the flow SDC alone (flow/scripts/eco_stage.sh)
+load_design $route_input 6_0_eco_placeholder.sdc
 
 set ::clock_tree_built 1
 read_sdc $::env(CAL_FLOW_SDC)

@@ -26,14 +26,22 @@ rm -f "$results/6_0_eco.done"
 # it at their start: on run F08's layout every route session stopped on
 # the same reset pin of u_solver.item[3] otherwise (run E08b).
 [ "${CAL_ECO_FROM:-clock}" = clock ] && rm -f "$results/6_0_eco_access_pins.txt"
+# Every session of the stage loads its database with this placeholder and
+# then reads one SDC itself, never an SDC over a written one. The written
+# SDC (5_route.sdc, 6_1_fill.sdc) gives test_mode and scan_en input delays
+# of two clocks, each with a reference pin; the flow SDC's first
+# set_input_delay on them, without -add_delay, then deletes the ddc_clk
+# delay, which OpenSTA keeps in its index of reference pins, and a later
+# timing update at that reference pin reads the deleted delay and stops with
+# ORD-2018 ("Pin is not ITerm or BTerm or modITerm").
+echo "# placeholder: the session reads its SDC after the load" > "$results/6_0_eco_placeholder.sdc"
 for pass in $passes; do
     corners=""
     if [ "$pass" = hold ]; then
         corners="CORNERS=${CAL_ECO_HOLD_CORNER:?}"
         # The hold pass reads a mode's SDC, as sign-off does, after the
-        # parasitics; the flow's load reads this placeholder first.
+        # parasitics.
         corners="$corners CAL_ECO_HOLD_SDC=constraints/cal_engine_${CAL_ECO_HOLD_MODE:-func}.sdc"
-        echo "# placeholder: the hold pass reads its mode's SDC after the parasitics" > "$results/6_0_eco_hold.sdc"
     fi
     echo "eco_stage.sh: $pass pass $(date)"
     $CAL_FLOW_ORFS $corners CAL_ECO_PASS=$pass run RUN_SCRIPT=flow/scripts/eco_timing.tcl \

@@ -44,12 +44,13 @@ if {$eco_pass eq "hold" && [llength $::env(CORNERS)] != 1} {
 }
 
 source $::env(SCRIPTS_DIR)/load.tcl
+# The load reads a placeholder SDC, and the pass reads its own SDC once
+# (below): read over the written SDC, the flow SDC deletes a reference-pin
+# input delay that OpenSTA still indexes (flow/scripts/eco_stage.sh).
 if {$eco_pass eq "clock"} {
-    load_design 5_route.odb 5_route.sdc
-} elseif {$eco_pass eq "main"} {
-    load_design 6_1_fill.odb 6_1_fill.sdc
+    load_design 5_route.odb 6_0_eco_placeholder.sdc
 } else {
-    load_design 6_1_fill.odb 6_0_eco_hold.sdc
+    load_design 6_1_fill.odb 6_0_eco_placeholder.sdc
 }
 
 # Port budgets follow the built trees, as in post_cts.tcl. The main and hold
@@ -95,7 +96,7 @@ if {$eco_pass ne "clock"} {
 }
 # The mode SDC takes its port budgets from the registers' mean clock arrival
 # when it is read, so the hold pass reads it after the parasitics, with the
-# trees marked built; load_design read a placeholder. Read before them, the
+# trees marked built. Read before them, the
 # inputs counted from the ideal edge and the first attempt read -1.095 ns of
 # hold at tap_ready (run E08b).
 # The main pass does the same. Read before the parasitics, its SDC chose the
