@@ -258,8 +258,12 @@ export CAL_ECO_CLOCK_CELLS  = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_
 # A clock net whose guides span more than this (um) beyond its pins' box
 # (half perimeter) detoured and is routed again (flow/scripts/eco_timing.tcl).
 # On run F08's route database seven nets span 293 to 1,089 um more, and the
-# next largest 161 um.
-export CAL_ECO_CLOCK_DETOUR = 250
+# next largest 161 um. On run F19's global route three nets span 134 to
+# 203 um more, among them the ddc_clk west line's first piece (0.235 ns at
+# its pins at ss on the global route's estimate, against under 0.18 ns on
+# the placement estimate) and a 440 um core_clk split net (0.227 ns), and
+# the next largest 64 um.
+export CAL_ECO_CLOCK_DETOUR = 100
 # A clock net that an ECO pass routes again, whose new guides span more than
 # this (um) beyond its pins' box, gets guides along the direct way
 # (flow/scripts/eco_clock_guides.tcl). On run E09's main pass eight leaf
