@@ -158,8 +158,12 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/pre_detail_place.tcl
 # cap of 0.63 moved 684 cells and left no lanes bin over 65% (64.3% at
 # most, against 20 of 129 bins and 78.8%), with ddc_clk setup at placement
 # +2.321 ns and core_clk's unchanged (study P09). With 1.0 ns of slack the
-# moves cost a ddc_clk path 3.1 ns. Run F12 was placed without the cap (0).
-export CAL_LANES_DENSITY   = 0.63
+# moves cost a ddc_clk path 3.1 ns. Off by default, with the tree settings
+# below that came with it, so that make signoff rebuilds the delivered
+# layout of run F12: the layout built with them (run F18) has 8 clock pins
+# over 0.220 ns at ss after the ECO stage's main pass, against F12's 4, and
+# run F19 (with trunk repeaters 500 um apart) has not reached sign-off.
+export CAL_LANES_DENSITY   = 0
 export CAL_LANES_SPREAD_SLACK = 2.0
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_detail_place.tcl
 export TNS_END_PERCENT     = 100
@@ -262,8 +266,8 @@ export CAL_ECO_CLOCK_CELLS  = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_
 # 203 um more, among them the ddc_clk west line's first piece (0.235 ns at
 # its pins at ss on the global route's estimate, against under 0.18 ns on
 # the placement estimate) and a 440 um core_clk split net (0.227 ns), and
-# the next largest 64 um.
-export CAL_ECO_CLOCK_DETOUR = 100
+# the next largest 64 um; F19 takes 100 um. The default is run F12's.
+export CAL_ECO_CLOCK_DETOUR = 250
 # A clock net that an ECO pass routes again, whose new guides span more than
 # this (um) beyond its pins' box, gets guides along the direct way
 # (flow/scripts/eco_clock_guides.tcl). On run E09's main pass eight leaf
@@ -311,22 +315,22 @@ export CAL_FLOW_SDC        = $(SDC_FILE)
 # and north pieces carried five copies each and read 0.207 and 0.204 ns on
 # the estimate (run F16), and with 250 um the latest piece reads 0.197 ns
 # (study S07); with 250 um and a spacing of 500 um the latest reads
-# 0.184 ns, with core_clk balanced to 3.652 ns (study S08). Run F12 had
-# first pieces of 350 um and a spacing of 550 um. A gate copy's spot is its sinks' centroid, moved toward their
+# 0.184 ns, with core_clk balanced to 3.652 ns (study S08, run F19). The
+# defaults (350 um, 550 um) are those of run F12. A gate copy's spot is its sinks' centroid, moved toward their
 # middle until no sink lies farther than the reach where that is possible. A gate is split into copies of
 # about the copy count, and a copy is halved while a sink lies beyond the
 # reach. The copy itself stands on the trunk, so its reach only bounds the
 # levels below its spot. Below each copy and each ungated tap, planned
 # levels cut the sinks down to leaves of at most the leaf count, and a leaf
 # of at most the direct count drives its flops itself.
-export CAL_TRUNK_SPACING   = 500
-export CAL_TRUNK_FIRST     = 250
+export CAL_TRUNK_SPACING   = 550
+export CAL_TRUNK_FIRST     = 350
 # The ddc_clk band lines carry most of the lanes copies on their first
 # pieces. With copies of 150 flops the east piece took four copies and a
 # tap, 0.197 ns at its pins on the estimate, where run F12's west piece,
 # which had 0.185 ns or so, routed to 0.232 ns, so the ddc_clk lines start
-# their repeaters nearer (run F12: 350 um).
-export CAL_DDC_TRUNK_FIRST = 250
+# their repeaters nearer (250 um; off by default: 350 um, as in run F12).
+export CAL_DDC_TRUNK_FIRST = 350
 export CAL_GATE_REACH      = 300
 # Flops per gate copy, by region. With 80 on every gate the trunk pieces
 # carried up to six copies each and the core_clk copies arrived up to
@@ -334,8 +338,9 @@ export CAL_GATE_REACH      = 300
 # middles over up to 260 um, and its latest leaf input came 1.31 ns after
 # its clock pin; with 150 the ddc_clk leaves balance to 2.715 ns instead of
 # 3.034 ns on run F12's placement, and core_clk stays at 3.721 ns (study
-# S06). Run F12 had 300 for the lanes.
-export CAL_GATE_COPY_FLOPS = table 300 gram 300 solver 300 coef 300 lanes 150
+# S06). Runs F14 and F18 took 150 for the lanes (records F14 and F18); the
+# default is run F12's 300.
+export CAL_GATE_COPY_FLOPS = table 300 gram 300 solver 300 coef 300 lanes 300
 # A gate copy group whose spot falls inside a macro (sinks on both sides)
 # is cut in two when 1 (study S03 and run F11; 0 as in runs F08 and F09).
 export CAL_COPY_SPLIT_AT_MACROS = 1
@@ -373,9 +378,9 @@ export CAL_CLOCK_SLEW_TARGET = 0.18
 # Nets of several loads are split to this target instead. In run F16 a split
 # buffer drove two middle buffers 389 um away at 0.177 ns on the estimate,
 # and the global route took the net 586 um across, up to x = 1,607 um and
-# back, so that its loads read 0.375 ns at ss on the routed layout. Run F12
-# split every net to the target itself.
-export CAL_CLOCK_SLEW_SPREAD = 0.15
+# back, so that its loads read 0.375 ns at ss on the routed layout. Run F18
+# took 0.15 ns; the default, as in run F12, is the target itself.
+export CAL_CLOCK_SLEW_SPREAD = 0.18
 # A memory clock pin farther than this from its gate copy's spot (um) gets a
 # copy of its own on the trunk.
 export CAL_SRAM_REACH      = 400
@@ -395,16 +400,17 @@ export CAL_LEAF_ARRIVAL    = core_clk 2.15 ddc_clk 1.90
 # pad changed to a trim cell where that brings it nearer
 # (flow/scripts/clock_trunks.tcl; no cell: no trim). On a clkbuf_4 pad's
 # place a clkdlybuf4s15_1 adds about 0.135 ns at ss (study S06). Run F14
-# trimmed five copies with it (record F14); run F12 had no trim.
+# trimmed five copies with it (record F14). Off by default (no cell, as in
+# run F12).
 export CAL_PAD_TRIM_STEP   = 0.05
-export CAL_PAD_TRIM_CELLS  = sky130_fd_sc_hd__clkdlybuf4s15_1
+export CAL_PAD_TRIM_CELLS  =
 # Copies of these trees later than their target by more than the step have
 # one pad changed to one of these cells. With the ddc_clk lines' repeaters
 # at 250 um, the lanes copies on the first pieces took two pads and came to
 # 1.514 to 1.533 ns against 1.40 ns (study P09); a clkbuf_2 or clkbuf_1 in
 # a clkbuf_4 pad's place is about 0.04 to 0.055 ns faster (study S06).
-# Run F12 had no late trim.
-export CAL_PAD_LATE_TRIM_TREES = ddc_clk
+# Run F18 trimmed ddc_clk; off by default (no tree, as in run F12).
+export CAL_PAD_LATE_TRIM_TREES =
 export CAL_PAD_LATE_TRIM_CELLS = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
 export CAL_SRAM_LEAD       = 0.30
 # Cell of the pads with which the leaf balance after the tree builder
