@@ -144,18 +144,24 @@ Clock-path slew             Misses of the SDC's clock-path limit of 0.22 ns, und
                             below. On the delivered layout (run F12):
                             cal_engine:electrical:slew/func/ss_100C_1v60 and
                             cal_engine:electrical:slew/shift/ss_100C_1v60, 4 pins over, worst
-                            clock_ddc_west_1_pre/A 0.232 ns, all on the ddc_clk west trunk
-                            piece; cal_engine:electrical:slew/func/tt_025C_1v80 and
-                            cal_engine:electrical:slew/shift/tt_025C_1v80, no pin over; none
-                            at ff (record F12). The settings of the later flow, off by
-                            default, gave more: after the ECO stage's main pass run F18 has 8
-                            pins over at ss in func, all on a core_clk trunk piece that a
-                            clkinv_16 drives, 0.2205 to 0.2249 ns, which the ECO stage cannot
-                            repair (record F18).
-Timing ECO stage            On by default, in three passes (clock, main, hold). The main and
-                            hold passes read their SDC after the extracted parasitics, so that
-                            the port budgets take their reference pins on the routed trees; on
-                            F12's route database its main pass read -0.017 ns of setup before
+                            clock_ddc_west_1_pre/A 0.232 ns, all on the ddc_clk west trunk piece;
+                            cal_engine:electrical:slew/func/tt_025C_1v80 and
+                            cal_engine:electrical:slew/shift/tt_025C_1v80, no pin over; none at ff
+                            (record F12). The settings of the later flow, off by default, gave
+                            more: after the ECO stage's main pass run F18 has 8 pins over at ss in
+                            func, all on a core_clk trunk piece that a clkinv_16 drives, 0.2205 to
+                            0.2249 ns, which the ECO stage cannot repair (record F18). Run F19,
+                            which also sets the trunk repeaters 500 um apart, reads 0.184 ns at
+                            most on its placement estimate and 6 pins over at ss on its global
+                            route's (0.243 ns), and is not routed (record F19).
+Timing ECO stage            On by default, in three passes (clock, main, hold). Each pass and each
+                            route session loads its database with a placeholder SDC and reads one
+                            SDC: read over a written SDC, the flow SDC deleted reference-pin input
+                            delays that OpenSTA still indexes, and runs F15 and F18 stopped with
+                            ORD-2018 (record F19). F12's ECO stage ran before that change. The
+                            main and hold passes read their SDC after the extracted parasitics, so
+                            that the port budgets take their reference pins on the routed trees;
+                            on F12's route database its main pass read -0.017 ns of setup before
                             its repair, and sign-off read +0.172 ns after it (record F12).
 Size                        Two demodulation lanes, 57,202 synthesized cells, against the
                             requirements' estimate of about 36,000 cells with four lanes; each
@@ -163,9 +169,9 @@ Size                        Two demodulation lanes, 57,202 synthesized cells, ag
                             die-area goal are met (specification, section 8.1).
 Lanes region density        20 of the 129 bins of the lanes region over 65% at placement,
                             78.8% at most (run F12). The lanes band blockage of run F14 gave 4
-                            of 128 and 72.9%, and the density cap after legalization of run F18
-                            none of 129 (64.3% at most), on layouts that are not delivered
-                            (records F14 and F18).
+                            of 128 and 72.9%, and the density cap after legalization of runs
+                            F18 and F19 none of 129 (64.3% at most), on layouts that are not
+                            delivered (records F14, F18 and F19).
 Netlist simulation of the   In a zero-delay simulation of a netlist the divided clock rises
 register bus                after the core_clk flops, so a command write is answered at the
                             seventh bus clock edge instead of the ninth. The RTL and the timed

@@ -913,7 +913,8 @@ logic cells with at least 2 ns of setup slack to the nearest bins within
 150 um that stay under 61% of the area that the soft blockages leave, and
 the legalizer settles them again, in up to four passes; on F12's
 placement no lanes bin is then over 65% (study P09), but its routed layout
-(run F18) has more clock-path slew misses than F12. A soft blockage over
+(run F18) has more clock-path slew misses than F12, and run F19, which
+also takes the trunk spacing of 500 um, has not reached sign-off. A soft blockage over
 the band (CAL_LANES_SITES) sent the cells that it kept out to the notch
 corner and the east leg, and the core_clk tree came out later (run F14).
 
@@ -949,7 +950,7 @@ first repeater of a line stands 350 um from the clkbuf_16 that starts it
 and the others 550 um apart. Settings that are off by default start the
 lines at 250 um (CAL_TRUNK_FIRST, CAL_DDC_TRUNK_FIRST), which leaves more
 room for the gate copies on a first piece, and set the spacing
-(CAL_TRUNK_SPACING). The inverters drive only trunk and route pieces, never a register
+(CAL_TRUNK_SPACING; 500 um in run F19). The inverters drive only trunk and route pieces, never a register
 clock pin.
 
 Each regional gate is split into copies of about 300 flops, whose spots are
@@ -983,8 +984,8 @@ of 150 flops (CAL_GATE_COPY_FLOPS), and a pad trim that gives a copy
 earlier than its target by more than 0.05 ns a clkdlybuf4s15_1 in one
 pad's place (about 0.135 ns later) and a lanes copy later than its target
 by as much a clkbuf_2 or clkbuf_1 (about 0.05 ns earlier)
-(CAL_PAD_TRIM_CELLS, CAL_PAD_LATE_TRIM_TREES). Runs F14 and F18 built
-layouts with them (records F14 and F18).
+(CAL_PAD_TRIM_CELLS, CAL_PAD_LATE_TRIM_TREES). Runs F14, F18 and F19
+built layouts with them (records F14, F18 and F19).
 
 The latency budget below splits the insertion limits into the parts of a
 path at ss_100C_1v60 (placement parasitics).

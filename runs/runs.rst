@@ -68,7 +68,11 @@ signoff`` in clean clones; (1) is the setup figure of the repair after
 global route, and neither reached sign-off (record F16). F18 is ``make
 signoff`` of commit c4fa804 in a clean clone; its setup figure is that of
 the repair after global route, its DRC count the detailed route's, and it
-stopped in the ECO stage's hold route session (record F18).
+stopped in the ECO stage's hold route session (record F18). F19 is ``make
+signoff`` of commit a95a82a in a clean clone, moved to e2bd5b8 for its
+ECO stage; its setup figure is that of the repair after global route, and
+its first detailed route was stopped by a kill after its 10th iteration
+and started again from the global route (record F19).
 
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 Run    Stage reached               WNS ns       TNS ns      Hold ns     Overflow  DRC count   Cells  Area um2     Record
@@ -100,6 +104,8 @@ F15    ECO stage, stopped          0.000 (1)    0.00        --          0       
 F16    detailed route, stopped     0.000 (1)    0.00        --          0         0           --     --           F16_clock_path_slew.rst
 F18    ECO stage, stopped in the   +0.005 (1)   0.00        --          0         0           --     --           F18_head_tree_routed.rst
        hold route (ORD-2018)
+F19    detailed route, stopped     +0.006 (1)   0.00        --          0         203 (10)    --     --           F19_later_settings_spacing_500.rst
+       by a kill, started again
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 
 The function runs and the studies are recorded beside them.
@@ -204,4 +210,9 @@ S07    clock nets of several loads split to   split net of F16 0.375 ns routed; 
 S08    trunk repeaters 500 um apart on F18's  worst pin on the estimate 0.197 to      F18_head_tree_routed.rst
        placement; the defaults set back to    0.184 ns, core_clk 3.662 to 3.652 ns;
        F12's against commit d8f8c70 (V1, V2)  V1 and V2 equal through the tree stage
+S09    ORD-2018 of the ECO stage: the flow    written SDC then flow SDC: two          F19_later_settings_spacing_500.rst
+       SDC read over a written SDC on F19's   reference-pin input delays deleted
+       tree database, and a netlist of four   (scan_en, test_mode, ddc_clk); flow
+       flops                                  SDC alone: none; small netlist stops
+                                              with ORD-2018
 =====  =====================================  ======================================  ==========================

@@ -27,17 +27,27 @@ from the working tree that became commit 11a1534 with `--record`, and in the rel
 The flow's defaults are F12's: with them the floorplan, placement and
 tree stages build the same databases as the flow of commit d8f8c70
 (trials V1 and V2, record F18), from which run F13 rebuilt F12's final
-database bit for bit. The settings of later attempts stay in the flow,
-off by default: a lanes density cap after legalization, lanes gate copies
-of 150 flops, first trunk pieces of 250 um, nets of several loads split
-to 0.15 ns and pad trims (specification, sections 8.3 and 8.4). Run F18,
-`make signoff` of commit c4fa804 with those settings on, placed the lanes
-region with no bin over 65%, but after the ECO stage's main pass 8 clock
-pins are over 0.220 ns at ss (0.2249 ns at most), all on a trunk piece
-that a clkinv_16 drives, which the ECO stage cannot make larger, and the
-run stopped in the ECO stage's hold route session with ORD-2018, the
-fault of run F15, not looked into (record F18). F12 stays the delivered
-layout. The block is not
+database bit for bit. Since F13 the ECO stage reads its SDC differently
+(below), and F12 has not been rebuilt with it. The settings of later
+attempts stay in the flow, off by default: a lanes density cap after
+legalization, lanes gate copies of 150 flops, first trunk pieces of
+250 um, nets of several loads split to 0.15 ns, pad trims, trunk
+repeaters 500 um apart and a 100 um detour limit for the ECO stage's
+clock pass (specification, sections 8.3 and 8.4, and flow/config.mk).
+Run F18, `make signoff` of commit c4fa804 with the first five on, has 8
+clock pins over 0.220 ns at ss (0.2249 ns at most) after the ECO stage's
+main pass, all on a trunk piece that a clkinv_16 drives, which the ECO
+stage cannot make larger (record F18). The ECO stage stopped there, as in
+run F15, with ORD-2018: its sessions loaded a written SDC and read the
+flow SDC over it, which deleted the ddc_clk reference-pin input delays of
+test_mode and scan_en while OpenSTA kept them in its index of reference
+pins. Every ECO session now loads a placeholder and reads one SDC (record
+F19, section 1). Run F19, `make signoff` of all the later settings, has
+no lanes bin over 65% and, on the tree stage's estimate, core_clk at
+3.652 ns, ddc_clk at 2.916 ns, gate copies at 1.362 to 1.535 ns and no
+clock pin over 0.184 ns; its global route detoured three clock nets,
+whose pins read up to 0.235 ns on its estimate, and it has not finished
+its detailed route (record F19). F12 stays the delivered layout. The block is not
 signed off at every target. The core_clk and ddc_clk insertion delays, one
 table write gate copy's clock arrival, the lanes region's density, the
 planned size and the comparison of the func timing views on the register
@@ -100,12 +110,10 @@ placement the smaller lanes copies and the trim keep the core_clk
 estimate at 3.721 ns and balance ddc_clk to 2.715 ns (study S06); that
 layout was taken to global route (no overflow) and no further.
 
-The next work is the clock trees. Study S08 puts the trunk repeaters
-500 um apart instead of 550 um on F18's placement: the west piece that
-routed over the limit reads 0.184 ns on the estimate instead of 0.197 ns,
-and core_clk balances to 3.652 ns. The next run takes that spacing, with
-the later settings, to a routed layout and sets it against F12 on the
-figures of record F18, section 3. The tree stage pads every core_clk leaf
+The next work is the clock trees. Run F19 goes on from its global route:
+its detailed route, the ECO stage, whose clock pass routes the three
+detoured clock nets again on direct guides, and sign-off, set against F12
+on the figures of record F19, section 3. The tree stage pads every core_clk leaf
 to the latest one. Only 10 of its 390 leaves have inputs later than
 2.97 ns: the four of u_xfer3's read registers at the north edge of the
 west leg (3.433 ns), reached from a Gram gate copy at the notch corner
@@ -150,7 +158,7 @@ run it comes from.
 | Insertion delay and skew, ddc_clk | 3.0 and 0.5 ns | 2.480 to 3.091 ns, 0.333 ns | clock report, F12, open |
 | Gate clock arrival | 1.2 to 1.6 ns | 1.143 to 1.563 ns | clock report, F12, open |
 | Clock-path slew at ss | 0.220 ns | 0.232 ns, 4 pins over (none at tt or ff; E09: 26 at ss) | clock report, F12, known issue |
-| Clock-path slew, later settings (off by default) | 0.220 ns at every corner | 8 pins over at ss in func (0.2249 ns) after the ECO stage's main pass, all on a clkinv_16 trunk piece; tt, ff and shift not read | F18, not delivered |
+| Clock-path slew, later settings (off by default) | 0.220 ns at every corner | F18: 8 pins over at ss in func (0.2249 ns) after the ECO stage's main pass, all on a clkinv_16 trunk piece; F19 (trunk repeaters 500 um apart): 0.184 ns at most on the placement estimate, 6 pins over at ss on the global route's (0.243 ns, a clkbuf_1 pad and three detoured nets), not routed; tt, ff and shift not read | F18 and F19, not delivered |
 | Gated flops | 85% or more | 90.3% | gated-flops check, F12 |
 | Scan chains | 8, none across a domain, no synchronizer split | 8 chains shift their patterns | scan-shift and floorplan checks, F12 |
 | Control outputs after reset, four-state | none unknown | none unknown, RTL and final netlist | reset simulation, F12 |
@@ -161,8 +169,8 @@ run it comes from.
 | DRC | clean | no marker | signoff drc, F12 |
 | Hand-off LEF | sign-off's lef check | no sign-off check for a block without a level above (sign-off 1.6d); own LEF check passes | check_lef.py, F12, open (tool) |
 | Timing views against the block | within 0.050 ns | 0.007 ns on 144 port paths; 24 register bus paths of func not in the views | compare_abstract.py, F12, open |
-| Lanes region local density | 65% or less | 20 of 129 bins over, maximum 78.8% (density cap, off by default: 0 of 129, 64.3%, F18) | placement of F12, open |
-| `make signoff` from a clean checkout | SIGNOFF PASS and every own check | F12's final database rebuilt bit for bit by commit d8f8c70, SIGNOFF PASS, exit 2 on the clock report and the views' comparison; the head's defaults build d8f8c70's placed and tree databases | F13, V1 and V2 |
+| Lanes region local density | 65% or less | 20 of 129 bins over, maximum 78.8% (density cap, off by default: 0 of 129, 64.3%, F18 and F19) | placement of F12, open |
+| `make signoff` from a clean checkout | SIGNOFF PASS and every own check | F12's final database rebuilt bit for bit by commit d8f8c70, SIGNOFF PASS, exit 2 on the clock report and the views' comparison; the head's defaults build d8f8c70's placed and tree databases; the ECO stage's SDC reading has changed since and was not run on F12 | F13, V1 and V2 |
 
 The clock figures use the SPEF that `make handoff` extracts for each
 corner with the kit's rules. Timing figures rest on the SRAMs'
