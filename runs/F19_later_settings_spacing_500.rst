@@ -102,12 +102,18 @@ balanced to 3.652 ns and ddc_clk to 2.916 ns, as in study S08. Seven
 core_clk copies got a clkdlybuf4s15_1 trim (table_1, solver_3, gram_3,
 gram_8 to gram_11, from 1.347 to 1.371 ns up to 1.465 to 1.518 ns) and
 five lanes copies a clkbuf_1 (lanes_5, 6, 8, 9, 10, from 1.514 to
-1.533 ns down to 1.465 to 1.490 ns). The late clock arrival at the 52
-gate copies' clock pins reads 1.362 to 1.535 ns (u_gate_lanes.u_cell_11
-earliest, u_gate_table.u_cell_4 latest). Of the 8,863 clock-net load pins
-the latest reads 0.184 ns (clock_core_west_4_pre/A and the seven other
-loads of clock_core_west_3, 0.1837 to 0.1841 ns); F18's tree read
-0.197 ns there.
+1.533 ns down to 1.465 to 1.490 ns). The clock report
+(scripts/clock_report.py, as ``make clock-report-cts`` runs it) on the
+tree database, with placement parasitics at every corner, gives at ss in
+both modes: core_clk with axil_clk 3.016 to 3.652 ns with 0.303 ns of
+skew, ddc_clk 2.345 to 2.917 ns with 0.309 ns, the 52 gate copies 1.233
+to 1.535 ns (u_gate_lanes.u_cell_11 earliest, u_gate_table.u_cell_4
+latest) and clock slew 0.190 ns at most (0.093 ns at ff); it fails only
+on core_clk's insertion over 3.5 ns, as F12 does. Of the 8,863 clock-net
+load pins timed with the flow's own placement estimate
+(``estimate_parasitics -placement``) the latest reads 0.184 ns
+(clock_core_west_4_pre/A and the seven other loads of clock_core_west_3,
+0.1837 to 0.1841 ns); F18's tree read 0.197 ns there.
 
 Global route. No overflow after 14 extra iterations; repair at the
 global route +0.006 ns of setup and 39 hold buffers. On the global
@@ -151,18 +157,20 @@ layout and the targets:
 ========================================  ===================  =====================  ======================
 Figure                                    Target               F12 (delivered)        F19
 ========================================  ===================  =====================  ======================
-ddc_clk insertion delay, ss               3.0 ns or less,      2.480 to 3.091 ns,     2.916 ns (tree stage's
-                                          skew 0.5 ns          skew 0.333 ns          balance, estimate)
-Regional gate clock arrival, ss           1.2 to 1.6 ns        1.143 to 1.563 ns      1.362 to 1.535 ns late
-                                                                                      arrival (estimate)
+ddc_clk insertion delay, ss               3.0 ns or less,      2.480 to 3.091 ns,     2.345 to 2.917 ns,
+                                          skew 0.5 ns          skew 0.333 ns          skew 0.309 ns (tree,
+                                                                                      estimate)
+Regional gate clock arrival, ss           1.2 to 1.6 ns        1.143 to 1.563 ns      1.233 to 1.535 ns
+                                                                                      (tree, estimate)
 Lanes region density at placement         65% or less          20 of 129 bins over,   none of 129 over,
                                                                78.8%                  64.3%
 Clock-tree pins over 0.220 ns             none                 4 at ss (0.232 ns),    none on the placement
-                                                               none at tt or ff       estimate (0.184 ns);
+                                                               none at tt or ff       estimate (0.190 ns);
                                                                                       6 at ss on the global
                                                                                       route's (0.243 ns)
-core_clk insertion delay and skew, ss     3.5 ns and 0.6 ns    3.010 to 3.857 ns,     3.652 ns (tree stage's
-                                                               0.504 ns               balance, estimate)
+core_clk insertion delay and skew, ss     3.5 ns and 0.6 ns    3.010 to 3.857 ns,     3.016 to 3.652 ns,
+                                                               0.504 ns               0.303 ns (tree,
+                                                                                      estimate)
 ========================================  ===================  =====================  ======================
 
 4. Open

@@ -43,9 +43,9 @@ flow SDC over it, which deleted the ddc_clk reference-pin input delays of
 test_mode and scan_en while OpenSTA kept them in its index of reference
 pins. Every ECO session now loads a placeholder and reads one SDC (record
 F19, section 1). Run F19, `make signoff` of all the later settings, has
-no lanes bin over 65% and, on the tree stage's estimate, core_clk at
-3.652 ns, ddc_clk at 2.916 ns, gate copies at 1.362 to 1.535 ns and no
-clock pin over 0.184 ns; its global route detoured three clock nets,
+no lanes bin over 65% and, on the tree database with placement
+parasitics, core_clk at 3.016 to 3.652 ns, ddc_clk at 2.345 to 2.917 ns,
+gate copies at 1.233 to 1.535 ns and clock pins at 0.190 ns at most; its global route detoured three clock nets,
 whose pins read up to 0.235 ns on its estimate, and it has not finished
 its detailed route (record F19). F12 stays the delivered layout. The block is not
 signed off at every target. The core_clk and ddc_clk insertion delays, one
@@ -158,7 +158,7 @@ run it comes from.
 | Insertion delay and skew, ddc_clk | 3.0 and 0.5 ns | 2.480 to 3.091 ns, 0.333 ns | clock report, F12, open |
 | Gate clock arrival | 1.2 to 1.6 ns | 1.143 to 1.563 ns | clock report, F12, open |
 | Clock-path slew at ss | 0.220 ns | 0.232 ns, 4 pins over (none at tt or ff; E09: 26 at ss) | clock report, F12, known issue |
-| Clock-path slew, later settings (off by default) | 0.220 ns at every corner | F18: 8 pins over at ss in func (0.2249 ns) after the ECO stage's main pass, all on a clkinv_16 trunk piece; F19 (trunk repeaters 500 um apart): 0.184 ns at most on the placement estimate, 6 pins over at ss on the global route's (0.243 ns, a clkbuf_1 pad and three detoured nets), not routed; tt, ff and shift not read | F18 and F19, not delivered |
+| Clock-path slew, later settings (off by default) | 0.220 ns at every corner | F18: 8 pins over at ss in func (0.2249 ns) after the ECO stage's main pass, all on a clkinv_16 trunk piece; F19 (trunk repeaters 500 um apart): 0.190 ns at most on the placement estimate, 6 pins over at ss on the global route's (0.243 ns, a clkbuf_1 pad and three detoured nets), not routed; tt, ff and shift not read | F18 and F19, not delivered |
 | Gated flops | 85% or more | 90.3% | gated-flops check, F12 |
 | Scan chains | 8, none across a domain, no synchronizer split | 8 chains shift their patterns | scan-shift and floorplan checks, F12 |
 | Control outputs after reset, four-state | none unknown | none unknown, RTL and final netlist | reset simulation, F12 |
