@@ -152,7 +152,7 @@ Clock-path slew             Misses of the SDC's clock-path limit of 0.22 ns, und
                             func, all on a core_clk trunk piece that a clkinv_16 drives, 0.2205 to
                             0.2249 ns, which the ECO stage cannot repair (record F18). Run F19,
                             which also sets the trunk repeaters 500 um apart, reads 0.190 ns at
-                            most on its placement estimate and 6 pins over at ss on its global
+                            most on its placement estimate and 7 pins over at ss on its global
                             route's (0.243 ns), and is not routed (record F19).
 Timing ECO stage            On by default, in three passes (clock, main, hold). Each pass and each
                             route session loads its database with a placeholder SDC and reads one

@@ -57,8 +57,16 @@ read its mode SDC once.
   written with a port timed against both clocks through reference pins
   is read, the first clock's delay is set on that port again without
   ``-add_delay``, a load is set on the second clock's net, and the next
-  ``report_checks`` stops with ``[ERROR ORD-2018] Pin is not ITerm or
-  BTerm or modITerm``. Without the second ``set_input_delay`` it reports.
+  ``report_checks`` stops in ``ArrivalVisitor::enqueueRefPinInputDelays``:
+  with ``[ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm`` in the
+  one run under valgrind, and with a segmentation fault in
+  ``dbNetwork::vertexId`` below it in three runs without. Without that
+  ``set_input_delay`` the same script ends normally, and so does a
+  session that reads the written SDC and then a whole SDC like the
+  flow's, whose next command makes the second clock's delay again.
+- On F19's tree database, ``write_sdc`` after reading 4_cts.sdc and then
+  the flow SDC, and after reading the flow SDC alone, writes the same
+  1,246 lines: the mend leaves every constraint as it was.
 
 Not run: the ECO stage on F18's route database before and after the mend.
 F18's databases were not on this machine. A rebuild of F18 (commit
@@ -123,24 +131,28 @@ clock-net load pins read:
 =============================================  ========================  ========  ========
 Pins                                           Net driver                F18 (ns)  F19 (ns)
 =============================================  ========================  ========  ========
-clock_leaf_1 pad chain, last clkbuf_2 input    clkbuf_1 pad              0.2152    0.2433
+clock_leaf_1 pad chain, two pad inputs         clkbuf_1 pads             0.2152    0.2228,
+                                                                                   0.2433
 clock_ddc_west_1_pre/A and three lanes pads    clock_ddc_west            < 0.18    0.2336
                                                (clkbuf_16)                         to 0.2351
-clock_core_2_6/A                               clock_split_55            < 0.18    0.2273
+clock_core_2_6/A                               clock_split_55            --        0.2273
                                                (clkbuf_16)
 clock_core_west_4_pre/A, six gate copies,      clock_core_west_3         0.2017    0.1879
 clock_core_leg/A                               (clkinv_16)               to 0.2026 to 0.1886
 =============================================  ========================  ========  ========
 
-The spacing took the west piece from 0.202 to 0.188 ns, but the global
-route detoured three clock nets more than F18's: clock_ddc_west (pins
+F18's tree has the same clock_ddc_west net, with its driver and loads at
+the same places; its pins read under 0.18 ns on F18's global route. The
+name clock_split_55 is another net in F18's tree. The spacing took the
+west piece from 0.202 to 0.188 ns, but the global route detoured three
+clock nets more than F18's: clock_ddc_west (pins
 259.5 um across, guides 133.8 um more, south to y = 510 um and back with
 met2 and met1 pieces over the lanes band), clock_split_55 (440.2 um,
 139.4 um more) and clock_core_2_4 (149.2 um, 202.7 um more); the next
 largest detour is 63.7 um, and F18's largest 69.8 um. The ECO stage's
 clock pass routed again only nets that detour more than 250 um, so commit
 e2bd5b8 sets that limit to 100 um for F19, which takes in these three
-nets. The clkbuf_1 pad is one that the ECO stage's main pass makes larger,
+nets. The clkbuf_1 pads are of the kind that the ECO stage's main pass makes larger,
 as it did in F18.
 
 Detailed route. The first detailed route reached 203 violations at its
@@ -166,7 +178,7 @@ Lanes region density at placement         65% or less          20 of 129 bins ov
                                                                78.8%                  64.3%
 Clock-tree pins over 0.220 ns             none                 4 at ss (0.232 ns),    none on the placement
                                                                none at tt or ff       estimate (0.190 ns);
-                                                                                      6 at ss on the global
+                                                                                      7 at ss on the global
                                                                                       route's (0.243 ns)
 core_clk insertion delay and skew, ss     3.5 ns and 0.6 ns    3.010 to 3.857 ns,     3.016 to 3.652 ns,
                                                                0.504 ns               0.303 ns (tree,
@@ -184,5 +196,5 @@ core_clk insertion delay and skew, ss     3.5 ns and 0.6 ns    3.010 to 3.857 ns
 - The ECO stage has not been run on F18's route database before and after
   the mend.
 - F12 was built before the mend, and no rebuild of F12 has been run with
-  the mended ECO stage; every constraint that its sessions read is the
-  same.
+  the mended ECO stage; the constraints that its sessions read are the
+  same (section 1.2), but the sessions' timing was not compared.

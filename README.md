@@ -28,7 +28,7 @@ The flow's defaults are F12's: with them the floorplan, placement and
 tree stages build the same databases as the flow of commit d8f8c70
 (trials V1 and V2, record F18), from which run F13 rebuilt F12's final
 database bit for bit. Since F13 the ECO stage reads its SDC differently
-(below), and F12 has not been rebuilt with it. The settings of later
+(below), to the same constraints, and F12 has not been rebuilt with it. The settings of later
 attempts stay in the flow, off by default: a lanes density cap after
 legalization, lanes gate copies of 150 flops, first trunk pieces of
 250 um, nets of several loads split to 0.15 ns, pad trims, trunk
@@ -158,7 +158,7 @@ run it comes from.
 | Insertion delay and skew, ddc_clk | 3.0 and 0.5 ns | 2.480 to 3.091 ns, 0.333 ns | clock report, F12, open |
 | Gate clock arrival | 1.2 to 1.6 ns | 1.143 to 1.563 ns | clock report, F12, open |
 | Clock-path slew at ss | 0.220 ns | 0.232 ns, 4 pins over (none at tt or ff; E09: 26 at ss) | clock report, F12, known issue |
-| Clock-path slew, later settings (off by default) | 0.220 ns at every corner | F18: 8 pins over at ss in func (0.2249 ns) after the ECO stage's main pass, all on a clkinv_16 trunk piece; F19 (trunk repeaters 500 um apart): 0.190 ns at most on the placement estimate, 6 pins over at ss on the global route's (0.243 ns, a clkbuf_1 pad and three detoured nets), not routed; tt, ff and shift not read | F18 and F19, not delivered |
+| Clock-path slew, later settings (off by default) | 0.220 ns at every corner | F18: 8 pins over at ss in func (0.2249 ns) after the ECO stage's main pass, all on a clkinv_16 trunk piece; F19 (trunk repeaters 500 um apart): 0.190 ns at most on the placement estimate, 7 pins over at ss on the global route's (0.243 ns: a clkbuf_1 pad chain and two detoured nets), not routed; tt, ff and shift not read | F18 and F19, not delivered |
 | Gated flops | 85% or more | 90.3% | gated-flops check, F12 |
 | Scan chains | 8, none across a domain, no synchronizer split | 8 chains shift their patterns | scan-shift and floorplan checks, F12 |
 | Control outputs after reset, four-state | none unknown | none unknown, RTL and final netlist | reset simulation, F12 |
