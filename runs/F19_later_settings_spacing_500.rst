@@ -158,7 +158,10 @@ as it did in F18.
 Detailed route. The first detailed route reached 203 violations at its
 10th iteration, when a kill meant for the F18 rebuild, which shared its
 process group, stopped it at 09:02. The route stage was started again
-from 5_1_grt.odb at 09:03 (the same inputs and thread count).
+from 5_1_grt.odb at 09:03 (the same inputs and thread count) and stopped
+at 09:41 in its 2nd iteration (19,422 violations after the first), since
+it could not reach its ECO stage within this session's time, to give the
+cores to run F20. F19 therefore has no routed database.
 
 3. Figures against F12
 ======================

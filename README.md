@@ -46,8 +46,8 @@ F19, section 1). Run F19, `make signoff` of all the later settings, has
 no lanes bin over 65% and, on the tree database with placement
 parasitics, core_clk at 3.016 to 3.652 ns, ddc_clk at 2.345 to 2.917 ns,
 gate copies at 1.233 to 1.535 ns and clock pins at 0.190 ns at most; its global route detoured three clock nets,
-whose pins read up to 0.235 ns on its estimate, and it has not finished
-its detailed route (record F19). F12 stays the delivered layout. The block is not
+whose pins read up to 0.235 ns on its estimate, and its detailed route
+was stopped before its end (record F19). F12 stays the delivered layout. The block is not
 signed off at every target. The core_clk and ddc_clk insertion delays, one
 table write gate copy's clock arrival, the lanes region's density, the
 planned size and the comparison of the func timing views on the register
@@ -110,7 +110,7 @@ placement the smaller lanes copies and the trim keep the core_clk
 estimate at 3.721 ns and balance ddc_clk to 2.715 ns (study S06); that
 layout was taken to global route (no overflow) and no further.
 
-The next work is the clock trees. Run F19 goes on from its global route:
+The next work is the clock trees. Run F19 is to be run again to its end:
 its detailed route, the ECO stage, whose clock pass routes the three
 detoured clock nets again on direct guides, and sign-off, set against F12
 on the figures of record F19, section 3. The tree stage pads every core_clk leaf
