@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. F19_later_settings_spacing_500.rst    run F19, study S09
+.. F19_later_settings_spacing_500.rst    runs F19 and F20, study S09
 .. ===========================================================================
 
 =====================================================================
@@ -188,7 +188,52 @@ core_clk insertion delay and skew, ss     3.5 ns and 0.6 ns    3.010 to 3.857 ns
                                                                                       estimate)
 ========================================  ===================  =====================  ======================
 
-4. Open
+4. Run F20: the mended ECO stage on the defaults' layout
+=========================================================
+
+F20 is ``make finish`` of commit fd8dcf9 (the defaults, which are F12's,
+and the mended ECO stage) in a clean clone with an empty HOME, at the
+config's 12 threads, from 09:41. It shows the mended ECO stage on a whole
+layout and sets the defaults' stages against F12's figures (record F12).
+
+=====================================  ======================================  ======================================
+Stage                                  F12 (record F12)                        F20
+=====================================  ======================================  ======================================
+Placement and tree stage               --                                      3_place.odb c6b703c1722a99ccaf0c and
+                                                                               4_cts.odb 21770ee7db8ddd362784, those
+                                                                               of trials V1 and V2 (record F18)
+Global route                           no overflow after the extra             no overflow after 13 extra iterations,
+                                       iterations, 3,511,285 um, setup         3,511,285 um, setup +0.004 ns after
+                                       +0.004 ns after repair, 53 hold         repair, 53 hold buffers
+                                       buffers
+Detailed route and antenna rounds      35,094 violations after the first       35,094 after the first iteration, 0 at
+                                       iteration, 0 at the end; 2,631,632      the end; 2,631,631 um (sum of the
+                                       um, 448,094 vias; 90 and 3 antenna      layers' lengths), 448,094 vias; 90 and
+                                       diodes                                  3 antenna diodes
+ECO clock pass and its route session   no detoured clock net                   no detoured clock net; the session
+                                                                               extracted both corners and timed them
+                                                                               (setup +0.105 ns at ss, hold +0.074 ns
+                                                                               at ff) and ended
+ECO main pass                          setup -0.017 ns before repair (tone_    the same: -0.017 ns before, +0.177 ns
+                                       ready), +0.177 ns after; 5 cells new    after, 5 cells, net7062 and
+                                       or resized; net7062 and tp0_wmask[1]    tp0_wmask[1], the same 7 clock drivers
+                                       detoured; 7 clock drivers left at       left (0.205 to 0.232 ns)
+                                       0.205 to 0.232 ns
+ECO hold pass and the route sessions    hold +0.045 ns at ff, nothing           main route session: setup +0.177 ns at
+                                       changed                                 ss, hold +0.074 ns at ff; hold pass
+                                                                               +0.045 ns at ff, nothing changed; the
+                                                                               stage ended at 12:20 (6_0_eco.done)
+=====================================  ======================================  ======================================
+
+Every figure that record F12 gives for these stages is matched. All
+three passes and their route sessions loaded the placeholder and read
+one SDC, and each route session extracted both corners, timed them and
+ended: the clock pass's route session is where run F15 stopped with
+ORD-2018, and the hold route session where F18 stopped. F20's final
+stage, sign-off and hand-off had not run when the session's time ran
+out, so it gives no final database to set against F12's.
+
+5. Open
 =======
 
 - F19's detailed route, ECO stage (with the clock pass's 100 um detour
@@ -197,7 +242,9 @@ core_clk insertion delay and skew, ss     3.5 ns and 0.6 ns    3.010 to 3.857 ns
   route within the limit and whether the ddc_clk and gate figures hold
   on the routed trees.
 - The ECO stage has not been run on F18's route database before and after
-  the mend.
-- F12 was built before the mend, and no rebuild of F12 has been run with
-  the mended ECO stage; the constraints that its sessions read are the
-  same (section 1.2), but the sessions' timing was not compared.
+  the mend; with the mend it ran through every session on the defaults'
+  layout (F20).
+- F12 was built before the mend, and no rebuild of F12 has been run to
+  its end with the mended ECO stage; the constraints that its sessions
+  read are the same (section 1.2), and F20 matches F12's figures through
+  the ECO stage (section 4).

@@ -72,7 +72,10 @@ stopped in the ECO stage's hold route session (record F18). F19 is ``make
 signoff`` of commit a95a82a in a clean clone, moved to e2bd5b8 for its
 ECO stage; its setup figure is that of the repair after global route, and
 its first detailed route was stopped by a kill after its 10th iteration,
-and the second, from the global route, in its 2nd (record F19).
+and the second, from the global route, in its 2nd (record F19). F20 is
+``make finish`` of commit fd8dcf9 in a clean clone; (2) marks the ECO
+stage's own figures (setup at ss after the main pass, hold at ff in the
+hold pass), and it was stopped in the final stage (record F19, section 4).
 
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 Run    Stage reached               WNS ns       TNS ns      Hold ns     Overflow  DRC count   Cells  Area um2     Record
@@ -105,6 +108,8 @@ F16    detailed route, stopped     0.000 (1)    0.00        --          0       
 F18    ECO stage, stopped in the   +0.005 (1)   0.00        --          0         0           --     --           F18_head_tree_routed.rst
        hold route (ORD-2018)
 F19    detailed route, stopped     +0.006 (1)   0.00        --          0         203 (10)    --     --           F19_later_settings_spacing_500.rst
+F20    ECO stage, then stopped     +0.177 (2)   0.00        +0.045 (2)  0         0           --     --           F19_later_settings_spacing_500.rst
+       for time in the final stage
 =====  ==========================  ===========  ==========  ==========  ========  ==========  =====  ===========  ========================
 
 The function runs and the studies are recorded beside them.

@@ -42,7 +42,10 @@ run F15, with ORD-2018: its sessions loaded a written SDC and read the
 flow SDC over it, which deleted the ddc_clk reference-pin input delays of
 test_mode and scan_en while OpenSTA kept them in its index of reference
 pins. Every ECO session now loads a placeholder and reads one SDC (record
-F19, section 1). Run F19, `make signoff` of all the later settings, has
+F19, section 1); run F20, `make finish` of the defaults with that mend,
+matched F12's figures through the ECO stage, every session of which ran
+through, those where runs F15 and F18 stopped among them (record F19,
+section 4). Run F19, `make signoff` of all the later settings, has
 no lanes bin over 65% and, on the tree database with placement
 parasitics, core_clk at 3.016 to 3.652 ns, ddc_clk at 2.345 to 2.917 ns,
 gate copies at 1.233 to 1.535 ns and clock pins at 0.190 ns at most; its global route detoured three clock nets,
